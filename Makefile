@@ -1,0 +1,48 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON ?= python3
+CONFIG := signoff/cdeq_engine.toml
+
+.PHONY: all rtl model cases bench unit proof lock early check-floorplan ci signoff
+
+all: place
+
+rtl:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Irtl $$($(PYTHON) scripts/design_files.py) rtl/models/*.sv --top-module cdeq_engine
+
+model:
+	$(PYTHON) model/check_model.py
+	$(PYTHON) scripts/bank_proof.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+	git diff --exit-code -- tests/cases
+
+proof:
+	$(PYTHON) scripts/bank_proof.py
+	! $(PYTHON) scripts/bank_proof.py --mapping bad > /dev/null
+
+bench:
+	tb/run_bench.sh
+
+unit:
+	tb/unit/run_butterfly.sh
+	tb/unit/run_config.sh
+
+lock:
+	signoff lock
+
+include flow/flow.mk
+
+early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB)
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
+	tests/bad/run_check_floorplan_bad.sh
+
+ci:
+	scripts/ci.sh
+
+signoff:
+	signoff run $(CONFIG)

@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below was shown with a failing case. The last column
+names the test or run that covers it; where that test has not run yet, the
+row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With the separation pass regrouping words into (j, j+256), inverse
+       stages 3 to 5 need five distinct non-zero XOR bank codes from two bits,
+       so no XOR mapping is conflict-free.
+     - serious
+     - The inverse pass runs stages 9 down to 1 as the exact reverse of the
+       forward pass, in place on the same mirrored pairs, and the separation
+       pass is local to a pair. One mapping then serves every pass.
+     - ``scripts/bank_proof.py`` over all five passes, the packer and the
+       drain at B = 2 and 4, seen failing with ``--mapping bad``; crossbar
+       assertions in every bench run; bench blocks against the model
+   * - R2
+     - The quad rule applied to the degenerate pair k = 0 wrote X(0, 2M) and
+       X(M, M), and the separation's pre-add combined the two halves of
+       Z(0, 256).
+     - moderate
+     - The degenerate quad is stated on its own (twiddles 1 and -j, no
+       exchange), and each half of Z(0, 256) is combined with its own
+       conjugate.
+     - ``model/check_model.py`` against a floating-point DFT, with DC and
+       single-bin inputs; bench run ``tones``
+   * - R3
+     - The coefficient macro has no write mask, so a 32-bit write of one lane
+       overwrote the other three lanes of the bin; a read-merge-write on the
+       single port collides with the separation pass, and a reset between its
+       two halves left the response undefined or doubled.
+     - serious
+     - ``coef_store`` merges under ``s_axi_wstrb`` in slots that the
+       separation pass leaves free. The ``clk`` side answers every access
+       once, and a reset during an access ends with the response that the
+       interface specification states.
+     - bench runs ``axi`` (partial strobes with readback, writes at every
+       offset of a block) and ``rst_transfer`` (each reset in each cycle of a
+       window write and read)
+   * - R4
+     - ``rst_n`` alone at input beat 100 left every later block 100 beats off,
+       with nothing to show it.
+     - serious
+     - ``in_first`` and ``out_first`` mark block starts. After ``rst_n`` the
+       packer drops beats until ``in_first`` and counts them.
+     - bench run ``rst_core``: ``rst_n`` at a random beat, then blocks
+       checked against the model and DROPPED checked
+   * - R5
+     - The datapath read control and schedule from the ``cfg_clk``
+       registers, so a schedule write at cycle 700 gave one stage two shifts,
+       and ``cfg_rst_n`` alone could stop a block.
+     - moderate
+     - ``clk`` copies of control and schedule are loaded at each half swap and
+       cleared only by ``rst_n``.
+     - bench runs ``schedule`` (writes in every pass) and ``rst_cfg``
+       (blocks still match the model)
+   * - R6
+     - Clock gates closed during a synchronous reset left their registers
+       unreset; in shift mode OpenSTA passes no edge through an ICG whose test
+       enable is 1, so gated registers' shift paths went untimed.
+     - moderate
+     - Gates are held open while their domain's reset is asserted, which adds
+       a cycle to the minimum reset length. The flow leaves ``scan_en`` free.
+     - four-state Icarus simulation after reset (first full pass); sign-off
+       slack in mode ``shift`` at FF (first full pass)
+   * - R7
+     - The AXI slave accepted coefficient accesses while the core was in
+       reset.
+     - moderate
+     - ``awready`` and ``arready`` stay low for window addresses until the
+       core is active; register accesses go on.
+     - bench run ``rst_core`` (window access offered during ``rst_n`` and in
+       the first cycle after it)
+   * - R8
+     - Every macro input needs 50 ps of hold at every corner, and a scan
+       flip-flop next to it gives about 30 ps at FF, so about 1,400 macro
+       inputs miss hold at zero skew.
+     - moderate
+     - Macro clock pins hang on the register tree about 50 ps ahead of the
+       registers that drive them, each on a leaf buffer of its own, with room
+       for hold buffers at each pin edge.
+     - sign-off timing at FF and the hold-buffer count of each run (first
+       full pass)
+   * - R9
+     - The rule for B ignores that every engine carries the macros, and B = 3
+       was allowed although the mapping does not serve it.
+     - moderate
+     - B is limited to 2 and 4 by an elaboration check. The rule stays, and
+       the chip-level cost is recorded beside the choice.
+     - elaboration stopped at B = 3 (``tests/bad/butterflies_3.sh``); cell
+       counts of both values in the run records
+   * - R10
+     - ``scan_en`` was held by case analysis in both modes, so its 2.0 ns
+       budget applied to nothing and its fan-out went untimed.
+     - serious
+     - ``scan_en`` is held at 0 in ``func`` only, and is a timed input in
+       ``shift``.
+     - ``signoff --early`` (sdc and constrained checks) in mode ``shift`` on
+       every CI run; slack in mode ``shift`` at SS and FF (first full pass)
+   * - R11
+     - With about 300 ps of insertion on ``clk`` and 120 ps on ``cfg_clk``, a
+       crossing lost 200 ps of setup and missed hold by 75 ps at FF.
+     - moderate
+     - The ``cfg_clk`` tree is padded at its root to the ``clk`` insertion,
+       and the specification limits the skew between the trees.
+     - own inter-tree skew script and sign-off slack on the crossings (first
+       full pass)
+   * - R12
+     - A macro clock pin on a shared register leaf gave 92 ps of clock slew
+       against the 60 ps limit.
+     - moderate
+     - Each macro has a leaf buffer of its own.
+     - sign-off clocks check (first full pass)
+   * - R13
+     - The crossbar wire is 150 to 200 um from the farthest bank, not 100.
+     - minor
+     - The hop is budgeted from 200 um and still closes at about 500 ps.
+     - placed timing at SS of the trial netlist (run records)
+   * - R14
+     - Fed at the M8 crossings, the analysis shows only the block's drop, and
+       the chip's grid adds its own.
+     - serious
+     - No change to the limit. The integration notes state the split and the
+       M8 pitch, and the block keeps its own drop well under 3%.
+     - sign-off ``ir`` with sources at the stated M8 crossings (first full
+       pass)
+   * - R15
+     - Sized before the scan swap, the floorplan would start at 48.8%, not
+       46%.
+     - moderate
+     - The outline is taken at 46% from the cell area with scan flip-flops
+       swapped in.
+     - ``scripts/check_floorplan.py`` in CI, figure in every run record
+   * - R16
+     - The coefficient read had no pipeline slot, and an edge macro is over
+       110 um from the butterflies.
+     - minor
+     - The coefficient read is issued ahead and crosses in a registered hop of
+       its own.
+     - placed timing at SS (run records)
+   * - R17
+     - The port-register window could be read as 5% of the period (45.7 ps)
+       or 30 ps.
+     - minor
+     - Port registers are held to 30 ps of the mean arrival.
+     - own port-register skew script and sign-off clocks check (first full
+       pass)
+   * - R18
+     - The bank's clock-to-output was read as 0.227 ns.
+     - none
+     - No change. The Liberty tables give 0.218 ns; 0.227 ns is the library's
+       default maximum transition.
+     - not applicable

@@ -1,0 +1,402 @@
+Rohtang-CDEQ engine specification
+==================================
+
+The engine equalizes chromatic dispersion on both polarizations of a coherent
+receiver, one overlap-save block at a time. A block holds 512 samples of each
+real lane (XI, XQ, YI, YQ). The engine packs the four lanes into two complex
+sequences, transforms both with 512-point FFTs, separates the four lane
+spectra, multiplies each by its lane coefficient, recombines them into X and Y
+spectra, transforms those back and sends out the 384 new samples of each
+polarization. Every result is bit-exact against the reference model in
+``model/``.
+
+The design is one flat level, ``cdeq_engine``, in ASAP7, clocked at 914 ps
+(1.094 GHz). It holds B butterfly units, eight 128x64 data banks and two
+256x128 coefficient macros.
+
+Sizing
+------
+
+B is the package parameter ``BUTTERFLIES`` in ``cdeq_pkg``. Only 2 and 4 are
+legal, because the bank mapping places the two words of a quad in one cycle,
+and an elaboration check stops any other value. A block must complete within
+11,264/B + 256 core cycles.
+
+===============================================  ===========  ================
+work per block                                   operations   cycles at B = 4
+===============================================  ===========  ================
+two forward transforms, 9 stages of 256 each     4,608        1,152
+separation, 256 mirrored pairs of 8 products     2,048        512
+two inverse transforms, 9 stages of 256 each     4,608        1,152
+pass changes and pipeline drain                               at most 256
+===============================================  ===========  ================
+
+B was chosen from the first synthesis as the value whose cell count comes
+nearest the 50,000 cells of the requirements. The counts for both values and
+the choice are kept in the run records.
+
+Units
+-----
+
+================  ==============================================================
+unit              function
+================  ==============================================================
+cdeq_engine       top level, port registers, reset registers
+in_packer         input handshake, block framing by ``in_first``, packing,
+                  half-word writes into the loading half
+bank_ram          wrapper of one ``fakeregfile_128x64`` (x8)
+pass_sequencer    pass and stage order, bank, row and twiddle indices, half
+                  swap, pipeline valid bits, crossbar selects
+read_xbar         eight bank sample ports of the computing half to 2B
+                  butterfly inputs, one register stage
+butterfly         radix-2 unit with one complex multiplier (xB)
+twiddle_rom       octant table of twiddle factors
+write_xbar        2B butterfly outputs to the computing half's four banks,
+                  with half-word masks, one register stage
+coef_store        two ``coef_ram`` wrappers, separation reads and the
+                  firmware read-merge-write
+coef_ram          wrapper of one ``fakeram_256x128`` (x2)
+out_stage         drain of the finished half, overlap drop, round and
+                  saturate, output handshake
+axi_regs          AXI4-Lite slave and registers on ``cfg_clk``
+cfg_bridge        transfers between ``cfg_clk`` and ``clk``, ``clk`` copies
+                  of control and schedule
+clock_gate        wrapper of ``ICGx1_ASAP7_75t_R``
+================  ==============================================================
+
+Number formats
+--------------
+
+All samples inside the engine are complex, with 16-bit two's complement real
+(I) and imaginary (Q) parts. A sample occupies 32 bits with I in bits 15:0
+and Q in bits 31:16. A bank word holds two samples, the low sample in bits
+31:0 and the high sample in bits 63:32.
+
+Twiddle factors have 16-bit parts scaled by 2^14, so 1.0 is 16384.
+Coefficients have 16-bit parts scaled by 2^13, so 1.0 is 8192 and the range
+is -4.0 to just under 4.0.
+
+Two operators are used below. rnd_n(v) rounds an integer v half up by n bits,
+floor((v + 2^(n-1)) / 2^n) for n of 1 or more, and v itself for n = 0.
+sat_w(v) clamps v to the range of a w-bit two's complement number. Every
+intermediate value keeps its full precision; only the operators shown narrow
+it.
+
+Packing
+-------
+
+Input sample n of each lane is an 8-bit two's complement value. The packer
+forms the two sequences
+
+- z1[n] = (XI[n] * 64) + j (YI[n] * 64)
+- z2[n] = (XQ[n] * 64) + j (YQ[n] * 64)
+
+and writes sample n of sequence q (q = 0 for z1, 1 for z2) into the word at
+location n mod 256 of that sequence, as its low sample for n < 256 and as its
+high sample for n of 256 or more. Location l of sequence q therefore starts
+the block holding (z[l], z[l+256]).
+
+Word layout and the mirrored pairing
+------------------------------------
+
+The forward transforms are decimation in time, in place. A transform of size
+L is stored in L/2 words, each holding a mirrored pair of bins (k, L-k) with k
+below L/2 in the low sample, and the degenerate pair (0, L/2) in one word.
+The low bin of word i of a size-L transform is pm_L(i), defined by
+
+- pm_2(0) = 0
+- pm_2M(2i) = pm_M(i)
+- pm_2M(2i+1) = M - pm_M(i) where pm_M(i) is not 0, else M/2
+
+Before stage s (s = 2 to 9) the 2^(10-s) sub-transforms of size M = 2^(s-1)
+are interleaved. Sub-transform r occupies locations r + 2^(10-s) i, for i from
+0 to M/2 - 1, so a location l holds word i = l >> (10-s) of sub-transform
+r = l mod 2^(10-s). After the last stage, location l holds bins
+(k, 512-k) with k = pm_512(l), and location 0 holds (0, 256).
+
+Forward pass
+------------
+
+The forward pass runs stages 1 to 9. Each stage is run for z1 (q = 0) and then
+for z2 (q = 1) before the next stage starts, and each of these 18 stage runs
+takes 256/B cycles.
+
+Stage 1 combines x[j] and x[j+256], which already share a word. Each
+butterfly takes one word, with e the low sample, o the high sample and the
+twiddle W^0, and writes its two results back to the same word (y0 low,
+y1 high).
+
+Stage s of 2 to 9 combines pairs of size-M sub-transforms E and O into size
+2M. The E word at location e is paired with the O word at location e + d,
+where d = 2^(9-s), and every location with bit (9-s) clear is an E location.
+These two words form a quad. Let k = pm_M(e >> (10-s)) be the low bin of the
+E word (the O word holds the same bins). Butterfly A of the quad takes the two
+low samples, butterfly B the two high samples:
+
+==========  =================  =====================================
+butterfly   inputs (e, o)      twiddle exponent t (of W_512)
+==========  =================  =====================================
+A           E.low, O.low       k * 256/M
+B           E.high, O.high     (M - k) * 256/M, or 128 where k = 0
+==========  =================  =====================================
+
+The results are written back to the same two locations:
+
+==============  ===================  ===================
+quad            E location gets      O location gets
+==============  ===================  ===================
+k not 0         (A.y0, B.y1)         (B.y0, A.y1)
+k = 0           (A.y0, A.y1)         (B.y0, B.y1)
+==============  ===================  ===================
+
+The forward butterfly with inputs e, o, twiddle W^t = c - j s (below) and the
+stage's scheduled shift h computes
+
+- p = o * (c - j s), that is p.re = o.re c + o.im s and p.im = o.im c - o.re s
+- u = rnd_14(p.re) + j rnd_14(p.im)
+- y0 = sat_16(rnd_h(e + u)) and y1 = sat_16(rnd_h(e - u)), part by part
+
+Separation pass
+---------------
+
+After the forward pass, location l of z1 holds Z1(k, 512-k) and location l of
+z2 holds Z2(k, 512-k), with k = pm_512(l). Pair l produces four results, each
+in a butterfly of its own, from two operations, one on the z1 word and one on
+the z2 word:
+
+======  ========  ===================  =====================  ================
+result  output    inputs (a, b)        pre-add p              lanes (1st, 2nd)
+======  ========  ===================  =====================  ================
+0       X(k)      low, high            a + conj(b)            XI, XQ
+1       X(512-k)  high, low            a + conj(b)            XI, XQ
+2       Y(k)      low, high            -j (a - conj(b))       YI, YQ
+3       Y(512-k)  high, low            -j (a - conj(b))       YI, YQ
+======  ========  ===================  =====================  ================
+
+For location 0, b is replaced by a in every row, so each half of the word is
+combined with its own conjugate (XI(0) = Re Z1(0)). The first operation uses
+the z1 word, the second the z2 word. Results 0 and 2 take bin k from
+``coef[0]`` at address k, results 1 and 3 take bin 512-k from ``coef[1]`` at
+address (256 - k) mod 256, so bin 256 pairs with bin 0. A coefficient word
+holds the four lanes, lane XI in bits 31:0, XQ in 63:32, YI in 95:64 and YQ in
+127:96, each with I in its low 16 bits.
+
+With H1 and H2 the coefficients of the two operations and p1, p2 their
+pre-adds (17 bits, exact):
+
+- P1 = rnd_14(p1 * H1) and P2 = rnd_14(p2 * H2), each part rounded on its own
+- R = P1 + j P2, that is R.re = P1.re - P2.im and R.im = P1.im + P2.re
+- the result is sat_16(rnd_h(R)), with h the separation's scheduled shift
+
+X(k, 512-k) is written to location l of z1 and Y(k, 512-k) to location l of
+z2. With CONTROL.BYPASS set, every coefficient reads as 8192 + j0.
+
+Inverse pass
+------------
+
+The inverse pass is the exact reverse of the forward pass, in place on the
+same mirrored pairs, and ends in the packer's layout. It runs stages 9 down to
+1, each for X (q = 0) and then Y (q = 1), with the forward stage's locations,
+quads and twiddle exponents. Each butterfly takes (a, b), forms
+
+- d0 = a + b and d1 = a - b
+- y0 = sat_16(rnd_h(d0))
+- v = d1 * (c + j s), that is v.re = d1.re c - d1.im s and v.im = d1.im c + d1.re s
+- y1 = sat_16(rnd_(14+h)(v)), part by part
+
+Stage 1 takes each word alone, a low and b high, t = 0, and writes (y0, y1)
+back. Stages 2 to 9 use the quads of the forward stage:
+
+==============  ===================  ====================  ==================
+quad            A takes (a, b)       B takes (a, b)        written back
+==============  ===================  ====================  ==================
+k not 0         E.low, O.high        O.low, E.high         E: (A.y0, B.y0),
+                                                           O: (A.y1, B.y1)
+k = 0           E.low, E.high        O.low, O.high         the same
+==============  ===================  ====================  ==================
+
+After stage 1, location l of X holds (x[l], x[l+256]) and of Y
+(y[l], y[l+256]).
+
+Twiddle table
+-------------
+
+The octant table holds c_m = floor(16384 cos(2 pi m / 512) + 0.5) and
+s_m = floor(16384 sin(2 pi m / 512) + 0.5) for m from 0 to 64. W^t for t from
+0 to 255 is c - j s with
+
+==================  ===========  ===========
+t                   c            s
+==================  ===========  ===========
+0 to 64             c_t          s_t
+65 to 128           s_(128-t)    c_(128-t)
+129 to 192          -s_(t-128)   c_(t-128)
+193 to 255          -c_(256-t)   s_(256-t)
+==================  ===========  ===========
+
+``twiddle_rom`` holds the octant table, generated by ``model/cdeq_model.py``.
+
+Scheduled shifts
+----------------
+
+SCHEDULE_FWD gives a 2-bit shift for each forward stage s in bits
+2s-1:2s-2 and the separation's shift in bits 19:18. SCHEDULE_INV gives a
+2-bit shift for each inverse stage s in bits 2s-1:2s-2. The reset values,
+0x0001_1111 and 0x0001_5400, shift five forward and four inverse stages by
+one, nine in all, so that with unity coefficients the output equals the
+overlap-save input at the same scale.
+
+Output
+------
+
+The output stage reads the finished half in beats of two samples, n and n+1
+for n = 128, 130, ... 510, drops samples 0 to 127 of each block (the
+overlap) and forms each 10-bit part as sat_10(rnd_6(v)). A block gives 192
+beats.
+
+Bank mapping
+------------
+
+A half holds two sequences of 256 locations in four banks of 128 rows. The
+word at location l (8 bits) of sequence q lies in
+
+- bank {parity(l[7:1]) xor q, l[0]} of the half (bank 0 to 3)
+- row l[7:1]
+
+Banks 0 to 3 form half 0 and banks 4 to 7 half 1.
+
+Cycle order
+-----------
+
+Within each stage run, cycle c (from 0) takes these words:
+
+=============================  ===========================================
+access                         words in cycle c
+=============================  ===========================================
+stage 1, forward and inverse   locations B c to B c + B - 1, one a
+                               butterfly, butterfly j on B c + j
+stages 2 to 9, B = 4           the quads of the E locations of rank 2c and
+                               2c + 1, on butterflies (0, 1) and (2, 3)
+stages 2 to 9, B = 2           the quad of the E location of rank c
+separation, B = 4              pair c >> 1; z1 word in even cycles, z2 word
+                               in odd cycles; results 0 to 3 on butterflies
+                               0 to 3
+separation, B = 2              pair c >> 2; z1 word in cycles 4p and 4p+2,
+                               z2 word in 4p+1 and 4p+3; results 0 and 1 on
+                               butterflies 0 and 1 in the first two cycles,
+                               results 2 and 3 in the last two
+packer, input beat b           samples n = 2b and n + 1 of z1 and z2,
+                               four half-word writes to locations
+                               n mod 256 and (n + 1) mod 256
+drain, output beat b           samples n = 128 + 2b and n + 1 of both
+                               sequences, four word reads
+=============================  ===========================================
+
+The rank of an E location is its position among the 128 E locations of the
+stage in increasing order. In every case the words of one cycle lie in
+distinct banks, which ``scripts/bank_proof.py`` proves exhaustively for B = 2
+and B = 4, and ``read_xbar`` and ``write_xbar`` assert in simulation.
+
+Pipeline
+--------
+
+A butterfly's bank read and its write of the same word are at most nine
+cycles apart, counted from the edge at which the bank samples the read
+address to the edge at which it samples the write.
+
+=======  ==================================================================
+cycle    stage
+=======  ==================================================================
+1        bank read, data registered next to the bank
+2        read crossbar hop, registered at the butterfly
+3 to 7   butterfly, five register stages
+8        write crossbar hop, registered next to the bank
+9        bank write
+=======  ==================================================================
+
+A stage run of one sequence lasts at least 64 cycles, so the next stage of
+the same sequence never reads a word that is still in the pipeline. Only the
+ends of the three passes wait for the pipeline to drain. The coefficient
+read is issued ahead of the operations that use it, registered next to its
+macro and carried to the butterflies in a registered hop of its own, outside
+the nine cycles.
+
+Halves and flow control
+-----------------------
+
+One half computes while the other drains the previous block through its read
+ports and loads the next block through its write ports. The halves swap when
+the computing half has finished, and the other half has been drained and
+completely loaded. A location is loaded only after the drain has read it.
+Samples 0 to 127 are never drained, so the first 64 beats of a block load
+freely, and the packer then follows the drain. With ``out_ready`` held low the
+engine stops and loses nothing.
+
+Clocks
+------
+
+==========  =========  ===================  ===================================
+clock       port       period               domain
+==========  =========  ===================  ===================================
+clk         clk        914 ps               datapath, banks, coefficient
+                                            macros, sample ports
+cfg_clk     cfg_clk    1,828 ps             AXI4-Lite slave and registers
+==========  =========  ===================  ===================================
+
+``cfg_clk`` is ``clk`` divided by two at the spine, with its rising edges on
+alternate rising edges of ``clk``. The two clocks are synchronous, and every
+transfer between them is a timed path. ``cfg_bridge`` carries coefficient
+accesses by a four-phase handshake, so the logic never depends on which
+``clk`` edge a ``cfg_clk`` edge falls on. The two clock trees are balanced to
+each other at the ``cfg_bridge`` registers.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each is registered next to its
+pin and distributed from there, so a reset acts one cycle after the pin is
+sampled low. Clock gates are held open while their domain's reset is
+asserted.
+
+==========  =======  ==========================  ===============================
+reset       clock    minimum length              clears
+==========  =======  ==========================  ===============================
+rst_n       clk      8 ``clk`` cycles            packer, sequencer, both halves'
+                                                 state, output stage, the
+                                                 ``clk`` copies of control and
+                                                 schedule, status counters
+cfg_rst_n   cfg_clk  4 ``cfg_clk`` cycles        AXI slave, registers, the
+                                                 bridge's request side
+==========  =======  ==========================  ===============================
+
+The minimum lengths cover the pin register, the reset distribution register,
+the cycle in which an asserted reset opens the clock gates, and the
+bridge's handshake.
+
+A reset of one domain alone:
+
+- ``rst_n`` alone drops the block in flight and the blocks held in the
+  banks. ``in_ready`` and ``out_valid`` stay low while it is asserted. After
+  it, the packer drops beats until one with ``in_first``, counting them in
+  DROPPED_BEATS. AXI register accesses go on; coefficient window accesses are
+  not accepted until the core is out of reset, and an access already accepted
+  ends as the interface specification states.
+- ``cfg_rst_n`` alone returns the registers to their reset values but
+  changes nothing in the ``clk`` domain. A block in flight keeps its
+  ``clk`` copies of control and schedule, and the new register values apply
+  from the next half swap. A coefficient write already passed to the ``clk``
+  side completes there, and its response is dropped.
+
+Modes
+-----
+
+======  ===============================  =====================================
+mode    clocks                           case analysis
+======  ===============================  =====================================
+func    clk 914 ps, cfg_clk 1,828 ps     scan_en = 0
+shift   clk and cfg_clk, 5 ns, in phase  none: scan_en is a timed input
+======  ===============================  =====================================
+
+Every flip-flop is a scan flip-flop, stitched by location into 16 chains,
+with the ``cfg_clk`` flip-flops on chains of their own. Clock gates take
+their test enable from ``scan_en``.

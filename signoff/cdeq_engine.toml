@@ -1,0 +1,30 @@
+include = "signoff/cdeq_engine.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/cdeq_engine/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cdeq_engine/base/6_final.odb"
+gds = "build/flow/results/asap7/cdeq_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/cdeq_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cdeq_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
