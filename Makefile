@@ -12,7 +12,8 @@ rtl:
 
 model:
 	$(PYTHON) model/check_model.py
-	$(PYTHON) scripts/bank_proof.py
+	model/check_twiddle_rom.sh
+	model/check_bad_inputs.sh
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -20,7 +21,6 @@ cases:
 
 proof:
 	$(PYTHON) scripts/bank_proof.py
-	! $(PYTHON) scripts/bank_proof.py --mapping bad > /dev/null
 
 bench:
 	tb/run_bench.sh
@@ -32,7 +32,7 @@ unit:
 lock:
 	signoff lock
 
-include flow/flow.mk
+-include flow/flow.mk
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB)

@@ -92,7 +92,7 @@ XI and XQ are the real and imaginary parts of the X polarization's output, YI
 and YQ of the Y polarization's. A block gives 192 beats, and ``out_first`` is
 high on the first. Blocks leave in the order they arrived. ``in_ready`` falls
 when both halves are busy, and while the loading half's drain has not yet
-read the location that the next beat would write. ``out_valid`` holds with
+read the samples that the next beat would replace. ``out_valid`` holds with
 ``out_ready`` low for as long as the receiver wants, and the engine then
 stops taking input once its halves are full, losing nothing.
 
@@ -178,8 +178,9 @@ Where requests meet
   the half swap that starts a block's computation, from the register values
   at that edge. A write answered before that swap applies to that block; a
   later one applies from the next block. No block ever sees two values.
-- Load against drain: the packer writes a location only in a cycle after the
-  drain has read it. Both can run every cycle.
+- Load against drain: the packer writes a sample only in a cycle after the
+  drain has read the sample it replaces, and never writes a bank row in the
+  cycle in which the drain reads it. Both can run every cycle.
 - Window read and write of one address: the access accepted first completes
   first. Between a read and a write, the write goes first when both are
   waiting (see above).

@@ -301,8 +301,11 @@ Pipeline
 --------
 
 A butterfly's bank read and its write of the same word are at most nine
-cycles apart, counted from the edge at which the bank samples the read
-address to the edge at which it samples the write.
+cycles apart in the forward and inverse passes, counted from the edge at
+which the bank samples the read address to the edge at which it samples the
+write. In the separation pass a result needs the z1 word and the z2 word,
+read in consecutive cycles, so the z1 word is written ten cycles after its
+read and the z2 word nine.
 
 =======  ==================================================================
 cycle    stage
@@ -327,9 +330,15 @@ Halves and flow control
 One half computes while the other drains the previous block through its read
 ports and loads the next block through its write ports. The halves swap when
 the computing half has finished, and the other half has been drained and
-completely loaded. A location is loaded only after the drain has read it.
-Samples 0 to 127 are never drained, so the first 64 beats of a block load
-freely, and the packer then follows the drain. With ``out_ready`` held low the
+completely loaded. A sample is loaded only after the drain has read the
+sample that it replaces. Samples 0 to 127 are never drained, so the first 64
+beats of a block load freely, and the packer then follows the drain.
+
+The packer also never writes a bank row in the cycle in which the drain
+reads that row, because the bank's read of a row that is written in the same
+cycle is undefined. This can only happen in the first 64 beats of a block,
+whose low halves share words with the drain's samples 256 and above, and the
+packer then holds the beat for a cycle. With ``out_ready`` held low the
 engine stops and loses nothing.
 
 Clocks
