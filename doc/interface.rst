@@ -9,7 +9,9 @@ Ports
 -----
 
 Every input is sampled by a register next to its pin, and every output is
-driven by one.
+driven by one. The exceptions are ``s_axi_bready`` and ``s_axi_rready``,
+which pass one gate before the ``bvalid`` and ``rvalid`` registers, because a
+response must drop in the cycle after it is taken.
 
 ==================  =====  ======  =========  =========================================
 port                dir    width   clock      function
@@ -159,10 +161,17 @@ AXI behaviour
   which answers each exactly once. A write is a read-merge-write of the
   128-bit macro word in two free slots. When a window read and a window write
   are both waiting, the write goes first.
-- While ``cfg_rst_n`` is asserted, no ready output is high and no response
-  is valid.
+- A reset acts from the second edge of its clock at which its pin is low
+  (pin register, then distribution register). From then until it is
+  released, ``cfg_rst_n`` keeps every ready output low and every response
+  invalid.
 - While STATUS.CORE_ACTIVE is 0, ``awready`` and ``arready`` stay low for
-  window addresses; register accesses go on.
+  window addresses; register accesses go on. The ready registers follow
+  CORE_ACTIVE at ``cfg_clk`` edges, so a window access can still be accepted
+  in the ``cfg_clk`` cycle in which the core reset begins. It then ends as an
+  access cut by the reset.
+- ``s_axi_wstrb`` applies to CONTROL and both schedule registers as well as
+  to the window.
 
 Where requests meet
 -------------------
@@ -184,10 +193,12 @@ Where requests meet
 - Window read and write of one address: the access accepted first completes
   first. Between a read and a write, the write goes first when both are
   waiting (see above).
-- ``rst_n`` during a window access that the ``clk`` side has taken: a write
-  is answered OKAY if the macro's write edge came before the reset, and the
-  word then holds the new value; otherwise SLVERR, and the word holds its old
-  value. A read is answered SLVERR with data 0.
+- ``rst_n`` during a window access: a write is answered OKAY if the macro's
+  write edge came before the core reset acted, and the word then holds the
+  new value; otherwise SLVERR, and the word holds its old value. This covers
+  an access that was accepted but not yet taken by the ``clk`` side. A read
+  cut by a core reset that acts after its acceptance and before ``rvalid``
+  rises is answered SLVERR with data 0.
 - ``cfg_rst_n`` during a window access: the ``clk`` side completes a write
   that it has taken, and no response is given. After the reset the word holds
   either its old value or the whole new one, never a mixture.
