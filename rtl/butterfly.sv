@@ -1,0 +1,437 @@
+module butterfly (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        op_valid,
+  input  logic [1:0]  op_mode,
+  input  logic        op_ypol,
+  input  logic [1:0]  op_shift,
+  input  logic [31:0] a,
+  input  logic [31:0] b,
+  input  logic [31:0] factor,
+  output logic        y_valid,
+  output logic [31:0] y0,
+  output logic [31:0] y1
+);
+
+  localparam logic [1:0] FORWARD = 2'd0;
+  localparam logic [1:0] INVERSE = 2'd1;
+  localparam logic [1:0] SEPARATION_FIRST = 2'd2;
+  localparam logic [1:0] SEPARATION_SECOND = 2'd3;
+
+  // Sign-extension constant of the 16 booth rows, -2^18 * 21845 modulo 2^35.
+  localparam logic [34:0] SIGN_CONSTANT = 35'h6_aaac_0000;
+
+  logic        gated_clk;
+  logic        pipeline_busy;
+
+  logic        s1_valid;
+  logic        s2_valid;
+  logic        s3_valid;
+  logic        s4_valid;
+
+  logic [16:0] a_re;
+  logic [16:0] a_im;
+  logic [16:0] b_re;
+  logic [16:0] b_im;
+  logic [16:0] sum_re;
+  logic [16:0] sum_im;
+  logic [16:0] difference_re;
+  logic [16:0] difference_im;
+  logic [16:0] reverse_re;
+  logic [16:0] multiplicand_re;
+  logic [16:0] multiplicand_im;
+  logic [16:0] addend_re;
+  logic [16:0] addend_im;
+  logic [7:0]  real_negative;
+  logic [7:0]  real_one;
+  logic [7:0]  real_two;
+  logic [7:0]  imag_negative;
+  logic [7:0]  imag_one;
+  logic [7:0]  imag_two;
+
+  logic [1:0]  s1_mode;
+  logic [1:0]  s1_shift;
+  logic [16:0] s1_multiplicand_re;
+  logic [16:0] s1_multiplicand_im;
+  logic [16:0] s1_addend_re;
+  logic [16:0] s1_addend_im;
+  logic [7:0]  s1_real_negative;
+  logic [7:0]  s1_real_one;
+  logic [7:0]  s1_real_two;
+  logic [7:0]  s1_imag_negative;
+  logic [7:0]  s1_imag_one;
+  logic [7:0]  s1_imag_two;
+
+  logic [1:0]       round_position;
+  logic [34:0]      constant_row;
+  logic [5:0][34:0] re_rows;
+  logic [5:0][34:0] im_rows;
+
+  logic [1:0]       s2_mode;
+  logic [1:0]       s2_shift;
+  logic [5:0][34:0] s2_re_rows;
+  logic [5:0][34:0] s2_im_rows;
+  logic [16:0]      s2_addend_re;
+  logic [16:0]      s2_addend_im;
+
+  logic [20:0] re_sum_row;
+  logic [20:0] re_carry_row;
+  logic        re_low_carry;
+  logic [20:0] im_sum_row;
+  logic [20:0] im_carry_row;
+  logic        im_low_carry;
+
+  logic [1:0]  s3_mode;
+  logic [1:0]  s3_shift;
+  logic [20:0] s3_re_sum_row;
+  logic [20:0] s3_re_carry_row;
+  logic        s3_re_low_carry;
+  logic [20:0] s3_im_sum_row;
+  logic [20:0] s3_im_carry_row;
+  logic        s3_im_low_carry;
+  logic [16:0] s3_addend_re;
+  logic [16:0] s3_addend_im;
+  logic        s3_forward;
+  logic        s3_inverse;
+  logic        s3_second;
+
+  logic [20:0] wide_addend_re;
+  logic [20:0] wide_addend_im;
+  logic [20:0] y0_left_re;
+  logic [20:0] y0_left_im;
+  logic [20:0] y1_left_re;
+  logic [20:0] y1_left_im;
+  logic        y1_product;
+  logic [20:0] y0_re_sum;
+  logic [20:0] y0_im_sum;
+  logic [20:0] y1_re_sum;
+  logic [20:0] y1_im_sum;
+
+  logic [1:0]  s4_mode;
+  logic [1:0]  s4_shift;
+  logic [20:0] s4_y0_re;
+  logic [20:0] s4_y0_im;
+  logic [20:0] s4_y1_re;
+  logic [20:0] s4_y1_im;
+
+  logic        y1_round;
+  logic [15:0] y0_re;
+  logic [15:0] y0_im;
+  logic [15:0] y1_re;
+  logic [15:0] y1_im;
+
+  // clock gating
+  assign pipeline_busy = op_valid | s1_valid | s2_valid | s3_valid | s4_valid | reset;
+
+  clock_gate pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_busy),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // valid pipeline
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      y_valid <= 1'b0;
+    end else begin
+      s1_valid <= op_valid;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+      y_valid <= s4_valid & (s4_mode != SEPARATION_FIRST);
+    end
+  end
+
+  // stage 1: pre-add and operand select
+  assign a_re = {a[15], a[15:0]};
+  assign a_im = {a[31], a[31:16]};
+  assign b_re = {b[15], b[15:0]};
+  assign b_im = {b[31], b[31:16]};
+
+  prefix_adder #(.WIDTH(17)) sum_re_adder (
+    .first     (a_re),
+    .second    (b_re),
+    .carry_in  (1'b0),
+    .sum       (sum_re),
+    .carry_out ()
+  );
+
+  prefix_adder #(.WIDTH(17)) sum_im_adder (
+    .first     (a_im),
+    .second    (b_im),
+    .carry_in  (1'b0),
+    .sum       (sum_im),
+    .carry_out ()
+  );
+
+  prefix_adder #(.WIDTH(17)) difference_re_adder (
+    .first     (a_re),
+    .second    (~b_re),
+    .carry_in  (1'b1),
+    .sum       (difference_re),
+    .carry_out ()
+  );
+
+  prefix_adder #(.WIDTH(17)) difference_im_adder (
+    .first     (a_im),
+    .second    (~b_im),
+    .carry_in  (1'b1),
+    .sum       (difference_im),
+    .carry_out ()
+  );
+
+  prefix_adder #(.WIDTH(17)) reverse_re_adder (
+    .first     (b_re),
+    .second    (~a_re),
+    .carry_in  (1'b1),
+    .sum       (reverse_re),
+    .carry_out ()
+  );
+
+  always_comb begin
+    case (op_mode)
+      FORWARD: begin
+        multiplicand_re = b_re;
+        multiplicand_im = b_im;
+      end
+      INVERSE: begin
+        multiplicand_re = difference_re;
+        multiplicand_im = difference_im;
+      end
+      default: begin
+        if (op_ypol) begin
+          multiplicand_re = sum_im;
+          multiplicand_im = reverse_re;
+        end else begin
+          multiplicand_re = sum_re;
+          multiplicand_im = difference_im;
+        end
+      end
+    endcase
+  end
+
+  assign addend_re = (op_mode == FORWARD) ? a_re : sum_re;
+  assign addend_im = (op_mode == FORWARD) ? a_im : sum_im;
+
+  booth_encoder real_encoder (
+    .multiplier (factor[15:0]),
+    .negative   (real_negative),
+    .times_one  (real_one),
+    .times_two  (real_two)
+  );
+
+  booth_encoder imag_encoder (
+    .multiplier (factor[31:16]),
+    .negative   (imag_negative),
+    .times_one  (imag_one),
+    .times_two  (imag_two)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    s1_mode <= op_mode;
+    s1_shift <= op_shift;
+    s1_multiplicand_re <= multiplicand_re;
+    s1_multiplicand_im <= multiplicand_im;
+    s1_addend_re <= addend_re;
+    s1_addend_im <= addend_im;
+    s1_real_negative <= real_negative;
+    s1_real_one <= real_one;
+    s1_real_two <= real_two;
+    s1_imag_negative <= imag_negative;
+    s1_imag_one <= imag_one;
+    s1_imag_two <= imag_two;
+  end
+
+  // stage 2: partial products and the first three compression levels
+  // The inverse rounds its product once, at 14 + h bits, so its rounding bit
+  // moves with the shift; the other modes round at 14 bits here.
+  assign round_position = (s1_mode == INVERSE) ? s1_shift : 2'd0;
+  assign constant_row = SIGN_CONSTANT | (35'd1 << (5'd13 + 5'(round_position)));
+
+  // re = x.re fr - x.im fi, the subtraction by negated digits
+  partial_product_tree re_tree (
+    .first_multiplicand  (s1_multiplicand_re),
+    .first_negative      (s1_real_negative),
+    .first_one           (s1_real_one),
+    .first_two           (s1_real_two),
+    .second_multiplicand (s1_multiplicand_im),
+    .second_negative     (~s1_imag_negative),
+    .second_one          (s1_imag_one),
+    .second_two          (s1_imag_two),
+    .constant_row        (constant_row),
+    .rows                (re_rows)
+  );
+
+  // im = x.re fi + x.im fr
+  partial_product_tree im_tree (
+    .first_multiplicand  (s1_multiplicand_re),
+    .first_negative      (s1_imag_negative),
+    .first_one           (s1_imag_one),
+    .first_two           (s1_imag_two),
+    .second_multiplicand (s1_multiplicand_im),
+    .second_negative     (s1_real_negative),
+    .second_one          (s1_real_one),
+    .second_two          (s1_real_two),
+    .constant_row        (constant_row),
+    .rows                (im_rows)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    s2_mode <= s1_mode;
+    s2_shift <= s1_shift;
+    s2_re_rows <= re_rows;
+    s2_im_rows <= im_rows;
+    s2_addend_re <= s1_addend_re;
+    s2_addend_im <= s1_addend_im;
+  end
+
+  // stage 3: compression to two rows above the rounding point
+  product_compressor re_compressor (
+    .rows      (s2_re_rows),
+    .sum_row   (re_sum_row),
+    .carry_row (re_carry_row),
+    .low_carry (re_low_carry)
+  );
+
+  product_compressor im_compressor (
+    .rows      (s2_im_rows),
+    .sum_row   (im_sum_row),
+    .carry_row (im_carry_row),
+    .low_carry (im_low_carry)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    s3_mode <= s2_mode;
+    s3_shift <= s2_shift;
+    s3_forward <= s2_mode == FORWARD;
+    s3_inverse <= s2_mode == INVERSE;
+    s3_second <= s2_mode == SEPARATION_SECOND;
+    s3_addend_re <= s2_mode[1] ? '0 : s2_addend_re;
+    s3_addend_im <= s2_mode[1] ? '0 : s2_addend_im;
+  end
+
+  // The second separation operation takes R.re from P2.im and R.im from
+  // P2.re, so its product parts are swapped before the register.
+  always_ff @(posedge gated_clk) begin
+    if (s2_mode == SEPARATION_SECOND) begin
+      s3_re_sum_row <= im_sum_row;
+      s3_re_carry_row <= im_carry_row;
+      s3_re_low_carry <= im_low_carry;
+      s3_im_sum_row <= re_sum_row;
+      s3_im_carry_row <= re_carry_row;
+      s3_im_low_carry <= re_low_carry;
+    end else begin
+      s3_re_sum_row <= re_sum_row;
+      s3_re_carry_row <= re_carry_row;
+      s3_re_low_carry <= re_low_carry;
+      s3_im_sum_row <= im_sum_row;
+      s3_im_carry_row <= im_carry_row;
+      s3_im_low_carry <= im_low_carry;
+    end
+  end
+
+  // stage 4: rounded product into the butterfly sums
+  // P1 of a separation pair is left in s4_y0 by the first operation and is
+  // read back by the second, which always follows in the next cycle.
+  assign wide_addend_re = {{4{s3_addend_re[16]}}, s3_addend_re};
+  assign wide_addend_im = {{4{s3_addend_im[16]}}, s3_addend_im};
+
+  assign y0_left_re = wide_addend_re | ({21{s3_second}} & s4_y0_re);
+  assign y0_left_im = wide_addend_im | ({21{s3_second}} & s4_y0_im);
+  assign y1_left_re = {21{s3_forward}} & wide_addend_re;
+  assign y1_left_im = {21{s3_forward}} & wide_addend_im;
+  assign y1_product = s3_forward | s3_inverse;
+
+  product_adder y0_re_adder (
+    .left        (y0_left_re),
+    .sum_row     (s3_re_sum_row),
+    .carry_row   (s3_re_carry_row),
+    .low_carry   (s3_re_low_carry),
+    .use_product (~s3_inverse),
+    .subtract    (s3_second),
+    .result      (y0_re_sum)
+  );
+
+  product_adder y0_im_adder (
+    .left        (y0_left_im),
+    .sum_row     (s3_im_sum_row),
+    .carry_row   (s3_im_carry_row),
+    .low_carry   (s3_im_low_carry),
+    .use_product (~s3_inverse),
+    .subtract    (1'b0),
+    .result      (y0_im_sum)
+  );
+
+  product_adder y1_re_adder (
+    .left        (y1_left_re),
+    .sum_row     (s3_re_sum_row),
+    .carry_row   (s3_re_carry_row),
+    .low_carry   (s3_re_low_carry),
+    .use_product (y1_product),
+    .subtract    (s3_forward),
+    .result      (y1_re_sum)
+  );
+
+  product_adder y1_im_adder (
+    .left        (y1_left_im),
+    .sum_row     (s3_im_sum_row),
+    .carry_row   (s3_im_carry_row),
+    .low_carry   (s3_im_low_carry),
+    .use_product (y1_product),
+    .subtract    (s3_forward),
+    .result      (y1_im_sum)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    s4_mode <= s3_mode;
+    s4_shift <= s3_shift;
+    s4_y0_re <= y0_re_sum;
+    s4_y0_im <= y0_im_sum;
+    s4_y1_re <= y1_re_sum;
+    s4_y1_im <= y1_im_sum;
+  end
+
+  // stage 5: scheduled shift, rounding and saturation
+  // The inverse y1 was already rounded in the tree, so it is only truncated.
+  assign y1_round = s4_mode != INVERSE;
+
+  round_saturate y0_re_output (
+    .value  (s4_y0_re),
+    .shift  (s4_shift),
+    .round  (1'b1),
+    .result (y0_re)
+  );
+
+  round_saturate y0_im_output (
+    .value  (s4_y0_im),
+    .shift  (s4_shift),
+    .round  (1'b1),
+    .result (y0_im)
+  );
+
+  round_saturate y1_re_output (
+    .value  (s4_y1_re),
+    .shift  (s4_shift),
+    .round  (y1_round),
+    .result (y1_re)
+  );
+
+  round_saturate y1_im_output (
+    .value  (s4_y1_im),
+    .shift  (s4_shift),
+    .round  (y1_round),
+    .result (y1_im)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    y0 <= {y0_im, y0_re};
+    y1 <= {y1_im, y1_re};
+  end
+
+endmodule

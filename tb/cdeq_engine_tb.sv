@@ -1,0 +1,1665 @@
+module cdeq_engine_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SLOTS = 2;
+  localparam int MAX_BLOCKS = 16;
+  localparam int IN_BEATS = 256;
+  localparam int OUT_BEATS = 192;
+  localparam int COEF_WORDS = 2048;
+  localparam int MAX_ENTRIES = 64;
+  localparam int AXI_TIMEOUT = 4000;
+  localparam int FIRST_SWAP_MARGIN = 128;
+
+  localparam logic [13:0] ID_ADDRESS = 14'h0000;
+  localparam logic [13:0] CONTROL_ADDRESS = 14'h0004;
+  localparam logic [13:0] STATUS_ADDRESS = 14'h0008;
+  localparam logic [13:0] SCHEDULE_FWD_ADDRESS = 14'h000C;
+  localparam logic [13:0] SCHEDULE_INV_ADDRESS = 14'h0010;
+  localparam logic [13:0] BLOCKS_OUT_ADDRESS = 14'h0014;
+  localparam logic [13:0] DROPPED_ADDRESS = 14'h0018;
+  localparam logic [13:0] COEF_BASE = 14'h2000;
+
+  localparam logic [31:0] CONTROL_MASK = 32'h0000_0001;
+  localparam logic [31:0] SCHEDULE_FWD_MASK = 32'h000F_FFFF;
+  localparam logic [31:0] SCHEDULE_INV_MASK = 32'h0003_FFFF;
+  localparam logic [31:0] SCHEDULE_FWD_RESET = 32'h0001_1111;
+  localparam logic [31:0] SCHEDULE_INV_RESET = 32'h0001_5400;
+
+  localparam int TOGETHER = 0;
+  localparam int CORE_FIRST = 1;
+  localparam int CFG_FIRST = 2;
+  localparam int BY_CORE = 0;
+  localparam int BY_CFG = 1;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        cfg_clk = 1'b0;
+  logic        rst_n;
+  logic        cfg_rst_n;
+  logic        in_valid;
+  logic        in_ready;
+  logic        in_first;
+  logic [63:0] in_data;
+  logic        out_valid;
+  logic        out_ready;
+  logic        out_first;
+  logic [79:0] out_data;
+  logic [13:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [13:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  cdeq_engine dut (.*);
+
+  // run control
+  string test_name = "smoke";
+  int seed = 1;
+  bit failed = 0;
+  longint cycle = 0;
+  longint watchdog_cycles = 400000;
+  real period_ns = 0.914;
+  int butterflies = 0;
+
+  // reset tracking, sampled at the clock edges. these start from their declared
+  // values, which are set before any process runs, so a run with randomized
+  // variables sees no false clock edge or reset state at time zero.
+  int core_low_edges = 0;
+  bit core_quiet = 0;
+  longint core_release_edge = 0;
+  int cfg_low_edges = 0;
+  bit cfg_quiet = 0;
+
+  // case data, two slots
+  string case_name [SLOTS];
+  int case_blocks [SLOTS];
+  bit case_coefficients [SLOTS];
+  logic [63:0] in_memory [SLOTS * MAX_BLOCKS * IN_BEATS];
+  logic [79:0] out_memory [SLOTS * MAX_BLOCKS * OUT_BEATS];
+  logic [31:0] coefficient_memory [SLOTS * COEF_WORDS];
+  logic [31:0] settings_memory [SLOTS * MAX_BLOCKS * 3];
+  logic [31:0] meta_file [4];
+  logic [63:0] in_file [MAX_BLOCKS * IN_BEATS];
+  logic [79:0] out_file [MAX_BLOCKS * OUT_BEATS];
+  logic [31:0] coefficient_file [COEF_WORDS];
+  logic [31:0] settings_file [MAX_BLOCKS * 3];
+  int loaded_coefficients = -1;
+
+  // register and window shadows
+  logic [31:0] control_shadow = 32'h0;
+  logic [31:0] forward_shadow = SCHEDULE_FWD_RESET;
+  logic [31:0] inverse_shadow = SCHEDULE_INV_RESET;
+  logic [31:0] coefficient_shadow [COEF_WORDS];
+  logic [3:0] coefficient_known [COEF_WORDS];
+
+  // block plan, with position -1 for a cut block
+  int plan_slot [MAX_ENTRIES];
+  int plan_block [MAX_ENTRIES];
+  int plan_length [MAX_ENTRIES];
+  int plan_strays [MAX_ENTRIES];
+  int plan_sequence [MAX_ENTRIES];
+  int plan_count = 0;
+  int full_slot [MAX_ENTRIES];
+  int full_block [MAX_ENTRIES];
+  int full_count = 0;
+  bit first_seen [MAX_ENTRIES];
+  bit last_beat_sent [MAX_ENTRIES];
+  longint last_beat_edge [MAX_ENTRIES];
+
+  // source state
+  bit source_active = 0;
+  int source_index = 0;
+  int source_beat = 0;
+  bit source_fire = 0;
+  int gap_percent = 0;
+  int released = 0;
+  bit hold_last_beat = 0;
+  bit source_pause = 0;
+  longint beats_sent = 0;
+  bit waiting_first = 1;
+  bit partial_open = 0;
+  int dropped_expected = 0;
+  int frame_errors_expected = 0;
+
+  // sink state
+  bit stream_on = 0;
+  int ready_percent = 100;
+  longint stall_until = 0;
+  int expected [$];
+  int sink_beat = 0;
+  int blocks_received = 0;
+  int blocks_since_reset = 0;
+  longint first_edges [$];
+
+  // axi state
+  bit axi_on = 0;
+  bit write_busy = 0;
+  bit read_busy = 0;
+  bit write_accepted = 0;
+  longint write_accept_edge = 0;
+  longint read_accept_edge = 0;
+  bit read_accepted = 0;
+  int bready_percent = 100;
+  int rready_percent = 100;
+  bit stress_stop = 0;
+  int outcomes [2][2][3];
+
+  // clocks
+  /* verilator lint_off ZERODLY */
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      cfg_clk = !cfg_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    core_quiet <= rst_n ? (core_low_edges >= 4) : (core_low_edges >= 3);
+    if (rst_n) begin
+      core_low_edges <= 0;
+      if (core_low_edges > 0) begin
+        core_release_edge <= cycle + 1;
+      end
+    end else begin
+      core_low_edges <= core_low_edges + 1;
+    end
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog expired");
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_quiet <= cfg_rst_n ? (cfg_low_edges >= 4) : (cfg_low_edges >= 3);
+    if (cfg_rst_n) begin
+      cfg_low_edges <= 0;
+    end else begin
+      cfg_low_edges <= cfg_low_edges + 1;
+    end
+  end
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+    end
+    $finish;
+  endtask
+
+  function automatic bit chance(input int percent);
+    return $urandom_range(99, 0) < percent;
+  endfunction
+
+  function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] result;
+    for (int i = 0; i < 4; i++) begin
+      result[8 * i +: 8] = strobe[i] ? data[8 * i +: 8] : old[8 * i +: 8];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] byte_mask(input logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // the next clk falling edge before a cfg_clk rising edge
+  task automatic cfg_tick();
+    @(negedge clk);
+    while (cfg_clk) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic cfg_align();
+    while (cfg_clk) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // case files
+  task automatic load_case(input int slot, input string name);
+    string path;
+    path = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 4; i++) begin
+      meta_file[i] = 32'hFFFF_FFFF;
+    end
+    $readmemh({path, "meta.hex"}, meta_file);
+    if (meta_file[0] < 1 || meta_file[0] > MAX_BLOCKS || meta_file[1] > 1 || meta_file[2] != meta_file[0]) begin
+      fail($sformatf("case %s has a bad meta.hex", name));
+    end
+    $readmemh({path, "in.hex"}, in_file);
+    $readmemh({path, "out.hex"}, out_file);
+    $readmemh({path, "coef.hex"}, coefficient_file);
+    $readmemh({path, "settings.hex"}, settings_file);
+    case_name[slot] = name;
+    case_blocks[slot] = int'(meta_file[0]);
+    case_coefficients[slot] = meta_file[1][0];
+    for (int i = 0; i < MAX_BLOCKS * IN_BEATS; i++) begin
+      in_memory[slot * MAX_BLOCKS * IN_BEATS + i] = in_file[i];
+    end
+    for (int i = 0; i < MAX_BLOCKS * OUT_BEATS; i++) begin
+      out_memory[slot * MAX_BLOCKS * OUT_BEATS + i] = out_file[i];
+    end
+    for (int i = 0; i < COEF_WORDS; i++) begin
+      coefficient_memory[slot * COEF_WORDS + i] = coefficient_file[i];
+    end
+    for (int i = 0; i < MAX_BLOCKS * 3; i++) begin
+      settings_memory[slot * MAX_BLOCKS * 3 + i] = settings_file[i];
+    end
+    if (loaded_coefficients == slot) begin
+      loaded_coefficients = -1;
+    end
+  endtask
+
+  function automatic logic [31:0] block_setting(input int slot, input int block, input int index);
+    logic [31:0] value;
+    value = settings_memory[(slot * MAX_BLOCKS + block) * 3 + index];
+    if (index == 0 && !case_coefficients[slot]) begin
+      value[0] = 1'b1;
+    end
+    return value;
+  endfunction
+
+  // input source
+  task automatic source_next(output logic offer, output logic first, output logic [63:0] data);
+    int entry;
+    int beat;
+    offer = 0;
+    first = 0;
+    data = in_data;
+    if (!source_active || source_index >= plan_count) begin
+      return;
+    end
+    if (gap_percent > 0 && chance(gap_percent)) begin
+      return;
+    end
+    if (source_pause && source_beat == 0) begin
+      return;
+    end
+    entry = source_index;
+    if (source_beat < plan_strays[entry]) begin
+      offer = 1;
+      data = {$urandom, $urandom};
+      return;
+    end
+    beat = source_beat - plan_strays[entry];
+    if (plan_sequence[entry] >= 0 && beat == IN_BEATS - 1 && (plan_sequence[entry] >= released || hold_last_beat)) begin
+      return;
+    end
+    offer = 1;
+    first = beat == 0;
+    data = in_memory[(plan_slot[entry] * MAX_BLOCKS + plan_block[entry]) * IN_BEATS + beat];
+  endtask
+
+  task automatic source_account();
+    int entry;
+    int position;
+    entry = source_index;
+    position = plan_sequence[entry];
+    beats_sent++;
+    if (in_first) begin
+      if (partial_open) begin
+        frame_errors_expected++;
+      end
+      partial_open = 0;
+      waiting_first = 0;
+      if (position >= 0) begin
+        expected.push_back(position);
+      end
+    end else if (waiting_first) begin
+      dropped_expected++;
+    end
+    source_beat++;
+    if (source_beat == plan_strays[entry] + plan_length[entry]) begin
+      if (position >= 0) begin
+        waiting_first = 1;
+        last_beat_sent[position] = 1;
+        last_beat_edge[position] = cycle + 1;
+      end else begin
+        partial_open = 1;
+      end
+      source_index++;
+      source_beat = 0;
+    end
+  endtask
+
+  initial begin : source
+    logic offer;
+    logic first;
+    logic [63:0] data;
+    in_valid = 0;
+    in_first = 0;
+    in_data = '0;
+    forever begin
+      @(negedge clk);
+      if (source_fire) begin
+        source_account();
+      end
+      if (!in_valid || source_fire) begin
+        source_next(offer, first, data);
+        in_valid = offer;
+        in_first = first;
+        in_data = data;
+      end
+      source_fire = in_valid && in_ready;
+    end
+  end
+
+  // output sink and checker
+  task automatic sink_take();
+    int position;
+    int slot;
+    int block;
+    logic [79:0] want;
+    if (expected.size() == 0) begin
+      fail($sformatf("output beat %h with no block expected", out_data));
+      return;
+    end
+    position = expected[0];
+    slot = full_slot[position];
+    block = full_block[position];
+    want = out_memory[(slot * MAX_BLOCKS + block) * OUT_BEATS + sink_beat];
+    if (out_first !== (sink_beat == 0)) begin
+      fail($sformatf("out_first %b on beat %0d of %s block %0d", out_first, sink_beat, case_name[slot], block));
+    end
+    if (out_data !== want) begin
+      fail($sformatf("%s block %0d beat %0d: expected %h, got %h", case_name[slot], block, sink_beat, want, out_data));
+    end
+    if (sink_beat == 0) begin
+      first_seen[position] = 1;
+      first_edges.push_back(cycle + 1);
+    end
+    sink_beat++;
+    if (sink_beat == OUT_BEATS) begin
+      void'(expected.pop_front());
+      sink_beat = 0;
+      blocks_received++;
+      blocks_since_reset++;
+    end
+  endtask
+
+  initial begin : sink
+    bit held;
+    logic held_first;
+    logic [79:0] held_data;
+    held = 0;
+    held_first = 0;
+    held_data = '0;
+    out_ready = 0;
+    forever begin
+      @(negedge clk);
+      if (core_quiet && (out_valid || in_ready)) begin
+        fail("in_ready or out_valid high while rst_n is asserted");
+      end
+      if (held && core_low_edges == 0 && !core_quiet) begin
+        if (!out_valid || out_first !== held_first || out_data !== held_data) begin
+          fail("output beat changed before it was taken");
+        end
+      end
+      out_ready = stream_on && cycle >= stall_until && chance(ready_percent);
+      if (stream_on && out_valid && out_ready) begin
+        sink_take();
+      end
+      held = stream_on && out_valid && !out_ready;
+      held_first = out_first;
+      held_data = out_data;
+    end
+  end
+
+  // axi protocol watch, just after each cfg_clk edge
+  always @(negedge clk) begin
+    if (cfg_clk) begin
+      if (cfg_quiet && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)) begin
+        fail("axi ready or response high while cfg_rst_n is asserted");
+      end
+      if (axi_on && !cfg_quiet && s_axi_bvalid && !write_accepted) begin
+        fail("write response with no write outstanding");
+      end
+      if (axi_on && !cfg_quiet && s_axi_rvalid && !read_accepted) begin
+        fail("read response with no read outstanding");
+      end
+    end
+  end
+
+  function automatic bit window_address(input logic [13:0] address);
+    return address >= COEF_BASE;
+  endfunction
+
+  // ready is registered behind pin registers, so a window access offered before
+  // rst_n took hold may still be taken in its first cycles. once the core is held
+  // in reset with the ready low, nothing may be taken until two cycles after release.
+  task automatic check_window_accept(input logic [13:0] address, input bit held_off, input longint edge_number);
+    if (window_address(address) && held_off && (core_quiet || edge_number < core_release_edge + 2)) begin
+      fail($sformatf("window access %h accepted at edge %0d while the core is inactive", address, edge_number));
+    end
+  endtask
+
+  // axi master
+  task automatic axi_write(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input bit abortable, output bit answered, output logic [1:0] response);
+    int waited;
+    bit taken;
+    bit held;
+    bit held_off;
+    logic [1:0] held_response;
+    while (write_busy) begin
+      @(negedge clk);
+    end
+    write_busy = 1;
+    cfg_align();
+    answered = 0;
+    response = 2'b11;
+    write_accept_edge = -1;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    taken = 0;
+    waited = 0;
+    held_off = core_quiet;
+    forever begin
+      if (s_axi_awready !== s_axi_wready) begin
+        fail("awready and wready differ");
+      end
+      if (s_axi_awready && s_axi_wready) begin
+        taken = 1;
+        write_accept_edge = cycle + 1;
+        write_accepted = 1;
+        check_window_accept(address, held_off, write_accept_edge);
+        break;
+      end
+      held_off = held_off || core_quiet;
+      if (abortable && !cfg_rst_n) begin
+        break;
+      end
+      cfg_tick();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write to %h not accepted", address));
+      end
+    end
+    if (taken) begin
+      cfg_tick();
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    if (!taken) begin
+      write_busy = 0;
+      return;
+    end
+
+    // response
+    waited = 0;
+    held = 0;
+    held_response = 2'b00;
+    forever begin
+      if (held && cfg_low_edges == 0 && !cfg_quiet && (!s_axi_bvalid || s_axi_bresp !== held_response)) begin
+        fail("write response changed before it was taken");
+      end
+      s_axi_bready = chance(bready_percent);
+      if (s_axi_bvalid && s_axi_bready) begin
+        answered = 1;
+        response = s_axi_bresp;
+        write_accepted = 0;
+        break;
+      end
+      if (abortable && cfg_quiet) begin
+        write_accepted = 0;
+        break;
+      end
+      held = s_axi_bvalid;
+      held_response = s_axi_bresp;
+      cfg_tick();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no response to the write to %h", address));
+      end
+    end
+    cfg_tick();
+    s_axi_bready = 0;
+    write_busy = 0;
+  endtask
+
+  task automatic axi_read(input logic [13:0] address, input bit abortable, output bit answered,
+                          output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    bit taken;
+    bit held;
+    bit held_off;
+    logic [1:0] held_response;
+    logic [31:0] held_data;
+    while (read_busy) begin
+      @(negedge clk);
+    end
+    read_busy = 1;
+    cfg_align();
+    answered = 0;
+    data = '0;
+    response = 2'b11;
+    read_accept_edge = -1;
+    s_axi_araddr = address;
+    s_axi_arvalid = 1;
+    taken = 0;
+    waited = 0;
+    held_off = core_quiet;
+    forever begin
+      if (s_axi_arready) begin
+        taken = 1;
+        read_accept_edge = cycle + 1;
+        read_accepted = 1;
+        check_window_accept(address, held_off, read_accept_edge);
+        break;
+      end
+      held_off = held_off || core_quiet;
+      if (abortable && !cfg_rst_n) begin
+        break;
+      end
+      cfg_tick();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of %h not accepted", address));
+      end
+    end
+    if (taken) begin
+      cfg_tick();
+    end
+    s_axi_arvalid = 0;
+    if (!taken) begin
+      read_busy = 0;
+      return;
+    end
+
+    // response
+    waited = 0;
+    held = 0;
+    held_response = 2'b00;
+    held_data = '0;
+    forever begin
+      if (held && cfg_low_edges == 0 && !cfg_quiet
+          && (!s_axi_rvalid || s_axi_rresp !== held_response || s_axi_rdata !== held_data)) begin
+        fail("read response changed before it was taken");
+      end
+      s_axi_rready = chance(rready_percent);
+      if (s_axi_rvalid && s_axi_rready) begin
+        answered = 1;
+        response = s_axi_rresp;
+        data = s_axi_rdata;
+        read_accepted = 0;
+        break;
+      end
+      if (abortable && cfg_quiet) begin
+        read_accepted = 0;
+        break;
+      end
+      held = s_axi_rvalid;
+      held_response = s_axi_rresp;
+      held_data = s_axi_rdata;
+      cfg_tick();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no response to the read of %h", address));
+      end
+    end
+    cfg_tick();
+    s_axi_rready = 0;
+    read_busy = 0;
+  endtask
+
+  task automatic write_expect(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] want);
+    bit answered;
+    logic [1:0] response;
+    axi_write(address, data, strobe, 0, answered, response);
+    if (!answered || response !== want) begin
+      fail($sformatf("write to %h answered %b, expected %b", address, response, want));
+    end
+  endtask
+
+  task automatic read_expect(input logic [13:0] address, input logic [1:0] want, output logic [31:0] data);
+    bit answered;
+    logic [1:0] response;
+    axi_read(address, 0, answered, data, response);
+    if (!answered || response !== want) begin
+      fail($sformatf("read of %h answered %b, expected %b", address, response, want));
+    end
+  endtask
+
+  task automatic register_write(input logic [13:0] address, input logic [31:0] data);
+    write_expect(address, data, 4'hF, OKAY);
+  endtask
+
+  task automatic register_check(input logic [13:0] address, input logic [31:0] want);
+    logic [31:0] data;
+    read_expect(address, OKAY, data);
+    if (data !== want) begin
+      fail($sformatf("register %h reads %h, expected %h", address, data, want));
+    end
+  endtask
+
+  task automatic register_read(input logic [13:0] address, output logic [31:0] data);
+    read_expect(address, OKAY, data);
+  endtask
+
+  // coefficient window
+  task automatic window_write(input int word, input logic [31:0] data, input logic [3:0] strobe);
+    write_expect(COEF_BASE + 14'(word * 4), data, strobe, OKAY);
+    coefficient_shadow[word] = merge(coefficient_shadow[word], data, strobe);
+    coefficient_known[word] = coefficient_known[word] | strobe;
+    if (loaded_coefficients >= 0 && coefficient_shadow[word] !== coefficient_memory[loaded_coefficients * COEF_WORDS + word]) begin
+      loaded_coefficients = -1;
+    end
+  endtask
+
+  task automatic window_compare(input int word, input logic [31:0] data, input logic [31:0] want, input logic [3:0] known);
+    logic [31:0] mask;
+    mask = byte_mask(known);
+    if ((data & mask) !== (want & mask)) begin
+      fail($sformatf("coefficient word %0d reads %h, expected %h under mask %h", word, data, want, mask));
+    end
+  endtask
+
+  task automatic window_check(input int word);
+    logic [31:0] data;
+    read_expect(COEF_BASE + 14'(word * 4), OKAY, data);
+    window_compare(word, data, coefficient_shadow[word], coefficient_known[word]);
+  endtask
+
+  task automatic load_coefficients(input int slot);
+    if (!case_coefficients[slot] || loaded_coefficients == slot) begin
+      return;
+    end
+    for (int word = 0; word < COEF_WORDS; word++) begin
+      window_write(word, coefficient_memory[slot * COEF_WORDS + word], 4'hF);
+    end
+    for (int i = 0; i < 8; i++) begin
+      window_check(int'($urandom_range(COEF_WORDS - 1, 0)));
+    end
+    loaded_coefficients = slot;
+  endtask
+
+  // settings registers
+  task automatic apply_settings(input logic [31:0] control, input logic [31:0] forward, input logic [31:0] inverse);
+    if ((control & CONTROL_MASK) !== control_shadow) begin
+      register_write(CONTROL_ADDRESS, control);
+      control_shadow = control & CONTROL_MASK;
+    end
+    if ((forward & SCHEDULE_FWD_MASK) !== forward_shadow) begin
+      register_write(SCHEDULE_FWD_ADDRESS, forward);
+      forward_shadow = forward & SCHEDULE_FWD_MASK;
+    end
+    if ((inverse & SCHEDULE_INV_MASK) !== inverse_shadow) begin
+      register_write(SCHEDULE_INV_ADDRESS, inverse);
+      inverse_shadow = inverse & SCHEDULE_INV_MASK;
+    end
+  endtask
+
+  function automatic bit settings_differ(input int position);
+    logic [31:0] control;
+    logic [31:0] forward;
+    logic [31:0] inverse;
+    control = block_setting(full_slot[position], full_block[position], 0);
+    forward = block_setting(full_slot[position], full_block[position], 1);
+    inverse = block_setting(full_slot[position], full_block[position], 2);
+    return (control & CONTROL_MASK) !== control_shadow || (forward & SCHEDULE_FWD_MASK) !== forward_shadow
+           || (inverse & SCHEDULE_INV_MASK) !== inverse_shadow;
+  endfunction
+
+  task automatic apply_block_settings(input int position);
+    apply_settings(block_setting(full_slot[position], full_block[position], 0),
+                   block_setting(full_slot[position], full_block[position], 1),
+                   block_setting(full_slot[position], full_block[position], 2));
+  endtask
+
+  task automatic check_settings_registers();
+    register_check(CONTROL_ADDRESS, control_shadow);
+    register_check(SCHEDULE_FWD_ADDRESS, forward_shadow);
+    register_check(SCHEDULE_INV_ADDRESS, inverse_shadow);
+  endtask
+
+  task automatic check_reset_registers();
+    register_check(CONTROL_ADDRESS, 32'h0);
+    register_check(SCHEDULE_FWD_ADDRESS, SCHEDULE_FWD_RESET);
+    register_check(SCHEDULE_INV_ADDRESS, SCHEDULE_INV_RESET);
+  endtask
+
+  // resets
+  task automatic core_reset(input int length);
+    rst_n = 0;
+    wait_cycles(length);
+    rst_n = 1;
+    expected.delete();
+    sink_beat = 0;
+    waiting_first = 1;
+    partial_open = 0;
+    dropped_expected = 0;
+    frame_errors_expected = 0;
+    blocks_since_reset = 0;
+  endtask
+
+  task automatic cfg_reset(input int length);
+    cfg_align();
+    cfg_rst_n = 0;
+    repeat (length) begin
+      cfg_tick();
+    end
+    cfg_rst_n = 1;
+    control_shadow = 32'h0;
+    forward_shadow = SCHEDULE_FWD_RESET;
+    inverse_shadow = SCHEDULE_INV_RESET;
+  endtask
+
+  task automatic wait_core_active();
+    logic [31:0] status;
+    for (int i = 0; i < 100; i++) begin
+      register_read(STATUS_ADDRESS, status);
+      if (status[0]) begin
+        return;
+      end
+    end
+    fail("STATUS.CORE_ACTIVE stays 0 after rst_n");
+  endtask
+
+  // plan and play
+  task automatic plan_clear();
+    plan_count = 0;
+    full_count = 0;
+  endtask
+
+  task automatic plan_add(input int slot, input int block, input int length, input int strays);
+    plan_slot[plan_count] = slot;
+    plan_block[plan_count] = block;
+    plan_length[plan_count] = length;
+    plan_strays[plan_count] = strays;
+    if (length == IN_BEATS) begin
+      plan_sequence[plan_count] = full_count;
+      full_slot[full_count] = slot;
+      full_block[full_count] = block;
+      full_count++;
+    end else begin
+      plan_sequence[plan_count] = -1;
+    end
+    plan_count++;
+  endtask
+
+  task automatic plan_blocks(input int slot, input int count);
+    for (int n = 0; n < count; n++) begin
+      plan_add(slot, n % case_blocks[slot], IN_BEATS, 0);
+    end
+  endtask
+
+  task automatic wait_first_seen(input int position);
+    longint start;
+    start = cycle;
+    while (!first_seen[position]) begin
+      @(negedge clk);
+      if (cycle - start > 40000) begin
+        fail($sformatf("block %0d of the plan never came out", position));
+      end
+    end
+  endtask
+
+  task automatic wait_last_beat(input int position);
+    while (!last_beat_sent[position]) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // a block starts computing at the swap after its last beat, and block n-2
+  // leaving shows that block n-1 has swapped in. block 1 has no such witness, so
+  // the first swap is taken to follow the last beat of block 0 within the margin.
+  task automatic settings_window(input int position, input int delay_max);
+    if (position >= 2) begin
+      wait_first_seen(position - 2);
+    end else if (position == 1) begin
+      wait_last_beat(0);
+      while (cycle < last_beat_edge[0] + longint'(FIRST_SWAP_MARGIN)) begin
+        @(negedge clk);
+      end
+    end
+    if (delay_max > 0) begin
+      wait_cycles(int'($urandom_range(delay_max, 0)));
+    end
+  endtask
+
+  task automatic cfg_reset_in_flight(input int position);
+    int completed;
+    int started;
+    logic [31:0] data;
+    completed = blocks_since_reset;
+    $display("cfg_rst_n before block %0d of the plan, cycle %0d", position, cycle);
+    cfg_reset(4);
+    fork
+      register_check(CONTROL_ADDRESS, 32'h0);
+      begin
+        register_write(SCHEDULE_INV_ADDRESS, block_setting(full_slot[position], full_block[position], 2));
+        inverse_shadow = block_setting(full_slot[position], full_block[position], 2) & SCHEDULE_INV_MASK;
+      end
+    join
+    register_check(SCHEDULE_FWD_ADDRESS, SCHEDULE_FWD_RESET);
+    register_check(ID_ADDRESS, {24'hCDE001, 8'(butterflies)});
+    register_check(DROPPED_ADDRESS, {16'(frame_errors_expected), 16'(dropped_expected)});
+    register_read(BLOCKS_OUT_ADDRESS, data);
+    started = blocks_since_reset + (sink_beat > 0 ? 1 : 0);
+    if (int'(data) < completed || int'(data) > started) begin
+      fail($sformatf("BLOCKS_OUT reads %0d after cfg_rst_n, expected %0d to %0d", data, completed, started));
+    end
+    register_read(STATUS_ADDRESS, data);
+    if (!data[0]) begin
+      fail("STATUS.CORE_ACTIVE is 0 after cfg_rst_n alone");
+    end
+  endtask
+
+  task automatic write_settings_loop(input int delay_max, input bit [MAX_ENTRIES-1:0] cfg_resets);
+    for (int n = 0; n < full_count; n++) begin
+      if (settings_differ(n) || cfg_resets[n]) begin
+        settings_window(n, delay_max);
+        if (cfg_resets[n]) begin
+          cfg_reset_in_flight(n);
+        end
+        apply_block_settings(n);
+      end
+      released = n + 1;
+    end
+  endtask
+
+  task automatic wait_idle();
+    longint last_progress;
+    longint last_beats;
+    int last_received;
+    last_progress = cycle;
+    last_beats = beats_sent;
+    last_received = blocks_received * OUT_BEATS + sink_beat;
+    while ((source_active && source_index < plan_count) || in_valid || expected.size() > 0) begin
+      @(negedge clk);
+      if (beats_sent != last_beats || blocks_received * OUT_BEATS + sink_beat != last_received) begin
+        last_progress = cycle;
+        last_beats = beats_sent;
+        last_received = blocks_received * OUT_BEATS + sink_beat;
+      end
+      if (cycle - last_progress > 20000) begin
+        fail($sformatf("traffic stopped with %0d blocks outstanding", expected.size()));
+      end
+    end
+    source_active = 0;
+  endtask
+
+  task automatic play(input int delay_max, input bit [MAX_ENTRIES-1:0] cfg_resets);
+    for (int n = 0; n < MAX_ENTRIES; n++) begin
+      first_seen[n] = 0;
+      last_beat_sent[n] = 0;
+      last_beat_edge[n] = 0;
+    end
+    for (int e = 0; e < plan_count; e++) begin
+      if (plan_sequence[e] >= 0) begin
+        load_coefficients(plan_slot[e]);
+      end
+    end
+    released = 0;
+    source_index = 0;
+    source_beat = 0;
+    source_active = 1;
+    write_settings_loop(delay_max, cfg_resets);
+    wait_idle();
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] status;
+    wait_cycles(32);
+    for (int i = 0; i < 16; i++) begin
+      register_read(STATUS_ADDRESS, status);
+      if (status == 32'h1) begin
+        break;
+      end
+    end
+    if (status !== 32'h1) begin
+      fail($sformatf("STATUS reads %h when idle, expected 00000001", status));
+    end
+    register_check(BLOCKS_OUT_ADDRESS, blocks_since_reset);
+    register_check(DROPPED_ADDRESS, {16'(frame_errors_expected), 16'(dropped_expected)});
+    check_settings_registers();
+  endtask
+
+  task automatic read_id();
+    logic [31:0] id;
+    register_read(ID_ADDRESS, id);
+    if (id[31:8] !== 24'hCDE001 || (id[7:0] != 8'd2 && id[7:0] != 8'd4)) begin
+      fail($sformatf("ID reads %h", id));
+    end
+    butterflies = int'(id[7:0]);
+  endtask
+
+  // runs
+  task automatic test_blocks(input string name);
+    load_case(0, name);
+    plan_clear();
+    plan_blocks(0, case_blocks[0]);
+    play(0, '0);
+    final_checks();
+  endtask
+
+  task automatic test_workload();
+    longint longest;
+    int limit;
+    realtime start_ns;
+    realtime end_ns;
+    load_case(0, "workload");
+    plan_clear();
+    plan_blocks(0, case_blocks[0]);
+    load_coefficients(0);
+    first_edges.delete();
+    start_ns = $realtime;
+    play(0, '0);
+    end_ns = $realtime;
+    longest = 0;
+    for (int i = 1; i < first_edges.size(); i++) begin
+      if (first_edges[i] - first_edges[i - 1] > longest) begin
+        longest = first_edges[i] - first_edges[i - 1];
+      end
+    end
+    limit = 11264 / butterflies + 256;
+    $display("FIGURE block_cycles %0d", longest);
+    $display("FIGURE butterflies %0d", butterflies);
+    $display("FIGURE traffic_start_ns %0d", longint'(start_ns));
+    $display("FIGURE traffic_end_ns %0d", longint'(end_ns));
+    if (first_edges.size() < 2 || longest > longint'(limit)) begin
+      fail($sformatf("block interval %0d cycles, limit %0d", longest, limit));
+    end
+    final_checks();
+  endtask
+
+  task automatic stall_output(input int delay, input int length);
+    wait_cycles(delay);
+    stall_until = cycle + longint'(length);
+    wait_cycles(length - 1);
+    if (in_valid && in_ready) begin
+      fail($sformatf("input still taken after %0d cycles of out_ready low", length));
+    end
+  endtask
+
+  task automatic test_backpressure();
+    load_case(0, "bypass");
+    load_case(1, "smoke");
+    gap_percent = int'($urandom_range(40, 10));
+    ready_percent = int'($urandom_range(80, 30));
+    bready_percent = 60;
+    rready_percent = 60;
+
+    // strays, a cut block and a long output stall
+    plan_clear();
+    plan_add(0, 0, IN_BEATS, int'($urandom_range(6, 1)));
+    plan_add(0, 1, IN_BEATS, 0);
+    plan_add(0, 0, IN_BEATS, int'($urandom_range(9, 1)));
+    plan_add(0, 1, int'($urandom_range(IN_BEATS - 1, 1)), 0);
+    plan_add(0, 1, IN_BEATS, 0);
+    plan_add(0, 0, IN_BEATS, 0);
+    plan_add(0, 1, IN_BEATS, 0);
+    fork
+      play(0, '0);
+      stall_output(int'($urandom_range(6000, 2000)), 5000);
+    join
+
+    plan_clear();
+    plan_add(1, 0, IN_BEATS, int'($urandom_range(3, 1)));
+    plan_add(1, 1, IN_BEATS, 0);
+    plan_add(1, 0, IN_BEATS, 0);
+    play(0, '0);
+    final_checks();
+  endtask
+
+  task automatic register_tests();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [3:0] strobe;
+    logic [13:0] address;
+
+    // reset values
+    register_check(ID_ADDRESS, {24'hCDE001, 8'(butterflies)});
+    check_reset_registers();
+    register_check(STATUS_ADDRESS, 32'h1);
+    register_check(BLOCKS_OUT_ADDRESS, 32'h0);
+    register_check(DROPPED_ADDRESS, 32'h0);
+
+    // read and write with strobes
+    register_write(CONTROL_ADDRESS, 32'hFFFF_FFFF);
+    register_check(CONTROL_ADDRESS, 32'h1);
+    write_expect(CONTROL_ADDRESS, 32'h0, 4'hE, OKAY);
+    register_check(CONTROL_ADDRESS, 32'h1);
+    write_expect(CONTROL_ADDRESS, 32'h0, 4'h1, OKAY);
+    register_check(CONTROL_ADDRESS, 32'h0);
+    register_write(SCHEDULE_FWD_ADDRESS, 32'hFFFF_FFFF);
+    register_check(SCHEDULE_FWD_ADDRESS, SCHEDULE_FWD_MASK);
+    register_write(SCHEDULE_INV_ADDRESS, 32'hFFFF_FFFF);
+    register_check(SCHEDULE_INV_ADDRESS, SCHEDULE_INV_MASK);
+    forward_shadow = SCHEDULE_FWD_MASK;
+    inverse_shadow = SCHEDULE_INV_MASK;
+    for (int i = 0; i < 12; i++) begin
+      value = $urandom;
+      strobe = 4'($urandom_range(15, 0));
+      address = i % 2 == 0 ? SCHEDULE_FWD_ADDRESS : SCHEDULE_INV_ADDRESS;
+      write_expect(address, value, strobe, OKAY);
+      if (i % 2 == 0) begin
+        forward_shadow = merge(forward_shadow, value, strobe) & SCHEDULE_FWD_MASK;
+        register_check(address, forward_shadow);
+      end else begin
+        inverse_shadow = merge(inverse_shadow, value, strobe) & SCHEDULE_INV_MASK;
+        register_check(address, inverse_shadow);
+      end
+    end
+
+    // read-only registers ignore writes
+    register_write(ID_ADDRESS, 32'h0);
+    register_write(STATUS_ADDRESS, 32'hFFFF_FFFF);
+    register_write(BLOCKS_OUT_ADDRESS, 32'h1234_5678);
+    register_write(DROPPED_ADDRESS, 32'hFFFF_FFFF);
+    register_check(ID_ADDRESS, {24'hCDE001, 8'(butterflies)});
+    register_check(STATUS_ADDRESS, 32'h1);
+    register_check(BLOCKS_OUT_ADDRESS, 32'h0);
+    register_check(DROPPED_ADDRESS, 32'h0);
+
+    // address bits 1:0 are ignored
+    register_check(14'h0003, {24'hCDE001, 8'(butterflies)});
+    register_write(14'h0006, 32'h1);
+    register_check(14'h0005, 32'h1);
+    control_shadow = 32'h1;
+
+    // unmapped addresses
+    for (int i = 0; i < 10; i++) begin
+      case (i)
+        0: address = 14'h001C;
+        1: address = 14'h0020;
+        2: address = 14'h1FFC;
+        3: address = 14'h1FFF;
+        default: address = 14'($urandom_range(14'h1FFF, 14'h001C));
+      endcase
+      read_expect(address, SLVERR, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("unmapped read of %h returns %h", address, data));
+      end
+      write_expect(address, $urandom, 4'hF, SLVERR);
+    end
+    check_settings_registers();
+    apply_settings(32'h0, SCHEDULE_FWD_RESET, SCHEDULE_INV_RESET);
+    check_reset_registers();
+  endtask
+
+  task automatic window_simultaneous(input int word);
+    logic [31:0] value;
+    logic [3:0] strobe;
+    logic [31:0] old;
+    logic [3:0] known;
+    logic [31:0] data;
+    bit write_answered;
+    bit read_answered;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    value = $urandom;
+    strobe = 4'($urandom_range(15, 1));
+    old = coefficient_shadow[word];
+    known = coefficient_known[word];
+    fork
+      axi_write(COEF_BASE + 14'(word * 4), value, strobe, 0, write_answered, write_response);
+      axi_read(COEF_BASE + 14'(word * 4), 0, read_answered, data, read_response);
+    join
+    if (!write_answered || !read_answered || write_response !== OKAY || read_response !== OKAY) begin
+      fail($sformatf("window write and read of word %0d answered %b and %b", word, write_response, read_response));
+    end
+    coefficient_shadow[word] = merge(old, value, strobe);
+    coefficient_known[word] = known | strobe;
+    loaded_coefficients = -1;
+    if (read_accept_edge < write_accept_edge) begin
+      window_compare(word, data, old, known);
+    end else begin
+      window_compare(word, data, coefficient_shadow[word], coefficient_known[word]);
+    end
+  endtask
+
+  // identity writes keep the loaded set, and their unselected bytes carry noise
+  task automatic window_stress(input bit identity);
+    int word;
+    int operation;
+    logic [3:0] strobe;
+    while (!stress_stop) begin
+      word = int'($urandom_range(COEF_WORDS - 1, 0));
+      operation = int'($urandom_range(3, 0));
+      strobe = 4'($urandom_range(15, 1));
+      if (identity && coefficient_known[word] != 4'hF) begin
+        operation = 2;
+      end
+      case (operation)
+        0, 1: begin
+          if (identity) begin
+            window_write(word, merge($urandom, coefficient_shadow[word], strobe), strobe);
+          end else begin
+            window_write(word, $urandom, strobe);
+          end
+        end
+        2: window_check(word);
+        default: begin
+          if (identity) begin
+            window_check(word);
+          end else begin
+            window_simultaneous(word);
+          end
+        end
+      endcase
+    end
+  endtask
+
+  task automatic check_busy_during(input int position);
+    logic [31:0] status;
+    wait_last_beat(position);
+    register_read(STATUS_ADDRESS, status);
+    if (status[1:0] !== 2'b11) begin
+      fail($sformatf("STATUS reads %h while a block is held", status));
+    end
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    int word;
+    int lane_word;
+    logic [31:0] value;
+    bit answered;
+    logic [1:0] response;
+
+    load_case(0, "bypass");
+    load_case(1, "smoke");
+    register_tests();
+
+    // window words and lanes
+    for (int i = 0; i < 8; i++) begin
+      word = int'($urandom_range(COEF_WORDS - 1, 0));
+      window_write(word, $urandom, 4'hF);
+    end
+    window_write(0, $urandom, 4'hF);
+    window_write(COEF_WORDS - 1, $urandom, 4'hF);
+    window_check(0);
+    window_check(COEF_WORDS - 1);
+    word = 4 * int'($urandom_range(511, 0));
+    for (int lane = 0; lane < 4; lane++) begin
+      window_write(word + lane, $urandom, 4'hF);
+    end
+    for (int strobe = 1; strobe < 16; strobe++) begin
+      lane_word = word + int'($urandom_range(3, 0));
+      window_write(lane_word, $urandom, 4'(strobe));
+      for (int lane = 0; lane < 4; lane++) begin
+        window_check(word + lane);
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      window_simultaneous(word + int'($urandom_range(3, 0)));
+    end
+
+    // long core reset with a window write held off
+    register_write(CONTROL_ADDRESS, 32'h1);
+    control_shadow = 32'h1;
+    fork
+      core_reset(40);
+      begin
+        wait_cycles(8);
+        register_read(STATUS_ADDRESS, data);
+        if (data[0] !== 1'b0) begin
+          fail($sformatf("STATUS reads %h during rst_n", data));
+        end
+        value = $urandom;
+        axi_write(COEF_BASE + 14'(word * 4), value, 4'hF, 0, answered, response);
+        if (!answered || response !== OKAY) begin
+          fail($sformatf("window write after rst_n answered %b", response));
+        end
+        coefficient_shadow[word] = value;
+        loaded_coefficients = -1;
+      end
+    join
+    window_check(word);
+    register_check(STATUS_ADDRESS, 32'h1);
+    check_settings_registers();
+
+    // traffic with bypass against random window traffic
+    bready_percent = 70;
+    rready_percent = 70;
+    plan_clear();
+    plan_blocks(0, 4);
+    stress_stop = 0;
+    fork
+      begin
+        play(0, '0);
+        stress_stop = 1;
+      end
+      window_stress(0);
+      check_busy_during(1);
+    join
+
+    // coefficient traffic against identity writes
+    plan_clear();
+    plan_blocks(1, 4);
+    load_coefficients(1);
+    stress_stop = 0;
+    fork
+      begin
+        play(0, '0);
+        stress_stop = 1;
+      end
+      window_stress(1);
+    join
+    bready_percent = 100;
+    rready_percent = 100;
+    final_checks();
+  endtask
+
+  task automatic test_schedule();
+    load_case(0, "schedule");
+    load_case(1, "saturation");
+    plan_clear();
+    plan_blocks(0, case_blocks[0]);
+    plan_add(0, 0, IN_BEATS, 0);
+    play(2500, '0);
+    plan_clear();
+    plan_blocks(1, case_blocks[1]);
+    play(2500, '0);
+    final_checks();
+  endtask
+
+  // window accesses held over an 8-cycle rst_n, and accesses in the first cycle after it
+  task automatic core_reset_in_traffic(input int round);
+    int word;
+    bit window_done;
+    bit at_boundary;
+    bit answered;
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    word = int'($urandom_range(COEF_WORDS - 1, 0));
+    strobe = 4'($urandom_range(15, 1));
+    at_boundary = round % 4 == 3;
+    window_done = at_boundary;
+
+    // the first beat of the next block waits out the reset
+    if (at_boundary) begin
+      source_pause = 1;
+      while (in_valid || source_beat != 0) begin
+        @(negedge clk);
+      end
+    end
+
+    fork
+      begin
+        if (!at_boundary) begin
+          while (!core_quiet) begin
+            @(negedge clk);
+          end
+          if (round % 2 == 0) begin
+            axi_write(COEF_BASE + 14'(word * 4), merge($urandom, coefficient_shadow[word], strobe), strobe, 0,
+                      answered, response);
+          end else begin
+            axi_read(COEF_BASE + 14'(word * 4), 0, answered, data, response);
+            window_compare(word, data, coefficient_shadow[word], coefficient_known[word]);
+          end
+          if (!answered || response !== OKAY) begin
+            fail($sformatf("window access held over rst_n answered %b", response));
+          end
+          window_done = 1;
+        end
+      end
+    join_none
+    $display("rst_n at input beat %0d, cycle %0d", beats_sent, cycle);
+    fork
+      core_reset(8);
+      begin
+        if (at_boundary) begin
+          wait_cycles(6);
+          source_pause = 0;
+        end
+      end
+    join
+
+    // first cycle after the reset
+    case (round % 4)
+      0, 2: register_check(SCHEDULE_FWD_ADDRESS, forward_shadow);
+      1: register_write(SCHEDULE_INV_ADDRESS, inverse_shadow);
+      default: begin
+        axi_read(COEF_BASE + 14'(word * 4), 0, answered, data, response);
+        if (!answered || response !== OKAY) begin
+          fail($sformatf("window read offered as rst_n ends answered %b", response));
+        end
+        window_compare(word, data, coefficient_shadow[word], coefficient_known[word]);
+      end
+    endcase
+    while (!window_done) begin
+      @(negedge clk);
+    end
+    window_check(word);
+    while (waiting_first && source_index < plan_count) begin
+      @(negedge clk);
+    end
+    wait_cycles(16);
+    register_check(DROPPED_ADDRESS, {16'(frame_errors_expected), 16'(dropped_expected)});
+  endtask
+
+  task automatic test_rst_core();
+    longint target;
+    load_case(0, "workload");
+    plan_clear();
+    plan_blocks(0, 16);
+    fork
+      play(0, '0);
+      begin
+        while (!source_active) begin
+          @(negedge clk);
+        end
+        for (int round = 0; round < 4; round++) begin
+          target = beats_sent + longint'($urandom_range(600, 64));
+          while (beats_sent < target && source_index < plan_count) begin
+            @(negedge clk);
+          end
+          if (source_index >= plan_count - 2) begin
+            break;
+          end
+          core_reset_in_traffic(round);
+        end
+      end
+    join
+    final_checks();
+  endtask
+
+  task automatic test_rst_cfg();
+    load_case(0, "schedule");
+    plan_clear();
+    plan_add(0, 0, IN_BEATS, 0);
+    plan_add(0, 1, IN_BEATS, int'($urandom_range(5, 1)));
+    plan_add(0, 2, IN_BEATS, 0);
+    plan_add(0, 3, IN_BEATS, 0);
+    plan_add(0, 0, IN_BEATS, 0);
+    plan_add(0, 1, IN_BEATS, 0);
+    play(2500, (64'b1 << 2) | (64'b1 << 4));
+    final_checks();
+  endtask
+
+  task automatic both_resets(input int order);
+    int lead;
+    lead = int'($urandom_range(6, 1));
+    $display("both resets, order %0d, at input beat %0d, cycle %0d", order, beats_sent, cycle);
+    hold_last_beat = 1;
+    cfg_align();
+    fork
+      begin
+        if (order == CFG_FIRST) begin
+          wait_cycles(lead);
+        end
+        core_reset(8);
+      end
+      begin
+        if (order == CORE_FIRST) begin
+          wait_cycles(lead);
+        end
+        cfg_reset(4);
+      end
+    join
+
+    // first cycle after both
+    check_reset_registers();
+    register_check(BLOCKS_OUT_ADDRESS, 32'h0);
+    register_check(ID_ADDRESS, {24'hCDE001, 8'(butterflies)});
+    apply_block_settings(0);
+    hold_last_beat = 0;
+    while (waiting_first && source_index < plan_count) begin
+      @(negedge clk);
+    end
+    wait_cycles(16);
+    register_check(DROPPED_ADDRESS, {16'(frame_errors_expected), 16'(dropped_expected)});
+  endtask
+
+  task automatic resets_in_traffic(input int rounds, input int first_order);
+    longint target;
+    while (!source_active) begin
+      @(negedge clk);
+    end
+    for (int round = 0; round < rounds; round++) begin
+      target = beats_sent + longint'($urandom_range(700, 64));
+      while (beats_sent < target && source_index < plan_count) begin
+        @(negedge clk);
+      end
+      if (source_index >= plan_count - 1) begin
+        break;
+      end
+      both_resets((first_order + round) % 3);
+    end
+  endtask
+
+  task automatic test_rst_both();
+    load_case(0, "bypass");
+    load_case(1, "smoke");
+    plan_clear();
+    plan_blocks(0, 10);
+    fork
+      play(0, '0);
+      resets_in_traffic(3, TOGETHER);
+    join
+
+    // the coefficient macros keep their words through both resets
+    plan_clear();
+    plan_blocks(1, 5);
+    fork
+      play(0, '0);
+      resets_in_traffic(1, int'($urandom_range(2, 0)));
+    join
+    final_checks();
+  endtask
+
+  // one window transfer cut by a reset
+  task automatic cut_transfer(input int kind, input bit is_write, input int offset);
+    int word;
+    int other;
+    logic [31:0] old;
+    logic [31:0] value;
+    logic [31:0] want;
+    logic [3:0] strobe;
+    logic [31:0] data;
+    logic [31:0] after;
+    bit answered;
+    logic [1:0] response;
+    word = int'($urandom_range(COEF_WORDS - 1, 0));
+    other = (word + 1 + int'($urandom_range(COEF_WORDS - 2, 0))) % COEF_WORDS;
+    old = $urandom;
+    value = $urandom;
+    strobe = 4'($urandom_range(15, 1));
+    window_write(word, old, 4'hF);
+    window_write(other, $urandom, 4'hF);
+    want = merge(old, value, strobe);
+    fork
+      begin
+        if (is_write) begin
+          axi_write(COEF_BASE + 14'(word * 4), value, strobe, kind == BY_CFG, answered, response);
+        end else begin
+          axi_read(COEF_BASE + 14'(word * 4), kind == BY_CFG, answered, data, response);
+        end
+      end
+      begin
+        if (kind == BY_CORE) begin
+          wait_cycles(offset);
+          core_reset(8);
+        end else begin
+          repeat (offset) begin
+            cfg_tick();
+          end
+          cfg_reset(4);
+        end
+      end
+    join
+    if (kind == BY_CORE) begin
+      wait_core_active();
+    end
+
+    // outcome
+    read_expect(COEF_BASE + 14'(word * 4), OKAY, after);
+    if (is_write) begin
+      if (answered && response === OKAY) begin
+        if (after !== want) begin
+          fail($sformatf("write answered OKAY across a reset, word %0d holds %h, expected %h", word, after, want));
+        end
+      end else if (answered && response === SLVERR && kind == BY_CORE) begin
+        if (after !== old) begin
+          fail($sformatf("write answered SLVERR across rst_n, word %0d holds %h, expected %h", word, after, old));
+        end
+      end else if (!answered && kind == BY_CFG) begin
+        if (after !== old && after !== want) begin
+          fail($sformatf("word %0d holds %h after cfg_rst_n, neither %h nor %h", word, after, old, want));
+        end
+      end else begin
+        fail($sformatf("window write cut by reset kind %0d: answered %b, response %b", kind, answered, response));
+      end
+    end else begin
+      if (answered && response === OKAY) begin
+        if (data !== old) begin
+          fail($sformatf("read answered OKAY across a reset returns %h, expected %h", data, old));
+        end
+      end else if (answered && response === SLVERR && kind == BY_CORE) begin
+        if (data !== 32'h0) begin
+          fail($sformatf("read answered SLVERR returns %h", data));
+        end
+      end else if (!(kind == BY_CFG && !answered)) begin
+        fail($sformatf("window read cut by reset kind %0d: answered %b, response %b", kind, answered, response));
+      end
+      if (after !== old) begin
+        fail($sformatf("word %0d changed to %h by a read", word, after));
+      end
+    end
+    coefficient_shadow[word] = after;
+    coefficient_known[word] = 4'hF;
+    loaded_coefficients = -1;
+    outcomes[kind][is_write][!answered ? 2 : response === OKAY ? 0 : 1]++;
+
+    // nothing stale afterwards
+    wait_cycles(24);
+    window_check(word);
+    window_check(other);
+  endtask
+
+  task automatic test_rst_transfer();
+    longint start;
+    int write_span;
+    int read_span;
+
+    // spans of undisturbed window transfers, in clk cycles
+    window_write(0, 32'h0, 4'hF);
+    cfg_align();
+    start = cycle;
+    window_write(0, $urandom, 4'h3);
+    write_span = int'(cycle - start);
+    start = cycle;
+    window_check(0);
+    read_span = int'(cycle - start);
+
+    for (int offset = 0; offset <= write_span + 2; offset++) begin
+      cut_transfer(BY_CORE, 1, offset);
+    end
+    for (int offset = 0; offset <= read_span + 2; offset++) begin
+      cut_transfer(BY_CORE, 0, offset);
+    end
+    for (int offset = 0; offset <= write_span / 2 + 1; offset++) begin
+      cut_transfer(BY_CFG, 1, offset);
+    end
+    for (int offset = 0; offset <= read_span / 2 + 1; offset++) begin
+      cut_transfer(BY_CFG, 0, offset);
+    end
+
+    $display("window write and read spans %0d and %0d cycles", write_span, read_span);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int is_write = 1; is_write >= 0; is_write--) begin
+        $display("cut by %0s, %0s: %0d OKAY, %0d SLVERR, %0d without response", kind == BY_CORE ? "rst_n" : "cfg_rst_n",
+                 is_write != 0 ? "write" : "read", outcomes[kind][is_write][0], outcomes[kind][is_write][1],
+                 outcomes[kind][is_write][2]);
+      end
+    end
+
+    // the engine still runs
+    test_blocks("bypass");
+  endtask
+
+  // main
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    rst_n = 0;
+    cfg_rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    for (int i = 0; i < COEF_WORDS; i++) begin
+      coefficient_shadow[i] = '0;
+      coefficient_known[i] = '0;
+    end
+    for (int i = 0; i < 12; i++) begin
+      outcomes[i / 6][(i / 3) % 2][i % 3] = 0;
+    end
+
+    // both resets from power-up
+    wait_cycles(16);
+    cfg_align();
+    rst_n = 1;
+    cfg_rst_n = 1;
+    wait_cycles(4);
+    stream_on = 1;
+    axi_on = 1;
+    read_id();
+
+    case (test_name)
+      "smoke": test_blocks("smoke");
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "axi": test_axi();
+      "schedule": test_schedule();
+      "tones": test_blocks("tones");
+      "rst_core": test_rst_core();
+      "rst_cfg": test_rst_cfg();
+      "rst_both": test_rst_both();
+      "rst_transfer": test_rst_transfer();
+      default: fail("unknown +test");
+    endcase
+
+    wait_cycles(8);
+    $display("checked %0d blocks, %0d input beats, %0d cycles", blocks_received, beats_sent, cycle);
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
