@@ -22,6 +22,15 @@ module butterfly (
   // Sign-extension constant of the 16 booth rows, -2^18 * 21845 modulo 2^35.
   localparam logic [34:0] SIGN_CONSTANT = 35'h6_aaac_0000;
 
+  // The inverse product is formed negated, T = -v + 2^14 - 1 - 2^(13+h), so
+  // that 0 - floor(T / 2^14) = floor((v + 2^(13+h)) / 2^14) and its y1 lane
+  // always subtracts, like the forward one.
+  localparam logic [34:0] ROUND_FORWARD = SIGN_CONSTANT + 35'h2000;
+  localparam logic [34:0] ROUND_INVERSE_0 = SIGN_CONSTANT + 35'h3fff - 35'h2000;
+  localparam logic [34:0] ROUND_INVERSE_1 = SIGN_CONSTANT + 35'h3fff - 35'h4000;
+  localparam logic [34:0] ROUND_INVERSE_2 = SIGN_CONSTANT + 35'h3fff - 35'h8000;
+  localparam logic [34:0] ROUND_INVERSE_3 = SIGN_CONSTANT + 35'h3fff - 35'h1_0000;
+
   logic        gated_clk;
   logic        pipeline_busy;
 
@@ -63,7 +72,6 @@ module butterfly (
   logic [7:0]  s1_imag_one;
   logic [7:0]  s1_imag_two;
 
-  logic [1:0]       round_position;
   logic [34:0]      constant_row;
   logic [5:0][34:0] re_rows;
   logic [5:0][34:0] im_rows;
@@ -90,19 +98,30 @@ module butterfly (
   logic [20:0] s3_im_sum_row;
   logic [20:0] s3_im_carry_row;
   logic        s3_im_low_carry;
-  logic [16:0] s3_addend_re;
-  logic [16:0] s3_addend_im;
-  logic        s3_forward;
+  logic [20:0] s3_y0_re_sum_row;
+  logic [20:0] s3_y0_re_carry_row;
+  logic        s3_y0_re_low_carry;
+  logic [20:0] s3_y0_im_sum_row;
+  logic [20:0] s3_y0_im_carry_row;
+  logic        s3_y0_im_low_carry;
+  logic [16:0] s3_y0_left_re;
+  logic [16:0] s3_y0_left_im;
+  logic [16:0] s3_y1_left_re;
+  logic [16:0] s3_y1_left_im;
   logic        s3_inverse;
   logic        s3_second;
 
-  logic [20:0] wide_addend_re;
-  logic [20:0] wide_addend_im;
   logic [20:0] y0_left_re;
   logic [20:0] y0_left_im;
   logic [20:0] y1_left_re;
   logic [20:0] y1_left_im;
-  logic        y1_product;
+  logic [20:0] y0_sum_row_re;
+  logic [20:0] y0_carry_row_re;
+  logic [20:0] y0_sum_row_im;
+  logic [20:0] y0_carry_row_im;
+  logic        y0_spare_re;
+  logic        y0_carry_in_re;
+  logic        y0_spare_im;
   logic [20:0] y0_re_sum;
   logic [20:0] y0_im_sum;
   logic [20:0] y1_re_sum;
@@ -240,19 +259,28 @@ module butterfly (
     s1_multiplicand_im <= multiplicand_im;
     s1_addend_re <= addend_re;
     s1_addend_im <= addend_im;
-    s1_real_negative <= real_negative;
+    s1_real_negative <= real_negative ^ {8{op_mode == INVERSE}};
     s1_real_one <= real_one;
     s1_real_two <= real_two;
-    s1_imag_negative <= imag_negative;
+    s1_imag_negative <= imag_negative ^ {8{op_mode == INVERSE}};
     s1_imag_one <= imag_one;
     s1_imag_two <= imag_two;
   end
 
   // stage 2: partial products and the first three compression levels
-  // The inverse rounds its product once, at 14 + h bits, so its rounding bit
-  // moves with the shift; the other modes round at 14 bits here.
-  assign round_position = (s1_mode == INVERSE) ? s1_shift : 2'd0;
-  assign constant_row = SIGN_CONSTANT | (35'd1 << (5'd13 + 5'(round_position)));
+  // The inverse rounds once, at 14 + h bits, so its constant follows the shift.
+  always_comb begin
+    if (s1_mode != INVERSE) begin
+      constant_row = ROUND_FORWARD;
+    end else begin
+      case (s1_shift)
+        2'd0: constant_row = ROUND_INVERSE_0;
+        2'd1: constant_row = ROUND_INVERSE_1;
+        2'd2: constant_row = ROUND_INVERSE_2;
+        default: constant_row = ROUND_INVERSE_3;
+      endcase
+    end
+  end
 
   // re = x.re fr - x.im fi, the subtraction by negated digits
   partial_product_tree re_tree (
@@ -309,83 +337,96 @@ module butterfly (
   always_ff @(posedge gated_clk) begin
     s3_mode <= s2_mode;
     s3_shift <= s2_shift;
-    s3_forward <= s2_mode == FORWARD;
     s3_inverse <= s2_mode == INVERSE;
     s3_second <= s2_mode == SEPARATION_SECOND;
-    s3_addend_re <= s2_mode[1] ? '0 : s2_addend_re;
-    s3_addend_im <= s2_mode[1] ? '0 : s2_addend_im;
+    s3_y0_left_re <= s2_mode[1] ? '0 : s2_addend_re;
+    s3_y0_left_im <= s2_mode[1] ? '0 : s2_addend_im;
+    s3_y1_left_re <= (s2_mode == FORWARD) ? s2_addend_re : '0;
+    s3_y1_left_im <= (s2_mode == FORWARD) ? s2_addend_im : '0;
+    s3_re_low_carry <= re_low_carry;
+    s3_im_low_carry <= im_low_carry;
+    s3_re_sum_row <= re_sum_row;
+    s3_re_carry_row <= re_carry_row;
+    s3_im_sum_row <= im_sum_row;
+    s3_im_carry_row <= im_carry_row;
   end
 
-  // The second separation operation takes R.re from P2.im and R.im from
-  // P2.re, so its product parts are swapped before the register.
+  // The second separation operation takes R.re = P1.re - P2.im and
+  // R.im = P1.im + P2.re, so the y0 rows are swapped and the real one is
+  // inverted before the register.
   always_ff @(posedge gated_clk) begin
     if (s2_mode == SEPARATION_SECOND) begin
-      s3_re_sum_row <= im_sum_row;
-      s3_re_carry_row <= im_carry_row;
-      s3_re_low_carry <= im_low_carry;
-      s3_im_sum_row <= re_sum_row;
-      s3_im_carry_row <= re_carry_row;
-      s3_im_low_carry <= re_low_carry;
+      s3_y0_re_sum_row <= ~im_sum_row;
+      s3_y0_re_carry_row <= ~im_carry_row;
+      s3_y0_re_low_carry <= im_low_carry;
+      s3_y0_im_sum_row <= re_sum_row;
+      s3_y0_im_carry_row <= re_carry_row;
+      s3_y0_im_low_carry <= re_low_carry;
     end else begin
-      s3_re_sum_row <= re_sum_row;
-      s3_re_carry_row <= re_carry_row;
-      s3_re_low_carry <= re_low_carry;
-      s3_im_sum_row <= im_sum_row;
-      s3_im_carry_row <= im_carry_row;
-      s3_im_low_carry <= im_low_carry;
+      s3_y0_re_sum_row <= re_sum_row;
+      s3_y0_re_carry_row <= re_carry_row;
+      s3_y0_re_low_carry <= re_low_carry;
+      s3_y0_im_sum_row <= im_sum_row;
+      s3_y0_im_carry_row <= im_carry_row;
+      s3_y0_im_low_carry <= im_low_carry;
     end
   end
 
   // stage 4: rounded product into the butterfly sums
   // P1 of a separation pair is left in s4_y0 by the first operation and is
   // read back by the second, which always follows in the next cycle.
-  assign wide_addend_re = {{4{s3_addend_re[16]}}, s3_addend_re};
-  assign wide_addend_im = {{4{s3_addend_im[16]}}, s3_addend_im};
+  assign y0_left_re = {{4{s3_y0_left_re[16]}}, s3_y0_left_re} | ({21{s3_second}} & s4_y0_re);
+  assign y0_left_im = {{4{s3_y0_left_im[16]}}, s3_y0_left_im} | ({21{s3_second}} & s4_y0_im);
+  assign y1_left_re = {{4{s3_y1_left_re[16]}}, s3_y1_left_re};
+  assign y1_left_im = {{4{s3_y1_left_im[16]}}, s3_y1_left_im};
 
-  assign y0_left_re = wide_addend_re | ({21{s3_second}} & s4_y0_re);
-  assign y0_left_im = wide_addend_im | ({21{s3_second}} & s4_y0_im);
-  assign y1_left_re = {21{s3_forward}} & wide_addend_re;
-  assign y1_left_im = {21{s3_forward}} & wide_addend_im;
-  assign y1_product = s3_forward | s3_inverse;
+  // the inverse y0 takes no product
+  assign y0_sum_row_re = {21{~s3_inverse}} & s3_y0_re_sum_row;
+  assign y0_carry_row_re = {21{~s3_inverse}} & s3_y0_re_carry_row;
+  assign y0_sum_row_im = {21{~s3_inverse}} & s3_y0_im_sum_row;
+  assign y0_carry_row_im = {21{~s3_inverse}} & s3_y0_im_carry_row;
+
+  // Adding the product s + c + k needs k in the free low carry bit.  The
+  // subtractions add ~s + ~c + 1 + ~k, with the 1 in that bit and ~k as the
+  // carry-in.
+  assign y0_spare_re = s3_second | (~s3_inverse & s3_y0_re_low_carry);
+  assign y0_carry_in_re = s3_second & ~s3_y0_re_low_carry;
+  assign y0_spare_im = ~s3_inverse & s3_y0_im_low_carry;
 
   product_adder y0_re_adder (
-    .left        (y0_left_re),
-    .sum_row     (s3_re_sum_row),
-    .carry_row   (s3_re_carry_row),
-    .low_carry   (s3_re_low_carry),
-    .use_product (~s3_inverse),
-    .subtract    (s3_second),
-    .result      (y0_re_sum)
+    .left      (y0_left_re),
+    .sum_row   (y0_sum_row_re),
+    .carry_row (y0_carry_row_re),
+    .spare_bit (y0_spare_re),
+    .carry_in  (y0_carry_in_re),
+    .result    (y0_re_sum)
   );
 
   product_adder y0_im_adder (
-    .left        (y0_left_im),
-    .sum_row     (s3_im_sum_row),
-    .carry_row   (s3_im_carry_row),
-    .low_carry   (s3_im_low_carry),
-    .use_product (~s3_inverse),
-    .subtract    (1'b0),
-    .result      (y0_im_sum)
+    .left      (y0_left_im),
+    .sum_row   (y0_sum_row_im),
+    .carry_row (y0_carry_row_im),
+    .spare_bit (y0_spare_im),
+    .carry_in  (1'b0),
+    .result    (y0_im_sum)
   );
 
   product_adder y1_re_adder (
-    .left        (y1_left_re),
-    .sum_row     (s3_re_sum_row),
-    .carry_row   (s3_re_carry_row),
-    .low_carry   (s3_re_low_carry),
-    .use_product (y1_product),
-    .subtract    (s3_forward),
-    .result      (y1_re_sum)
+    .left      (y1_left_re),
+    .sum_row   (~s3_re_sum_row),
+    .carry_row (~s3_re_carry_row),
+    .spare_bit (1'b1),
+    .carry_in  (~s3_re_low_carry),
+    .result    (y1_re_sum)
   );
 
   product_adder y1_im_adder (
-    .left        (y1_left_im),
-    .sum_row     (s3_im_sum_row),
-    .carry_row   (s3_im_carry_row),
-    .low_carry   (s3_im_low_carry),
-    .use_product (y1_product),
-    .subtract    (s3_forward),
-    .result      (y1_im_sum)
+    .left      (y1_left_im),
+    .sum_row   (~s3_im_sum_row),
+    .carry_row (~s3_im_carry_row),
+    .spare_bit (1'b1),
+    .carry_in  (~s3_im_low_carry),
+    .result    (y1_im_sum)
   );
 
   always_ff @(posedge gated_clk) begin
@@ -431,7 +472,7 @@ module butterfly (
 
   always_ff @(posedge gated_clk) begin
     y0 <= {y0_im, y0_re};
-    y1 <= {y1_im, y1_re};
+    y1 <= s4_mode[1] ? '0 : {y1_im, y1_re};
   end
 
 endmodule

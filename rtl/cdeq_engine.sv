@@ -38,7 +38,7 @@ module cdeq_engine
   localparam int B = BUTTERFLIES;
 
   if (BUTTERFLIES != 2 && BUTTERFLIES != 4) begin : illegal_butterflies
-    $error("cdeq_pkg::BUTTERFLIES is %0d, only 2 and 4 are supported", BUTTERFLIES);
+    $fatal(1, "cdeq_pkg::BUTTERFLIES is %0d, only 2 and 4 are supported", BUTTERFLIES);
   end
 
   // reset pin and distribution registers

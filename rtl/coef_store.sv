@@ -80,11 +80,17 @@ module coef_store (
   assign firmware_word = firmware_bin[8] ? word[1] : word[0];
   assign firmware_read_data = firmware_word[32 * firmware_lane +: 32];
 
+  // byte merge
+  // byte offsets are kept constant. a part-select written at the lane's
+  // variable offset reaches the Yosys netlist as a select at a negative
+  // offset, which Verilator evaluates as if the offset were zero.
   always_comb begin
     merged_word = firmware_word;
-    for (int b = 0; b < 4; b++) begin
-      if (firmware_strobe[b]) begin
-        merged_word[32 * firmware_lane + 8 * b +: 8] = firmware_data[8 * b +: 8];
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (firmware_lane == 2'(lane) && firmware_strobe[b]) begin
+          merged_word[32 * lane + 8 * b +: 8] = firmware_data[8 * b +: 8];
+        end
       end
     end
   end

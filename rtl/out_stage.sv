@@ -36,6 +36,9 @@ module out_stage
 
   // drain beat d reads row (64 + d) mod 128 of all four banks
   assign row = {~drain_count[6], drain_count[5:0]};
+
+  // A read is held back a cycle when the packer writes the same row at that
+  // edge, because the macro returns x for a row read while it is written.
   assign issue = (drain_count != 8'(DRAIN_BEATS)) & (credits != 3'd0)
                  & ~(pending_valid & (pending_row == row));
 
@@ -141,13 +144,16 @@ module out_stage
 
   logic [79:0] beat_data;
 
-  always_comb begin
-    for (int offset = 0; offset < 2; offset++) begin
-      beat_data[40 * offset +: 10] = output_part(sample[offset][15:0]);
-      beat_data[40 * offset + 10 +: 10] = output_part(sample[offset][31:16]);
-      beat_data[40 * offset + 20 +: 10] = output_part(sample[2 + offset][15:0]);
-      beat_data[40 * offset + 30 +: 10] = output_part(sample[2 + offset][31:16]);
-    end
+  for (genvar offset = 0; offset < 2; offset++) begin : part
+    logic [31:0] x;
+    logic [31:0] y;
+
+    assign x = sample[offset];
+    assign y = sample[2 + offset];
+    assign beat_data[40 * offset +: 10] = output_part(x[15:0]);
+    assign beat_data[40 * offset + 10 +: 10] = output_part(x[31:16]);
+    assign beat_data[40 * offset + 20 +: 10] = output_part(y[15:0]);
+    assign beat_data[40 * offset + 30 +: 10] = output_part(y[31:16]);
   end
 
   // skid buffer of as many entries as reads in flight
@@ -202,7 +208,9 @@ module out_stage
     assign entry_last[e] = last;
   end
 
-  // output registers, loaded straight from out_ready
+  // out_ready feeds the load enable of the output registers directly: with only
+  // the registered copy, a beat taken at an edge would still be shown in the
+  // cycle after it and taken twice.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;

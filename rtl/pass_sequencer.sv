@@ -221,6 +221,9 @@ module pass_sequencer
   end
 
   // half swap
+  // A finished block with no successor in the loading half is handed to the
+  // drain by a swap that leaves the computing half empty. Input is held for
+  // three cycles first, so that no beat of a new block is in flight at the swap.
   assign swap_ready = ~running & ~swap & load_complete & drain_done;
   assign empty_ready = ~running & ~swap & compute_loaded & drain_done & ~load_complete & load_idle;
   assign start = swap_ready;
@@ -350,8 +353,10 @@ module pass_sequencer
 
   always_comb begin
     for (int w = 0; w < B; w++) begin
-      word_bank[w] = bank_of(word_location[w], word_sequence[w]);
-      word_row[w] = word_location[w][7:1];
+      logic [7:0] location;
+      location = word_location[w];
+      word_bank[w] = bank_of(location, word_sequence[w]);
+      word_row[w] = location[7:1];
     end
     for (int i = 0; i < 2*B; i++) begin
       source_bank[i] = word_bank[source_word[i]];
@@ -556,11 +561,15 @@ module pass_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < 2*B; o++) begin
-      result_bank[o] <= bank_of(target_location[o], target_sequence[o]);
+  for (genvar o = 0; o < 2*B; o++) begin : target
+    logic [7:0] location;
+
+    assign location = target_location[o];
+
+    always_ff @(posedge clk) begin
+      result_bank[o] <= bank_of(location, target_sequence[o]);
       result_high[o] <= target_high[o];
-      result_row[o] <= target_location[o][7:1];
+      result_row[o] <= location[7:1];
     end
   end
 

@@ -19,74 +19,70 @@ module write_xbar
 
   localparam int OUTPUTS = 2 * BUTTERFLIES;
 
-  logic [3:0][OUTPUTS-1:0] hit_low;
-  logic [3:0][OUTPUTS-1:0] hit_high;
-  logic [3:0][6:0]         row_next;
-  logic [3:0][31:0]        low_next;
-  logic [3:0][31:0]        high_next;
+  for (genvar m = 0; m < 4; m++) begin : port
+    logic [OUTPUTS-1:0] hit_low;
+    logic [OUTPUTS-1:0] hit_high;
+    logic [6:0]         row_next;
+    logic [31:0]        low_next;
+    logic [31:0]        high_next;
+    logic               hit;
+    logic               gated_clk;
+    logic [6:0]         row;
+    logic [63:0]        data;
+    logic [1:0]         half_enable;
 
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      row_next[m] = '0;
-      low_next[m] = '0;
-      high_next[m] = '0;
+    always_comb begin
+      row_next = '0;
+      low_next = '0;
+      high_next = '0;
       for (int o = 0; o < OUTPUTS; o++) begin
-        hit_low[m][o] = result_valid[o] & (result_bank[o] == 2'(m)) & ~result_high[o];
-        hit_high[m][o] = result_valid[o] & (result_bank[o] == 2'(m)) & result_high[o];
-        if (hit_low[m][o] || hit_high[m][o]) begin
-          row_next[m] = row_next[m] | result_row[o];
+        hit_low[o] = result_valid[o] & (result_bank[o] == 2'(m)) & ~result_high[o];
+        hit_high[o] = result_valid[o] & (result_bank[o] == 2'(m)) & result_high[o];
+        if (hit_low[o] || hit_high[o]) begin
+          row_next = row_next | result_row[o];
         end
-        if (hit_low[m][o]) begin
-          low_next[m] = low_next[m] | result[o];
+        if (hit_low[o]) begin
+          low_next = low_next | result[o];
         end
-        if (hit_high[m][o]) begin
-          high_next[m] = high_next[m] | result[o];
+        if (hit_high[o]) begin
+          high_next = high_next | result[o];
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      for (int m = 0; m < 4; m++) begin
-        assert ($countones(hit_low[m]) <= 1 && $countones(hit_high[m]) <= 1)
+    assign hit = |{hit_low, hit_high};
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert ($countones(hit_low) <= 1 && $countones(hit_high) <= 1)
           else $error("write_xbar: two results for one half of bank %0d", m);
         for (int o = 0; o < OUTPUTS; o++) begin
-          assert (!((hit_low[m][o] || hit_high[m][o]) && result_row[o] != row_next[m]))
+          assert (!((hit_low[o] || hit_high[o]) && result_row[o] != row_next))
             else $error("write_xbar: two rows requested from bank %0d", m);
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_enable <= '0;
-    end
-    else begin
-      for (int m = 0; m < 4; m++) begin
-        write_enable[m] <= |{hit_low[m], hit_high[m]};
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_enable[m] <= 1'b0;
+      end
+      else begin
+        write_enable[m] <= hit;
       end
     end
-  end
-
-  for (genvar m = 0; m < 4; m++) begin : port
-    logic        gated_clk;
-    logic [6:0]  row;
-    logic [63:0] data;
-    logic [1:0]  half_enable;
 
     clock_gate data_gate (
       .clk         (clk),
-      .enable      (|{hit_low[m], hit_high[m]} | reset),
+      .enable      (hit | reset),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      row <= row_next[m];
-      data <= {high_next[m], low_next[m]};
-      half_enable <= {|hit_high[m], |hit_low[m]};
+      row <= row_next;
+      data <= {high_next, low_next};
+      half_enable <= {|hit_high, |hit_low};
     end
 
     assign write_row[m] = row;

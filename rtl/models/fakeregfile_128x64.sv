@@ -14,6 +14,8 @@ module fakeregfile_128x64 (
 
   // a read of the row being written returns x
   always_ff @(posedge rclk) begin
+    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && waddr_in === raddr_in))
+      else $error("fakeregfile_128x64: read and write of row %0d at one edge", raddr_in);
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= 'x;
