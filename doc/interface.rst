@@ -9,9 +9,11 @@ Ports
 -----
 
 Every input is sampled by a register next to its pin, and every output is
-driven by one. The exceptions are ``s_axi_bready`` and ``s_axi_rready``,
-which pass one gate before the ``bvalid`` and ``rvalid`` registers, because a
-response must drop in the cycle after it is taken.
+driven by one. The exceptions are ``out_ready``, ``s_axi_bready`` and
+``s_axi_rready``, which also drive the load enable of the output registers
+they answer, because a beat or response must change in the cycle after it is
+taken, and the scan ports, which connect to the chains and clock gates
+directly.
 
 ==================  =====  ======  =========  =========================================
 port                dir    width   clock      function

@@ -334,6 +334,11 @@ completely loaded. A sample is loaded only after the drain has read the
 sample that it replaces. Samples 0 to 127 are never drained, so the first 64
 beats of a block load freely, and the packer then follows the drain.
 
+When the computing half has finished and no new block has started to load,
+the halves also swap, so that the last block of a burst is drained without
+waiting for another. ``in_ready`` is low for three cycles around such a
+swap.
+
 The packer also never writes a bank row in the cycle in which the drain
 reads that row, because the bank's read of a row that is written in the same
 cycle is undefined. This can only happen in the first 64 beats of a block,
