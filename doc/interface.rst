@@ -190,8 +190,9 @@ Where requests meet
   at that edge. A write answered before that swap applies to that block; a
   later one applies from the next block. No block ever sees two values.
 - Load against drain: the packer writes a sample only in a cycle after the
-  drain has read the sample it replaces, and never writes a bank row in the
-  cycle in which the drain reads it. Both can run every cycle.
+  drain has read the sample it replaces. Where a load write and a drain read
+  would meet on one bank row in one cycle, the drain waits a cycle. Both can
+  otherwise run every cycle.
 - Window read and write of one address: the access accepted first completes
   first. Between a read and a write, the write goes first when both are
   waiting (see above).

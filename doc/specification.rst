@@ -339,11 +339,11 @@ the halves also swap, so that the last block of a burst is drained without
 waiting for another. ``in_ready`` is low for three cycles around such a
 swap.
 
-The packer also never writes a bank row in the cycle in which the drain
-reads that row, because the bank's read of a row that is written in the same
+The packer's write and the drain's read also never meet on one bank row in
+one cycle, because the bank's read of a row that is written in the same
 cycle is undefined. This can only happen in the first 64 beats of a block,
 whose low halves share words with the drain's samples 256 and above, and the
-packer then holds the beat for a cycle. With ``out_ready`` held low the
+drain then waits a cycle. With ``out_ready`` held low the
 engine stops and loses nothing.
 
 Clocks

@@ -390,7 +390,7 @@ def load_and_drain(mapping, butterflies, summaries, loader_guard):
             f"q{q} location {location} (bank {bank} row {row})")
     else:
         summaries.append(f"B={butterflies} load/drain ok   any timing: no allowed (load beat, drain beat) pair shares a bank row"
-                         + (" (with the loader guard)" if loader_guard else ""))
+                         + (" (with the row interlock)" if loader_guard else ""))
     return lockstep_failures + (1 if collisions else 0)
 
 
@@ -444,7 +444,7 @@ def main(argv=None):
     parser.add_argument("--butterflies", type=int, nargs="*", default=[2, 4])
     parser.add_argument("--latency", type=int, default=LATENCY, help="cycles from an operation's last read to its write")
     parser.add_argument("--no-loader-guard", dest="loader_guard", action="store_false",
-                        help="drop the packer's rule that holds a load beat whose word the drain reads in the same cycle")
+                        help="drop the rule that keeps a load write and a drain read off one bank row in one cycle")
     args = parser.parse_args(argv)
     Half.latency = args.latency
     if args.mapping == "spec":
