@@ -1,4 +1,4 @@
-include = "signoff/cdeq_engine.limits.toml"
+include = ["signoff/cdeq_engine.limits.toml", "signoff/cdeq_engine.power.toml"]
 design = "design.json"
 patience = 3
 
