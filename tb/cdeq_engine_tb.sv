@@ -957,12 +957,26 @@ module cdeq_engine_tb;
     butterflies = int'(id[7:0]);
   endtask
 
+  // with input offered without gaps and out_ready high
+  task automatic check_block_intervals();
+    int limit;
+    limit = 11264 / butterflies + 256;
+    for (int i = 1; i < first_edges.size(); i++) begin
+      if (first_edges[i] - first_edges[i - 1] > longint'(limit)) begin
+        fail($sformatf("blocks %0d and %0d leave %0d cycles apart, limit %0d", i - 1, i,
+                       first_edges[i] - first_edges[i - 1], limit));
+      end
+    end
+  endtask
+
   // runs
   task automatic test_blocks(input string name);
     load_case(0, name);
     plan_clear();
     plan_blocks(0, case_blocks[0]);
+    first_edges.delete();
     play(0, '0);
+    check_block_intervals();
     final_checks();
   endtask
 
@@ -1390,6 +1404,65 @@ module cdeq_engine_tb;
     final_checks();
   endtask
 
+  // responses held by bready and rready low when cfg_rst_n comes
+  task automatic cfg_reset_responses_held(input int round);
+    bit write_answered;
+    bit read_answered;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] data;
+    bit want_write;
+    bit want_read;
+    int waited;
+    want_write = round % 3 != 1;
+    want_read = round % 3 != 0;
+    write_answered = 0;
+    read_answered = 0;
+    bready_percent = 0;
+    rready_percent = 0;
+    fork
+      begin
+        if (want_write) begin
+          axi_write(round % 2 == 0 ? CONTROL_ADDRESS : SCHEDULE_FWD_ADDRESS, $urandom, 4'hF, 1, write_answered,
+                    write_response);
+        end
+      end
+      begin
+        if (want_read) begin
+          axi_read(round % 2 == 0 ? ID_ADDRESS : SCHEDULE_INV_ADDRESS, 1, read_answered, data, read_response);
+        end
+      end
+      begin
+        waited = 0;
+        while ((want_write && !s_axi_bvalid) || (want_read && !s_axi_rvalid)) begin
+          cfg_tick();
+          waited++;
+          if (waited > 64) begin
+            fail("no write or read response to hold before cfg_rst_n");
+          end
+        end
+        repeat (round % 4) begin
+          cfg_tick();
+        end
+        cfg_reset(4);
+      end
+    join
+    if (write_answered || read_answered) begin
+      fail("a response held over cfg_rst_n was taken");
+    end
+
+    // nothing is left to take once the reset is over
+    for (int i = 0; i < 8; i++) begin
+      cfg_tick();
+      if (s_axi_bvalid || s_axi_rvalid) begin
+        fail("a response held before cfg_rst_n is still valid after it");
+      end
+    end
+    bready_percent = 100;
+    rready_percent = 100;
+    check_reset_registers();
+  endtask
+
   task automatic test_rst_cfg();
     load_case(0, "schedule");
     plan_clear();
@@ -1400,6 +1473,9 @@ module cdeq_engine_tb;
     plan_add(0, 0, IN_BEATS, 0);
     plan_add(0, 1, IN_BEATS, 0);
     play(2500, (64'b1 << 2) | (64'b1 << 4));
+    for (int round = 0; round < 6; round++) begin
+      cfg_reset_responses_held(round);
+    end
     final_checks();
   endtask
 
