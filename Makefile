@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/cdeq_engine.toml
 
-.PHONY: all rtl model cases bench unit proof lock early check-floorplan ci signoff
+.PHONY: all rtl model cases bench unit proof lock early floorplan-checks ci signoff
 
 all: place
 
@@ -35,11 +35,10 @@ lock:
 -include flow/flow.mk
 
 early: place
-	signoff run $(CONFIG) --early $(PLACED_ODB)
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early
 
-check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py $(PLACED_ODB)
-	tests/bad/run_check_floorplan_bad.sh
+floorplan-checks: check-floorplan
+	tests/bad/check_floorplan_broken.sh
 
 ci:
 	scripts/ci.sh

@@ -35,13 +35,13 @@ signoff_step() {
 }
 
 step lock signoff lock
-step signoff-function signoff_step signoff-function --only lock,design,bench,mutants
+step signoff-function signoff_step signoff-function --only lock,design,bench,mutants --out build/signoff-function
 step model make model
 step proof make proof
 step unit make unit
 step place make place
-step early signoff_step early --early "$(make -s --no-print-directory print-placed-odb)"
-step check-floorplan make check-floorplan
+step early signoff_step early --early build/flow/results/asap7/cdeq_engine/base/3_place.odb --out build/signoff-early
+step floorplan make floorplan-checks
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,8 @@
+source $::env(BLOCK_FLOW_DIR)/query_guard.tcl
+guard_queries
+source $::env(BLOCK_FLOW_DIR)/cdeq_engine.func.sdc
+release_queries
+
+# scan_en stays free in the flow, so that the shift paths into the scan
+# flip-flops and through the clock gates get their hold repair
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,56 @@
+export PLATFORM = asap7
+export DESIGN_NAME = cdeq_engine
+export DESIGN_NICKNAME = cdeq_engine
+
+export BLOCK_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export BLOCK_ROOT := $(abspath $(BLOCK_FLOW_DIR)/..)
+
+# corners and macros
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(BLOCK_FLOW_DIR)/session.tcl
+
+# the fakeregfile has no layout, only an abstract
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export VERILOG_FILES = $(BLOCK_ROOT)/rtl/cdeq_pkg.sv $(filter-out %/cdeq_pkg.sv,$(sort $(wildcard $(BLOCK_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(BLOCK_FLOW_DIR)/cdeq_engine.flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 914
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW_DIR)/outline.tcl
+export REMOVE_ABC_BUFFERS = 1
+export CORE_UTILIZATION_TARGET = 46
+export FOOTPRINT_TCL = $(BLOCK_FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE = $(BLOCK_FLOW_DIR)/cdeq_engine.pins
+export POST_FLOORPLAN_TCL = $(BLOCK_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(BLOCK_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_FLOW_DIR)/floorplan_checks.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SUPPLY_PIN_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/global_place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/detail_place_checks.tcl
+
+# repair margins for the later stages
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,59 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS := 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/cdeq_engine/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/cdeq_engine/base
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. Yosys would map flip-flops to DFFHQx4, which has no scan twin, and
+# must not use the scan flip-flops that the swap puts in after the floorplan.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF*
+LAYOUT_DONT_USE := $(PLATFORM_DONT_USE)
+
+flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(1)'
+
+# A stage runs again when the key over its settings, the content of its
+# input files and the key of the stage before it changes; file dates and a
+# touched checkout do not count.
+# $(1) stage, $(2) dont-use list, $(3) key options, $(4) result, $(5) ORFS goals, $(6) checks after
+define flow_stage
+	@mkdir -p $(FLOW_WORK)
+	@key=$$($(FLOW_DIR)/stage_key.py --stage $(1) --make "$(call flow_orfs,$(2))" $(3)) || exit 1; \
+	if [ -f $(FLOW_WORK)/$(1).key ] && [ "$$(cat $(FLOW_WORK)/$(1).key)" = "$$key" ] && [ -f $(4) ]; then \
+	  echo "$(1): inputs unchanged, $(notdir $(4)) kept"; \
+	else \
+	  rm -f $(FLOW_WORK)/$(1).key && \
+	  $(call flow_orfs,$(2)) $(5) && $(6) \
+	  echo $$key > $(FLOW_WORK)/$(1).key; \
+	fi
+endef
+
+FLOW_RTL = $(FLOW_ROOT)/rtl/cdeq_pkg.sv $(filter-out %/cdeq_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+FLOW_CONSTRAINTS = $(FLOW_DIR)/cdeq_engine.flow.sdc $(FLOW_DIR)/cdeq_engine.func.sdc $(FLOW_DIR)/cdeq_engine.shift.sdc $(FLOW_DIR)/query_guard.tcl
+
+.PHONY: synth floorplan place check-floorplan place-image floorplan-outline
+
+synth:
+	$(call flow_stage,synth,$(SYNTH_DONT_USE),--files $(FLOW_RTL) $(FLOW_CONSTRAINTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+
+FLOW_MODE_CHECK = CHECK_MODE=$(1) $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/check_mode.tcl RUN_LOG_NAME_STEM=2_5_check_$(1) &&
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/synth.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES PIN_ORDER_FILE CORE_UTILIZATION_TARGET SUPPLY_PIN_LAYER" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan,$(call FLOW_MODE_CHECK,func) $(call FLOW_MODE_CHECK,shift))
+
+place: floorplan
+	$(call flow_stage,place,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/floorplan.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/3_place.odb,do-place)
+
+check-floorplan: place
+	openroad -python $(FLOW_ROOT)/scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb --config $(FLOW_DIR)/config.mk --pins $(FLOW_DIR)/cdeq_engine.pins --limits $(FLOW_ROOT)/signoff/cdeq_engine.limits.toml
+
+place-image: place
+	openroad -python $(FLOW_DIR)/layout_image.py --odb $(FLOW_RESULTS)/3_place.odb --image $(FLOW_WORK)/3_place.png
+	openroad -python $(FLOW_DIR)/layout_image.py --odb $(FLOW_RESULTS)/3_place.odb --image $(FLOW_WORK)/3_place_small.png --width 640
+
+floorplan-outline: floorplan
+	cp $(FLOW_RESULTS)/2_outline.txt $(FLOW_DIR)/cdeq_engine.outline
