@@ -1,0 +1,27 @@
+Runs
+====
+
+Every run of the flow on the full-size ``cdeq_engine``, at 914 ps with the
+slow corner (SS), 5% OCV (10% on the macros) and 27 ps of setup uncertainty.
+Slack before the clock tree is with ideal clocks and placement parasitics.
+Runs 1 to 5 are the trial netlist; the RTL changed before every one of them.
+
+===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
+run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overflow  DRC    cells        area (um2)
+===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
+1    before       macro placement, failed
+2    before       floorplan repair, stopped   -504
+3    before       detailed placement          -0.3      -0.3                                 about 47,000  about 7,000
+4    before       detailed placement          +33.7     0         -0.8                       47,974       7,026
+4g   before       global route (trial)        -9.9      -97.3               none
+5    44a9bbb      detailed placement          -37.2     -203.5    -1.1                       52,296       7,363
+===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
+
+Cells and area are standard cells after detailed placement (taps and
+buffers included), without the ten macros (5,056 um2). Hold is the flow's
+fast-corner figure with ideal clocks. Run 4g is a global route of run 4's
+placement in a scratch folder, without repair. No run has reached detailed
+routing, so no DRC count exists yet.
+
+Records: ``trial-netlist.rst`` (runs 1 to 5) and ``butterflies.rst`` (the
+choice of B).
