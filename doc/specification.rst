@@ -414,3 +414,58 @@ shift   clk and cfg_clk, 5 ns, in phase  none: scan_en is a timed input
 Every flip-flop is a scan flip-flop, stitched by location into 16 chains,
 with the ``cfg_clk`` flip-flops on chains of their own. Clock gates take
 their test enable from ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edge north, facing the spine,
+sized at 46% starting utilization: standard cells with the scan flip-flops
+swapped in, plus the ten macros, over the core. From the synthesized netlist
+of run 5 (the run records give each run's figures):
+
+=====================================  ==================
+cell area after buffer removal         6,475.8 um2
+scan swap (SDFH against DFFHQN)        +510.2 um2
+macros (8 x 280.9 + 2 x 1,404.5)       5,056.1 um2
+core at 46%                            228.96 x 114.48 um
+die, with the core margins             237.60 x 118.80 um
+=====================================  ==================
+
+Scan, the clock trees and repair add 8 to 24% of cell area on ASAP7, so
+routing starts near 55%. ``flow/outline.tcl`` computes the outline from the
+netlist of each run and writes the figures into
+``build/flow/results/asap7/cdeq_engine/base/2_outline.txt``; the outline is
+fixed at RTL freeze.
+
+The data banks stand along the south edge, half 0 (banks 0 to 3) west of the
+center and half 1 east of it, as back-to-back pairs. Every pin of a bank is on
+its left edge, so the west bank of a pair is placed as drawn (R0) and the east
+bank mirrored (MY), and each faces an open channel. The coefficient macros
+stand at the west and east edges with their pins facing inward (coef[0]
+mirrored). The butterflies sit above the center of the bank row, where both
+halves and both sides of the mirrored pairing are equally far. The channels
+between macros carry soft placement blockages. All pins are on the north edge
+in the order of ``flow/cdeq_engine.pins``: the input bus in the west third,
+bit-interleaved by lane, the AXI, clock, reset and scan pins in the center,
+the output bus in the east third.
+
+Crossbar budget
+---------------
+
+A crossbar hop runs from a register next to a bank to one at a butterfly, or
+back, in one cycle. The farthest bank channel is about 200 um from the
+butterflies, about 150 ps with repeaters at SS. With the register's
+clock-to-output (about 60 ps), setup (about 70 ps), the 8:1 selection
+(about 150 ps), 27 ps of uncertainty and 5% OCV, the hop needs about 500 ps
+of the 914 ps period. The bank read into the register next to it needs the
+macro's 218 ps clock-to-output with its 10% derate, 240 ps. The coefficient
+read crosses in a registered hop of its own from a macro at an edge, at most
+about 110 um.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7
+straps of 0.544 um at a 10.8 um pitch, which are the block's supply pins.
+The integration notes give the chip's M8 straps that feed them, and the
+split of the 3% static-drop limit between the block and the chip.
