@@ -26,13 +26,14 @@ bench:
 	tb/run_bench.sh
 
 unit:
-	tb/unit/run_butterfly.sh
-	tb/unit/run_config.sh
+	tb/unit/run_butterfly.sh build/unit/butterfly
+	CONFIG_WORK=$(CURDIR)/build/unit/config tb/unit/run_config.sh
 
 lock:
 	signoff lock
 
 -include flow/flow.mk
+include scripts/checks.mk
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early

@@ -357,6 +357,15 @@ clk         clk        914 ps               datapath, banks, coefficient
 cfg_clk     cfg_clk    1,828 ps             AXI4-Lite slave and registers
 ==========  =========  ===================  ===================================
 
+The two trees are balanced at the ``cfg_bridge`` registers to within 15 ps
+at FF and 30 ps at SS (mean ``cfg_clk`` arrival against mean ``clk``
+arrival, either sign), measured by ``scripts/clock_skew.tcl``. Data crosses
+both ways, so either sign costs hold. At FF, a crossing with no cell
+between its flip-flops has about 30 ps of clock-to-output, less 5% derate,
+8 ps of hold uncertainty and 5 ps of hold time, about 15 ps of margin. At SS
+the same sum gives about 39 ps. Setup does not bind, because each crossing
+has a whole ``clk`` period.
+
 ``cfg_clk`` is ``clk`` divided by two at the spine, with its rising edges on
 alternate rising edges of ``clk``. The two clocks are synchronous, and every
 transfer between them is a timed path. ``cfg_bridge`` carries coefficient
@@ -410,6 +419,9 @@ mode    clocks                           case analysis
 func    clk 914 ps, cfg_clk 1,828 ps     scan_en = 0
 shift   clk and cfg_clk, 5 ns, in phase  none: scan_en is a timed input
 ======  ===============================  =====================================
+
+Synthesis may use LVT, RVT and SLVT cells, with SLVT at most 35% of the
+standard cells (``scripts/vt_mix.py``).
 
 Every flip-flop is a scan flip-flop, stitched by location into 16 chains,
 with the ``cfg_clk`` flip-flops on chains of their own. Clock gates take

@@ -39,9 +39,12 @@ step signoff-function signoff_step signoff-function --only lock,design,bench,mut
 step model make model
 step proof make proof
 step unit make unit
+step four-state make four-state
 step place make place
 step early signoff_step early --early build/flow/results/asap7/cdeq_engine/base/3_place.odb --out build/signoff-early
 step floorplan make floorplan-checks
+step vt-mix make vt-mix
+step bad-inputs bash -c 'tests/bad/four_state_rresp_unreset.sh && tests/bad/vt_mix_slvt_heavy.sh'
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

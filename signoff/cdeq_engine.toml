@@ -28,3 +28,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
+
+# the architecture holds port registers to 30 ps of the mean arrival, the
+# tighter reading of the 5% or 30 ps window
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030

@@ -1,0 +1,36 @@
+CHECK_WORK ?= build/checks
+CHECK_RESULTS ?= build/flow/results/asap7/cdeq_engine/base
+FOUR_STATE_NETLIST ?=
+VT_MIX_DB ?= $(CHECK_RESULTS)/3_place.odb
+CLOCK_SKEW_DB ?= $(CHECK_RESULTS)/4_cts.odb
+CLOCK_SKEW_SPEF ?=
+CLOCK_SKEW_LIMIT_SLOW_PS ?= 30
+CLOCK_SKEW_LIMIT_FAST_PS ?= 15
+CHECK_THREADS ?= 3
+export CHECK_WORK
+
+.PHONY: four-state vt-mix clock-skew checks-bad
+
+four-state:
+	scripts/four_state.sh $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))
+
+vt-mix:
+	$(if $(filter %.odb,$(VT_MIX_DB)),openroad -python,python3) scripts/vt_mix.py $(VT_MIX_DB)
+
+# one openroad session for each corner
+clock-skew:
+	@mkdir -p $(CHECK_WORK)
+	@status=0; \
+	for corner in slow:$(CLOCK_SKEW_LIMIT_SLOW_PS) fast:$(CLOCK_SKEW_LIMIT_FAST_PS); do \
+	  limit=$${corner#*:}; \
+	  corner=$${corner%:*}; \
+	  CLOCK_SKEW_DB=$(CLOCK_SKEW_DB) CLOCK_SKEW_SPEF=$(CLOCK_SKEW_SPEF) CLOCK_SKEW_CORNER=$$corner CLOCK_SKEW_LIMIT_PS=$$limit \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_skew.tcl > $(CHECK_WORK)/clock-skew-$$corner.log 2>&1 || status=1; \
+	  grep -E '^(MISS|clock-skew|cfg_clk minus|(clk|cfg_clk) +[0-9]+ registers)' $(CHECK_WORK)/clock-skew-$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+checks-bad:
+	tests/bad/four_state_rresp_unreset.sh
+	tests/bad/vt_mix_slvt_heavy.sh
+	CLOCK_SKEW_DB=$(CLOCK_SKEW_DB) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_SLOW_PS) tests/bad/clock_skew_bridge_off_tree.sh
