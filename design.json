@@ -23,7 +23,7 @@
     "rtl/product_adder.sv",
     "rtl/product_compressor.sv",
     "rtl/read_xbar.sv",
-    "rtl/round_saturate.sv",
+    "rtl/shift_saturate.sv",
     "rtl/twiddle_rom.sv",
     "rtl/write_xbar.sv"
   ],

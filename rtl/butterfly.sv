@@ -25,7 +25,6 @@ module butterfly (
   // The inverse product is formed negated, T = -v + 2^14 - 1 - 2^(13+h), so
   // that 0 - floor(T / 2^14) = floor((v + 2^(13+h)) / 2^14) and its y1 lane
   // always subtracts, like the forward one.
-  localparam logic [34:0] ROUND_FORWARD = SIGN_CONSTANT + 35'h2000;
   localparam logic [34:0] ROUND_INVERSE_0 = SIGN_CONSTANT + 35'h3fff - 35'h2000;
   localparam logic [34:0] ROUND_INVERSE_1 = SIGN_CONSTANT + 35'h3fff - 35'h4000;
   localparam logic [34:0] ROUND_INVERSE_2 = SIGN_CONSTANT + 35'h3fff - 35'h8000;
@@ -72,6 +71,7 @@ module butterfly (
   logic [7:0]  s1_imag_one;
   logic [7:0]  s1_imag_two;
 
+  logic             round_bit;
   logic [34:0]      constant_row;
   logic [5:0][34:0] re_rows;
   logic [5:0][34:0] im_rows;
@@ -82,6 +82,14 @@ module butterfly (
   logic [5:0][34:0] s2_im_rows;
   logic [16:0]      s2_addend_re;
   logic [16:0]      s2_addend_im;
+
+  logic [17:0] round_addend;
+  logic [17:0] rounded_addend_re;
+  logic [17:0] rounded_addend_im;
+  logic [17:0] y0_left_next_re;
+  logic [17:0] y0_left_next_im;
+  logic [17:0] y1_left_next_re;
+  logic [17:0] y1_left_next_im;
 
   logic [20:0] re_sum_row;
   logic [20:0] re_carry_row;
@@ -104,24 +112,18 @@ module butterfly (
   logic [20:0] s3_y0_im_sum_row;
   logic [20:0] s3_y0_im_carry_row;
   logic        s3_y0_im_low_carry;
-  logic [16:0] s3_y0_left_re;
-  logic [16:0] s3_y0_left_im;
-  logic [16:0] s3_y1_left_re;
-  logic [16:0] s3_y1_left_im;
-  logic        s3_inverse;
+  logic [17:0] s3_y0_left_re;
+  logic [17:0] s3_y0_left_im;
+  logic [17:0] s3_y1_left_re;
+  logic [17:0] s3_y1_left_im;
   logic        s3_second;
 
   logic [20:0] y0_left_re;
   logic [20:0] y0_left_im;
   logic [20:0] y1_left_re;
   logic [20:0] y1_left_im;
-  logic [20:0] y0_sum_row_re;
-  logic [20:0] y0_carry_row_re;
-  logic [20:0] y0_sum_row_im;
-  logic [20:0] y0_carry_row_im;
   logic        y0_spare_re;
   logic        y0_carry_in_re;
-  logic        y0_spare_im;
   logic [20:0] y0_re_sum;
   logic [20:0] y0_im_sum;
   logic [20:0] y1_re_sum;
@@ -134,7 +136,6 @@ module butterfly (
   logic [20:0] s4_y1_re;
   logic [20:0] s4_y1_im;
 
-  logic        y1_round;
   logic [15:0] y0_re;
   logic [15:0] y0_im;
   logic [15:0] y1_re;
@@ -252,6 +253,7 @@ module butterfly (
     .times_two  (imag_two)
   );
 
+  // the inverse forms its product negated
   always_ff @(posedge gated_clk) begin
     s1_mode <= op_mode;
     s1_shift <= op_shift;
@@ -268,10 +270,15 @@ module butterfly (
   end
 
   // stage 2: partial products and the first three compression levels
-  // The inverse rounds once, at 14 + h bits, so its constant follows the shift.
+  // Every output is rounded by h bits with 2^(h-1) added ahead of the final
+  // shift.  Forward y0 and P1 take it inside the product, 2^(13+h) above the
+  // 2^13 of the 14-bit rounding, which is exact because it is a multiple of
+  // 2^14.  The inverse rounds once, at 14 + h bits.
+  assign round_bit = (s1_shift != 2'd0) && s1_mode != SEPARATION_SECOND;
+
   always_comb begin
     if (s1_mode != INVERSE) begin
-      constant_row = ROUND_FORWARD;
+      constant_row = SIGN_CONSTANT | 35'h2000 | ({34'd0, round_bit} << (5'd13 + 5'(s1_shift)));
     end else begin
       case (s1_shift)
         2'd0: constant_row = ROUND_INVERSE_0;
@@ -334,15 +341,65 @@ module butterfly (
     .low_carry (im_low_carry)
   );
 
+  // Rounding for the sums whose product carries none.  The forward y1
+  // subtracts a product that already holds 2^(h-1), so it adds 2^h here.
+  always_comb begin
+    if (s2_shift == 2'd0) begin
+      round_addend = '0;
+    end else if (s2_mode == FORWARD) begin
+      round_addend = 18'd1 << s2_shift;
+    end else begin
+      round_addend = 18'd1 << (s2_shift - 2'd1);
+    end
+  end
+
+  prefix_adder #(.WIDTH(18)) rounded_re_adder (
+    .first     ({s2_addend_re[16], s2_addend_re}),
+    .second    (round_addend),
+    .carry_in  (1'b0),
+    .sum       (rounded_addend_re),
+    .carry_out ()
+  );
+
+  prefix_adder #(.WIDTH(18)) rounded_im_adder (
+    .first     ({s2_addend_im[16], s2_addend_im}),
+    .second    (round_addend),
+    .carry_in  (1'b0),
+    .sum       (rounded_addend_im),
+    .carry_out ()
+  );
+
+  always_comb begin
+    case (s2_mode)
+      FORWARD: begin
+        y0_left_next_re = {s2_addend_re[16], s2_addend_re};
+        y0_left_next_im = {s2_addend_im[16], s2_addend_im};
+        y1_left_next_re = rounded_addend_re;
+        y1_left_next_im = rounded_addend_im;
+      end
+      INVERSE: begin
+        y0_left_next_re = rounded_addend_re;
+        y0_left_next_im = rounded_addend_im;
+        y1_left_next_re = '0;
+        y1_left_next_im = '0;
+      end
+      default: begin
+        y0_left_next_re = '0;
+        y0_left_next_im = '0;
+        y1_left_next_re = '0;
+        y1_left_next_im = '0;
+      end
+    endcase
+  end
+
   always_ff @(posedge gated_clk) begin
     s3_mode <= s2_mode;
     s3_shift <= s2_shift;
-    s3_inverse <= s2_mode == INVERSE;
     s3_second <= s2_mode == SEPARATION_SECOND;
-    s3_y0_left_re <= s2_mode[1] ? '0 : s2_addend_re;
-    s3_y0_left_im <= s2_mode[1] ? '0 : s2_addend_im;
-    s3_y1_left_re <= (s2_mode == FORWARD) ? s2_addend_re : '0;
-    s3_y1_left_im <= (s2_mode == FORWARD) ? s2_addend_im : '0;
+    s3_y0_left_re <= y0_left_next_re;
+    s3_y0_left_im <= y0_left_next_im;
+    s3_y1_left_re <= y1_left_next_re;
+    s3_y1_left_im <= y1_left_next_im;
     s3_re_low_carry <= re_low_carry;
     s3_im_low_carry <= im_low_carry;
     s3_re_sum_row <= re_sum_row;
@@ -353,9 +410,16 @@ module butterfly (
 
   // The second separation operation takes R.re = P1.re - P2.im and
   // R.im = P1.im + P2.re, so the y0 rows are swapped and the real one is
-  // inverted before the register.
+  // inverted before the register.  The inverse y0 takes no product.
   always_ff @(posedge gated_clk) begin
-    if (s2_mode == SEPARATION_SECOND) begin
+    if (s2_mode == INVERSE) begin
+      s3_y0_re_sum_row <= '0;
+      s3_y0_re_carry_row <= '0;
+      s3_y0_re_low_carry <= 1'b0;
+      s3_y0_im_sum_row <= '0;
+      s3_y0_im_carry_row <= '0;
+      s3_y0_im_low_carry <= 1'b0;
+    end else if (s2_mode == SEPARATION_SECOND) begin
       s3_y0_re_sum_row <= ~im_sum_row;
       s3_y0_re_carry_row <= ~im_carry_row;
       s3_y0_re_low_carry <= im_low_carry;
@@ -375,28 +439,21 @@ module butterfly (
   // stage 4: rounded product into the butterfly sums
   // P1 of a separation pair is left in s4_y0 by the first operation and is
   // read back by the second, which always follows in the next cycle.
-  assign y0_left_re = {{4{s3_y0_left_re[16]}}, s3_y0_left_re} | ({21{s3_second}} & s4_y0_re);
-  assign y0_left_im = {{4{s3_y0_left_im[16]}}, s3_y0_left_im} | ({21{s3_second}} & s4_y0_im);
-  assign y1_left_re = {{4{s3_y1_left_re[16]}}, s3_y1_left_re};
-  assign y1_left_im = {{4{s3_y1_left_im[16]}}, s3_y1_left_im};
-
-  // the inverse y0 takes no product
-  assign y0_sum_row_re = {21{~s3_inverse}} & s3_y0_re_sum_row;
-  assign y0_carry_row_re = {21{~s3_inverse}} & s3_y0_re_carry_row;
-  assign y0_sum_row_im = {21{~s3_inverse}} & s3_y0_im_sum_row;
-  assign y0_carry_row_im = {21{~s3_inverse}} & s3_y0_im_carry_row;
+  assign y0_left_re = {{3{s3_y0_left_re[17]}}, s3_y0_left_re} | ({21{s3_second}} & s4_y0_re);
+  assign y0_left_im = {{3{s3_y0_left_im[17]}}, s3_y0_left_im} | ({21{s3_second}} & s4_y0_im);
+  assign y1_left_re = {{3{s3_y1_left_re[17]}}, s3_y1_left_re};
+  assign y1_left_im = {{3{s3_y1_left_im[17]}}, s3_y1_left_im};
 
   // Adding the product s + c + k needs k in the free low carry bit.  The
   // subtractions add ~s + ~c + 1 + ~k, with the 1 in that bit and ~k as the
   // carry-in.
-  assign y0_spare_re = s3_second | (~s3_inverse & s3_y0_re_low_carry);
+  assign y0_spare_re = s3_second | s3_y0_re_low_carry;
   assign y0_carry_in_re = s3_second & ~s3_y0_re_low_carry;
-  assign y0_spare_im = ~s3_inverse & s3_y0_im_low_carry;
 
   product_adder y0_re_adder (
     .left      (y0_left_re),
-    .sum_row   (y0_sum_row_re),
-    .carry_row (y0_carry_row_re),
+    .sum_row   (s3_y0_re_sum_row),
+    .carry_row (s3_y0_re_carry_row),
     .spare_bit (y0_spare_re),
     .carry_in  (y0_carry_in_re),
     .result    (y0_re_sum)
@@ -404,9 +461,9 @@ module butterfly (
 
   product_adder y0_im_adder (
     .left      (y0_left_im),
-    .sum_row   (y0_sum_row_im),
-    .carry_row (y0_carry_row_im),
-    .spare_bit (y0_spare_im),
+    .sum_row   (s3_y0_im_sum_row),
+    .carry_row (s3_y0_im_carry_row),
+    .spare_bit (s3_y0_im_low_carry),
     .carry_in  (1'b0),
     .result    (y0_im_sum)
   );
@@ -438,38 +495,32 @@ module butterfly (
     s4_y1_im <= y1_im_sum;
   end
 
-  // stage 5: scheduled shift, rounding and saturation
-  // The inverse y1 was already rounded in the tree, so it is only truncated.
-  assign y1_round = s4_mode != INVERSE;
-
-  round_saturate y0_re_output (
+  // stage 5: scheduled shift and saturation
+  shift_saturate y0_re_output (
     .value  (s4_y0_re),
     .shift  (s4_shift),
-    .round  (1'b1),
     .result (y0_re)
   );
 
-  round_saturate y0_im_output (
+  shift_saturate y0_im_output (
     .value  (s4_y0_im),
     .shift  (s4_shift),
-    .round  (1'b1),
     .result (y0_im)
   );
 
-  round_saturate y1_re_output (
+  shift_saturate y1_re_output (
     .value  (s4_y1_re),
     .shift  (s4_shift),
-    .round  (y1_round),
     .result (y1_re)
   );
 
-  round_saturate y1_im_output (
+  shift_saturate y1_im_output (
     .value  (s4_y1_im),
     .shift  (s4_shift),
-    .round  (y1_round),
     .result (y1_im)
   );
 
+  // separation leaves y1 at zero
   always_ff @(posedge gated_clk) begin
     y0 <= {y0_im, y0_re};
     y1 <= s4_mode[1] ? '0 : {y1_im, y1_re};

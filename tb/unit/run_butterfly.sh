@@ -17,7 +17,7 @@ sources=(
   "$rtl/partial_product_tree.sv"
   "$rtl/product_compressor.sv"
   "$rtl/product_adder.sv"
-  "$rtl/round_saturate.sv"
+  "$rtl/shift_saturate.sv"
   "$rtl/butterfly.sv"
   "$rtl/clock_gate.sv"
   "$rtl/models/ICGx1_ASAP7_75t_R.sv"
