@@ -101,8 +101,9 @@ row says so.
      - moderate
      - B is limited to 2 and 4 by an elaboration check. The rule stays, and
        the chip-level cost is recorded beside the choice.
-     - elaboration stopped at B = 3 (``tests/bad/butterflies_3.sh``); cell
-       counts of both values in the run records
+     - elaboration stopped at B = 3 in both Verilator and Yosys
+       (``tb/unit/run_core_lint.sh``); cell counts of both values in the run
+       record of the choice of B
    * - R10
      - ``scan_en`` was held by case analysis in both modes, so its 2.0 ns
        budget applied to nothing and its fan-out went untimed.
@@ -117,8 +118,9 @@ row says so.
      - moderate
      - The ``cfg_clk`` tree is padded at its root to the ``clk`` insertion,
        and the specification limits the skew between the trees.
-     - own inter-tree skew script and sign-off slack on the crossings (first
-       full pass)
+     - ``scripts/clock_skew.tcl`` against the specification's limit (15 ps
+       at FF, 30 ps at SS), and sign-off slack on the crossings (first full
+       pass)
    * - R12
      - A macro clock pin on a shared register leaf gave 92 ps of clock slew
        against the 60 ps limit.
@@ -129,7 +131,8 @@ row says so.
      - The crossbar wire is 150 to 200 um from the farthest bank, not 100.
      - minor
      - The hop is budgeted from 200 um and still closes at about 500 ps.
-     - placed timing at SS of the trial netlist (run records)
+     - placed timing at SS of the trial netlist, run 5 (no crossbar path
+       among the worst)
    * - R14
      - Fed at the M8 crossings, the analysis shows only the block's drop, and
        the chip's grid adds its own.
@@ -151,14 +154,14 @@ row says so.
      - minor
      - The coefficient read is issued ahead and crosses in a registered hop of
        its own.
-     - placed timing at SS (run records)
+     - placed timing at SS, run 5 (no coefficient hop among the worst)
    * - R17
      - The port-register window could be read as 5% of the period (45.7 ps)
        or 30 ps.
      - minor
      - Port registers are held to 30 ps of the mean arrival.
-     - own port-register skew script and sign-off clocks check (first full
-       pass)
+     - a goal of 30 ps on sign-off's own port-register skew figure, and the
+       sign-off clocks check (first full pass)
    * - R18
      - The bank's clock-to-output was read as 0.227 ns.
      - none

@@ -55,14 +55,17 @@ proc check_macros {} {
   puts "macros: [expr {[llength $boxes] / 2}] macros fixed inside the core, apart"
 }
 
-# Scan inputs left open by the swap are unconstrained until the chains are
-# stitched; every other finding of check_setup stops the flow.
-proc check_constraints {label} {
+# Before the stitch (scan_open 1) the SI pins that the swap left open are
+# unconstrained endpoints and pass; every other finding of check_setup stops
+# the flow, and after the stitch an open SI does too.
+proc check_constraints {label {scan_open 0}} {
   set block [ord::get_db_block]
   set open_scan_inputs {}
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] ne "NULL"} continue
-    dict set open_scan_inputs "[string map {\\ {}} [$inst getName]]/SI" 1
+  if {$scan_open} {
+    foreach inst [$block getInsts] {
+      if {![string match SDF* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] ne "NULL"} continue
+      dict set open_scan_inputs "[string map {\\ {}} [$inst getName]]/SI" 1
+    }
   }
 
   set found $::env(REPORTS_DIR)/${label}_check_setup.rpt
@@ -88,7 +91,11 @@ proc check_constraints {label} {
   if {[llength $faults]} {
     error "constraints ($label): [llength $faults] findings, such as [lrange $faults 0 4]; see $found"
   }
-  puts "constraints ($label): clean, with $waiting scan inputs open until the chains are stitched"
+  if {$scan_open} {
+    puts "constraints ($label): clean, with $waiting scan inputs open until the chains are stitched"
+  } else {
+    puts "constraints ($label): clean"
+  }
 }
 
 proc report_placed_timing {stage} {

@@ -48,9 +48,15 @@ export SUPPLY_PIN_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/global_place_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/detail_place_checks.tcl
 
 # repair margins for the later stages
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# clock tree, repaired in the hook once the port delays follow the tree
+export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(BLOCK_FLOW_DIR)/cdeq_engine.flow.sdc

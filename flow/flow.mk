@@ -3,7 +3,7 @@ FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS := 8
+FLOW_THREADS ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/cdeq_engine/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/cdeq_engine/base
 
@@ -14,7 +14,12 @@ PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF*
 LAYOUT_DONT_USE := $(PLATFORM_DONT_USE)
 
-flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(1)'
+# The platform appends its decap cells to FILL_CELLS for every Vt, so the
+# fill list goes on the command line too. Fill comes after detailed routing,
+# where the decaps' M1 obstructions could stand too close to the wires.
+FILL_ONLY := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(1)' FILL_CELLS='$(FILL_ONLY)'
 
 # A stage runs again when the key over its settings, the content of its
 # input files and the key of the stage before it changes; file dates and a
@@ -35,18 +40,28 @@ endef
 FLOW_RTL = $(FLOW_ROOT)/rtl/cdeq_pkg.sv $(filter-out %/cdeq_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 FLOW_CONSTRAINTS = $(FLOW_DIR)/cdeq_engine.flow.sdc $(FLOW_DIR)/cdeq_engine.func.sdc $(FLOW_DIR)/cdeq_engine.shift.sdc $(FLOW_DIR)/query_guard.tcl
 
-.PHONY: synth floorplan place check-floorplan place-image floorplan-outline
+.PHONY: synth floorplan place cts route finish check-floorplan place-image floorplan-outline
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_DONT_USE),--files $(FLOW_RTL) $(FLOW_CONSTRAINTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
 
-FLOW_MODE_CHECK = CHECK_MODE=$(1) $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/check_mode.tcl RUN_LOG_NAME_STEM=2_5_check_$(1) &&
+# $(1) mode, $(2) database, $(3) log name
+FLOW_MODE_CHECK = CHECK_MODE=$(1) CHECK_DB=$(2) $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/check_mode.tcl RUN_LOG_NAME_STEM=$(3)_check_$(1) &&
 
 floorplan: synth
-	$(call flow_stage,floorplan,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/synth.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES PIN_ORDER_FILE CORE_UTILIZATION_TARGET SUPPLY_PIN_LAYER" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan,$(call FLOW_MODE_CHECK,func) $(call FLOW_MODE_CHECK,shift))
+	$(call flow_stage,floorplan,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/synth.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES PIN_ORDER_FILE CORE_UTILIZATION_TARGET SUPPLY_PIN_LAYER" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan,$(call FLOW_MODE_CHECK,func,2_floorplan.odb,2_5) $(call FLOW_MODE_CHECK,shift,2_floorplan.odb,2_5))
 
 place: floorplan
-	$(call flow_stage,place,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/floorplan.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/3_place.odb,do-place)
+	$(call flow_stage,place,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/floorplan.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/3_place.odb,do-place,$(call FLOW_MODE_CHECK,func,3_place.odb,3_6) $(call FLOW_MODE_CHECK,shift,3_place.odb,3_6))
+
+cts: place
+	$(call flow_stage,cts,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/place.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC_FILE" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/4_cts.odb,do-cts)
+
+route: cts
+	$(call flow_stage,route,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/cts.key --with-stages grt --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/5_route.odb,do-route)
+
+finish: route
+	$(call flow_stage,finish,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/route.key --with-stages final --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)
 
 check-floorplan: place
 	openroad -python $(FLOW_ROOT)/scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb --config $(FLOW_DIR)/config.mk --pins $(FLOW_DIR)/cdeq_engine.pins --limits $(FLOW_ROOT)/signoff/cdeq_engine.limits.toml

@@ -50,6 +50,7 @@ def file_digest(path, cache={}):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", required=True)
+    parser.add_argument("--with-stages", nargs="*", default=[])
     parser.add_argument("--make", required=True)
     parser.add_argument("--after")
     parser.add_argument("--variables", default="")
@@ -57,7 +58,11 @@ def main():
     options = parser.parse_args()
 
     flow_home = os.environ["FLOW_HOME"]
-    names = sorted(set(stage_variables(flow_home, options.stage) + options.variables.split()))
+    # the thread count is left out, so that a machine with fewer cores keeps the stages
+    names = set(options.variables.split())
+    for stage in [options.stage] + options.with_stages:
+        names.update(stage_variables(flow_home, stage))
+    names = sorted(names - {"NUM_CORES"})
     values = resolved(options.make, names)
 
     key = hashlib.sha256()
