@@ -75,8 +75,9 @@ row says so.
      - moderate
      - Gates are held open while their domain's reset is asserted, which adds
        a cycle to the minimum reset length. The flow leaves ``scan_en`` free.
-     - four-state Icarus simulation after reset (first full pass); sign-off
-       slack in mode ``shift`` at FF (first full pass)
+     - ``scripts/four_state.sh`` (no control output unknown after reset) on
+       the RTL in CI, and on the final netlist in the first full pass;
+       sign-off slack in mode ``shift`` at FF (first full pass)
    * - R7
      - The AXI slave accepted coefficient accesses while the core was in
        reset.
