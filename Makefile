@@ -26,7 +26,7 @@ bench:
 	tb/run_bench.sh
 
 unit:
-	tb/unit/run_butterfly.sh build/unit/butterfly
+	BUTTERFLY_SIMULATORS=verilator tb/unit/run_butterfly.sh build/unit/butterfly
 	CONFIG_WORK=$(CURDIR)/build/unit/config tb/unit/run_config.sh
 
 lock:

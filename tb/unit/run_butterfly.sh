@@ -7,6 +7,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${BUTTERFLY_RTL:-$root/rtl}
 build=${1:-/var/cache/cdeq/work-butterfly}
 seed=${2:-1}
+simulators=${BUTTERFLY_SIMULATORS:-verilator icarus}
 mkdir -p "$build"
 
 sources=(
@@ -36,6 +37,7 @@ status=0
 rm -f "$build"/verilator_*.log "$build"/icarus_*.log "$build/butterfly_tb.vvp"
 
 # verilator
+if [[ " $simulators " == *" verilator "* ]]; then
 rm -rf "$build/verilator"
 if verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module butterfly_tb \
     -Mdir "$build/verilator" "${sources[@]}" "$root/tb/unit/butterfly_tb.sv" > "$build/verilator_build.log" 2>&1; then
@@ -50,8 +52,10 @@ else
   tail -n 25 "$build/verilator_run.log" 2>/dev/null || true
   status=1
 fi
+fi
 
-# icarus
+# icarus, about 20 minutes for the whole vector set
+if [[ " $simulators " == *" icarus "* ]]; then
 if iverilog -g2012 -o "$build/butterfly_tb.vvp" -s butterfly_tb \
     "${sources[@]}" "$root/tb/unit/butterfly_tb.sv" > "$build/icarus_build.log" 2>&1; then
   vvp -n "$build/butterfly_tb.vvp" +vectors="$build" > "$build/icarus_run.log" 2>&1 || true
@@ -64,6 +68,7 @@ else
   echo "icarus: FAIL"
   tail -n 25 "$build/icarus_run.log" 2>/dev/null || true
   status=1
+fi
 fi
 
 exit $status
