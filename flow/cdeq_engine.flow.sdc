@@ -7,7 +7,7 @@ release_queries
 # flip-flops and through the clock gates get their hold repair
 unset_case_analysis [get_ports scan_en]
 
-# Its setup belongs to the shift mode (5 ns), not to this clock: timed at
+# its setup belongs to the shift mode (5 ns), not to this clock: timed at
 # 914 ps, the enable's tree into every SE pin and clock gate would be
 # repaired for nothing once the clock gates sit early on the built tree.
 set_false_path -setup -from [get_ports scan_en]

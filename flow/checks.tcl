@@ -55,7 +55,7 @@ proc check_macros {} {
   puts "macros: [expr {[llength $boxes] / 2}] macros fixed inside the core, apart"
 }
 
-# Before the stitch (scan_open 1) the SI pins that the swap left open are
+# before the stitch (scan_open 1) the SI pins that the swap left open are
 # unconstrained endpoints and pass; every other finding of check_setup stops
 # the flow, and after the stitch an open SI does too.
 proc check_constraints {label {scan_open 0}} {

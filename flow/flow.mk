@@ -14,7 +14,7 @@ PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 SYNTH_DONT_USE := $(PLATFORM_DONT_USE) SDF*
 LAYOUT_DONT_USE := $(PLATFORM_DONT_USE)
 
-# The platform appends its decap cells to FILL_CELLS for every Vt, so the
+# the platform appends its decap cells to FILL_CELLS for every Vt, so the
 # fill list goes on the command line too. Fill comes after detailed routing,
 # where the decaps' M1 obstructions could stand too close to the wires.
 FILL_ONLY := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -35,7 +35,7 @@ signoff_step() {
 }
 
 step lock signoff lock
-step signoff-function signoff_step signoff-function --only lock,design,bench,mutants --out build/signoff-function
+step signoff-function signoff_step signoff-function --only lock,design,bench,coverage,mutants --out build/signoff-function
 step model make model
 step proof make proof
 step unit make unit

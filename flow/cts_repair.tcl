@@ -1,0 +1,311 @@
+source $::env(BLOCK_FLOW_DIR)/checks.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# arrival in ps at a pin (ODB name): late at the slow corner, early at the
+# fast one; a clock port is the tree's origin
+proc arrival {name corner} {
+  if {[string first / $name] < 0} {
+    return 0.0
+  }
+  set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+  get_property [get_pins $name] $property
+}
+
+proc mean_arrival {names corner} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [arrival $name $corner]}]
+  }
+  expr {$total / [llength $names]}
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+proc safe {name} {
+  regsub -all {[^A-Za-z0-9]+} [plain $name] _
+}
+
+# registers that launch into a macro's inputs, through logic and buffers
+proc launching_registers {macro} {
+  set found {}
+  set seen {}
+  set pending {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match SDF* [[$driver getMaster] getName]]} {
+        dict set found [pin_name [$driver findITerm CLK]] 1
+      } elseif {![[$driver getMaster] isBlock]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  dict keys $found
+}
+
+# nets of a clock's tree above its clock gates, through buffers only so
+# that no tap is inverted: net, driving pin, location
+proc tree_nets {block port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set found [list [list $net $port [$box xMin] [$box yMin]]]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      lappend found [list [$output getNet] [pin_name $output] $x $y]
+      lappend pending [$output getNet]
+    }
+  }
+  return $found
+}
+
+# flip-flops of a clock, by their clock pins (the macros' pins are lower case)
+proc clock_pins {clock} {
+  set names [lmap pin [get_pins -of_objects [all_registers -clock $clock -cells] -filter "is_clock"] {get_full_name $pin}]
+  lsearch -all -inline -glob $names */CLK
+}
+
+# macro clock leaves: each macro gets a buffer of its own beside its clock
+# pins, tapped from the tree where it arrives about 50 ps (fast corner)
+# before the registers that launch into the macro, for the macro's hold
+set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+set lead 50.0
+set taps [tree_nets $block clk]
+set leaves {}
+set macro_lines {}
+dict for {macro entries} $::macro_clock_pins {
+  set name [plain [$macro getName]]
+  set launching [launching_registers $macro]
+  if {![llength $launching]} {
+    error "macro clocks: no register launches into $name"
+  }
+  set target [expr {[mean_arrival $launching fast] - $lead}]
+
+  # just outside the pin edge, level with the clock pins
+  set pin_y 0
+  set pin_x 0
+  foreach entry $entries {
+    set box [[lindex $entry 0] getBBox]
+    incr pin_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $entries]}]
+    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $entries]}]
+  }
+  set macro_box [$macro getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - 2 * $micron - [$leaf_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + 2 * $micron}]
+  }
+  set leaf [odb::dbInst_create $block $leaf_master macro_clock_leaf_[safe $name]]
+  $leaf setLocation $x $pin_y
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block macro_clock_[safe $name]]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  foreach entry $entries {
+    [lindex $entry 0] connect $leaf_net
+  }
+  set leaf_input [$leaf findITerm A]
+  set macro_pin [pin_name [lindex $entries 0 0]]
+
+  # the leaf's own delay is learnt from each try; the wire is taken at
+  # 0.05 ps/um, and a far tap pays 0.1 ps/um more so that the leaf's input
+  # wire stays short
+  set leaf_delay 15.0
+  set tried {}
+  set chosen {}
+  for {set round 0} {$round < 5} {incr round} {
+    set best {}
+    foreach tap $taps {
+      lassign $tap net driver tap_x tap_y
+      if {[dict exists $tried $net]} continue
+      set far [expr {(abs($tap_x - $x) + abs($tap_y - $pin_y)) / double($micron)}]
+      set estimate [expr {[arrival $driver fast] + $leaf_delay + 0.05 * $far}]
+      set score [expr {abs($estimate - $target) + 0.1 * $far}]
+      if {![llength $best] || $score < [lindex $best 0]} {
+        set best [list $score $net $estimate]
+      }
+    }
+    lassign $best score net estimate
+    dict set tried $net 1
+    $leaf_input disconnect
+    $leaf_input connect $net
+    estimate_parasitics -placement
+    set reached [arrival $macro_pin fast]
+    set leaf_delay [expr {$leaf_delay + $reached - $estimate}]
+    if {![llength $chosen] || abs($reached - $target) < abs([lindex $chosen 1] - $target)} {
+      set chosen [list $net $reached]
+    }
+    if {abs($reached - $target) < 8.0} break
+  }
+  if {[$leaf_input getNet] ne [lindex $chosen 0]} {
+    $leaf_input disconnect
+    $leaf_input connect [lindex $chosen 0]
+    estimate_parasitics -placement
+  }
+  lappend leaves [$leaf getName]
+  dict set macro_lines $name [list $macro_pin $launching [[$leaf_input getNet] getName]]
+}
+puts "macro clocks: [llength $leaves] leaf buffers"
+
+# cfg_clk is padded at its root to the insertion of clk, so that the two
+# trees meet at the cfg_bridge registers. The first pad also takes the
+# tree's load off the port, so a pad's own delay is measured between one
+# pad and three; the count then balances both corners as well as it can.
+proc bridge_difference {corner} {
+  set clk_side [lsearch -all -inline [clock_pins clk] cfg_bridge.*]
+  set cfg_side [lsearch -all -inline [clock_pins cfg_clk] cfg_bridge.*]
+  expr {[mean_arrival $clk_side $corner] - [mean_arrival $cfg_side $corner]}
+}
+
+proc pad_root {block master port count} {
+  set bterm [$block findBTerm $port]
+  set root [$bterm getNet]
+  set loads [lmap iterm [$root getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set net $root
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create $block $master ${port}_pad_$index]
+    $pad setLocation [$box xMin] [expr {[$core yMax] - (2 + $index) * [$master getHeight]}]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    set net [odb::dbNet_create $block ${port}_padded_$index]
+    $net setSigType CLOCK
+    [$pad findITerm Y] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+}
+
+proc unpad_root {block port count} {
+  set root [[$block findBTerm $port] getNet]
+  set last [$block findNet ${port}_padded_[expr {$count - 1}]]
+  foreach iterm [$last getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    odb::dbInst_destroy [$block findInst ${port}_pad_$index]
+    odb::dbNet_destroy [$block findNet ${port}_padded_$index]
+  }
+  estimate_parasitics -placement
+}
+
+set pad_master $leaf_master
+set unpadded [dict create slow [bridge_difference slow] fast [bridge_difference fast]]
+set trial {}
+foreach count {1 3} {
+  pad_root $block $pad_master cfg_clk $count
+  foreach corner {slow fast} {
+    dict set trial $count $corner [bridge_difference $corner]
+  }
+  unpad_root $block cfg_clk $count
+}
+set step {}
+set offset {}
+foreach corner {slow fast} {
+  dict set step $corner [expr {([dict get $trial 1 $corner] - [dict get $trial 3 $corner]) / 2.0}]
+  dict set offset $corner [expr {[dict get $trial 1 $corner] + [dict get $step $corner]}]
+}
+set pads 0
+set worst [expr {max(abs([dict get $unpadded slow]), abs([dict get $unpadded fast]))}]
+for {set count 1} {$count <= 40} {incr count} {
+  set left 0.0
+  foreach corner {slow fast} {
+    set left [expr {max($left, abs([dict get $offset $corner] - $count * [dict get $step $corner]))}]
+  }
+  if {$left < $worst} {
+    set pads $count
+    set worst $left
+  }
+}
+if {$pads} {
+  pad_root $block $pad_master cfg_clk $pads
+  for {set index 0} {$index < $pads} {incr index} {
+    lappend leaves cfg_clk_pad_$index
+  }
+}
+puts [format "clock balance: %d pad buffers on cfg_clk, a pad adds %.1f ps slow and %.1f ps fast" $pads [dict get $step slow] [dict get $step fast]]
+set_dont_touch [get_cells $leaves]
+
+# constraints again, now with the port delays against the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+check_constraints 4_1_cts
+
+# clock figures
+set clock_report [open $::env(REPORTS_DIR)/4_clock_tree.rpt w]
+puts $clock_report "clock insertion and skew at the registers (ps): clock, corner, mean, earliest, latest"
+foreach clock {clk cfg_clk} {
+  foreach corner {slow fast} {
+    set times [lmap pin [clock_pins $clock] {arrival $pin $corner}]
+    puts $clock_report [format "%s %s %.1f %.1f %.1f" $clock $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+puts $clock_report "\nmacro clock lead over the launching registers (ps): macro, tap net, corner, leaf arrival, registers' mean, lead"
+dict for {name line} $macro_lines {
+  lassign $line macro_pin launching tap
+  foreach corner {slow fast} {
+    set reached [arrival $macro_pin $corner]
+    set registers [mean_arrival $launching $corner]
+    puts $clock_report [format "%s %s %s %.1f %.1f %.1f" $name $tap $corner $reached $registers [expr {$registers - $reached}]]
+  }
+}
+puts $clock_report "\ncfg_bridge registers, clk mean less cfg_clk mean (ps): corner, before padding, after $pads pads"
+foreach corner {slow fast} {
+  puts $clock_report [format "%s %.1f %.1f" $corner [dict get $unpadded $corner] [bridge_difference $corner]]
+}
+close $clock_report
+puts [exec cat $::env(REPORTS_DIR)/4_clock_tree.rpt]
+
+# repair at both corners against the built tree
+report_placed_timing 4_1_cts_before_repair
+set before [llength [$block getInsts]]
+repair_timing_helper
+puts "repair: [expr {[llength [$block getInsts]] - $before}] cells added"
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_placed_timing 4_1_cts
+report_worst_slack -min -digits 1
+report_tns -min -digits 1

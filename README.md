@@ -60,7 +60,7 @@ The test command is
 
     make ci
 
-which runs `signoff run signoff/cdeq_engine.toml --only lock,design,bench,mutants`,
+which runs `signoff run signoff/cdeq_engine.toml --only lock,design,bench,coverage,mutants`,
 the model's checks, the bank-mapping proof, the unit tests, the flow through
 detailed placement, `signoff run --early` on the placed database and the
 floorplan check with its bad input. `.ci/run` installs what is needed and
