@@ -10,6 +10,11 @@ seed=${2:-1}
 simulators=${BUTTERFLY_SIMULATORS:-verilator icarus}
 mkdir -p "$build"
 
+if [[ " $simulators " != *" verilator "* && " $simulators " != *" icarus "* ]]; then
+  echo "FAIL: no known simulator in '$simulators'"
+  exit 1
+fi
+
 sources=(
   "$rtl/booth_encoder.sv"
   "$rtl/booth_rows.sv"
