@@ -15,13 +15,19 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 4    before       detailed placement          +33.7     0         -0.8                       47,974       7,026
 4g   before       global route (trial)        -9.9      -97.3               none
 5    44a9bbb      detailed placement          -37.2     -203.5    -1.1                       52,296       7,363
+6    see record   detailed placement          -8.5      -218.9                               51,585       7,327
+6    see record   clock tree and repair       +0.6      0         +14.7
+6    see record   global route and repair     -0.9      -1.0      +14.8    none                56,957       7,982
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Cells and area are standard cells after detailed placement (taps and
 buffers included), without the ten macros (5,056 um2). Hold is the flow's
 fast-corner figure with ideal clocks. Run 4g is a global route of run 4's
-placement in a scratch folder, without repair. No run has reached detailed
-routing, so no DRC count exists yet.
+placement in a scratch folder, without repair. No run had finished
+detailed routing when this table was written, so no DRC count exists yet.
 
-Records: ``trial-netlist.rst`` (runs 1 to 5) and ``butterflies.rst`` (the
-choice of B).
+Run 6 is the first pass past placement, in its own build folder
+(``build/flow-full``); its slack after the tree is with propagated clocks.
+
+Records: ``trial-netlist.rst`` (runs 1 to 5), ``first-pass-6.rst`` (run 6)
+and ``butterflies.rst`` (the choice of B).
