@@ -263,6 +263,9 @@ if {$pads} {
   }
 }
 puts [format "clock balance: %d pad buffers on cfg_clk, a pad adds %.1f ps slow and %.1f ps fast" $pads [dict get $step slow] [dict get $step fast]]
+
+# supplies first: global_connect skips cells marked dont_touch (ODB-0383)
+global_connect
 set_dont_touch [get_cells $leaves]
 
 # constraints again, now with the port delays against the built tree

@@ -2,7 +2,7 @@ First pass past placement, run 6
 ================================
 
 Run 6 took the full-size design through scan stitching, the clock trees,
-repair at both corners and global routing, in ``build/flow-full`` with
+repair at both corners, routing and GDS, in ``build/flow-full`` with
 ``make cts``, ``make route`` and ``make finish`` (6 threads, then 8). Its
 netlist is the RTL as synthesized before the last butterfly change of
 commit 99cae0d (the rounding constants folded into the product), so the
@@ -82,9 +82,45 @@ The platform adds its decap cells to the fill list, and the flow places fill
 after detailed routing, where a decap's M1 obstruction is not seen by the
 router; the flow now passes the filler cells alone.
 
+Detailed routing and sign-off
+-----------------------------
+
+Detailed routing on M2 to M7 ended with no violations after 7 iterations
+(49.5 minutes, 399,242 um of wire). The whole sign-off run
+(``build/signoff-full``, with a copy of the configuration whose files name
+``build/flow-full``) gave SIGNOFF FAIL, 20 checks passed and 9 failed.
+
+=====================  ==========================================================
+check                  result
+=====================  ==========================================================
+slack                  setup +16.0 ps (func, SS), hold +2.3 ps (func, FF)
+clocks                 pass: skew 52 ps, clock slew 41 ps, port skew 29.3 ps
+drc, lvs, routing      pass, no router or deck violation
+equiv                  pass against the synthesized netlist
+rtl                    fail: 144 of 7,620 registers differ from the RTL
+gatesim                fail in low result bits on both netlists
+power, ir              not run, because the workload fails on the netlist
+electrical             fail: 68 pins over the 0.32 ns slew limit at SS
+grid                   fail: 36 supply pins of dont_touch clock buffers on no net
+structure              fail: s_axi_bresp[0] and s_axi_rresp[0] constant, address
+                       bits 1:0 unread
+crossings              fail: 1,606 crossings with no scheme
+record                 fail: no row in ``runs/signoff.csv``
+=====================  ==========================================================
+
+The rtl and gatesim failures, and so power and ir, come from the older
+butterfly in this netlist. The grid failure came from marking the new clock
+buffers dont_touch before ``global_connect`` (ODB-0383); the hook now connects
+them first. The structure items are by design (the slave answers OKAY or
+SLVERR only, and register addresses ignore bits 1:0) and are now listed under
+``[[allow]]``, and the crossings are between synchronous clocks, now declared
+with ``related_clocks``. Sign-off's mean clock arrivals were clk 315 ps and
+cfg_clk 348 ps at SS, 190 and 205 ps at FF, so its view of the two trees
+differs from the flow's placement estimate by about 40 ps at SS; that is read
+again on the next pass. Each open check stands in ``signoff/pending``.
+
 Not done in this run
 --------------------
 
-Detailed routing was still running when this record was written, and the
-whole sign-off run, the scan shift simulation and the four-state simulation
-of the final netlist have not run.
+The scan shift simulation and the four-state run on the final netlist have
+not run, and no RTL freeze is declared.

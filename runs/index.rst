@@ -18,13 +18,15 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 6    see record   detailed placement          -8.5      -218.9                               51,585       7,327
 6    see record   clock tree and repair       +0.6      0         +14.7
 6    see record   global route and repair     -0.9      -1.0      +14.8    none                56,957       7,982
+6    see record   GDS, sign-off timing        +16.0     0         +2.3     none      0      53,781       7,890
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Cells and area are standard cells after detailed placement (taps and
 buffers included), without the ten macros (5,056 um2). Hold is the flow's
 fast-corner figure with ideal clocks. Run 4g is a global route of run 4's
-placement in a scratch folder, without repair. No run had finished
-detailed routing when this table was written, so no DRC count exists yet.
+placement in a scratch folder, without repair. The last row of run 6 is
+sign-off's own (extracted parasitics, worst of both modes and all corners;
+router and DRC deck both clean; cells placed without fill).
 
 Run 6 is the first pass past placement, in its own build folder
 (``build/flow-full``); its slack after the tree is with propagated clocks.

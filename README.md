@@ -11,9 +11,9 @@ out 384 new samples per polarization. It is one flat block in ASAP7 at
 clock, and every pin on the north edge.
 
 The design is **not signed off**. The full RTL passes its testbench,
-mutants and coverage, and is placed on its floorplan; a first pass has built
-the scan chains and clock trees and routed globally. Detailed routing, GDS
-and the whole sign-off run come next.
+mutants and coverage, and is placed on its floorplan; a first pass has reached
+GDS and a whole sign-off run (SIGNOFF FAIL, 9 of 29 checks open, most from
+a netlist one RTL revision old). A second pass from synthesis comes next.
 
 ![placement of run 5](runs/trial-placement.png)
 
@@ -21,17 +21,17 @@ and the whole sign-off run come next.
 
 | target (requirements) | measured | source |
 |---|---|---|
-| core clock 914 ps at SS, 0.63 V, 100 C | worst setup slack -37.2 ps after placement, ideal clocks; -0.9 ps after the tree and global route (flow's estimate, not sign-off) | runs 5 and 6 |
+| core clock 914 ps at SS, 0.63 V, 100 C | worst setup slack -37.2 ps after placement, ideal clocks; +16.0 ps at sign-off on run 6, whose netlist is one RTL revision old | runs 5 and 6 |
 | one block in 11,264/B + 256 cycles (3,072 at B = 4) | 2,847 cycles | testbench workload run, `FIGURE block_cycles` |
 | about 50,000 cells | 50,065 after synthesis, B = 4 | run 5 |
 | bank read to write at most 9 cycles | 9 in forward and inverse passes, 10 for the z1 word of the separation pass (open) | `scripts/bank_proof.py` |
 | starting utilization 46%, 2:1 outline | 45.94%, 237.60 x 118.80 um die | run 5 |
 | all pins north in the spine's order | met | `scripts/check_floorplan.py`, run 5 |
-| hold met at FF, 8 ps uncertainty | +14.8 ps after global route (flow's estimate, not sign-off) | run 6 |
+| hold met at FF, 8 ps uncertainty | +2.3 ps at sign-off | run 6 |
 | static IR drop 3% per rail | not measured yet | |
 | SLVT at most 35% of cells | 4.3% after placement | run 5 |
 | 16 scan chains, full scan | 7,034 scan flip-flops in 16 chains, `cfg_clk` on its own; shift simulation not written | run 6 |
-| signals on M1 to M7 | grid and settings on M1 to M7; no routing yet | |
+| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 6 |
 
 ## Layout of the repository
 
@@ -76,8 +76,8 @@ of its inputs changes), and `make signoff` for the whole sign-off run.
 Closed: the specification, model, RTL and testbench; the bank-mapping proof
 over all five passes; the trial placement within 5% of the period.
 
-Open (`signoff/pending` and the run records): detailed routing and GDS, the
-whole sign-off run, the scan shift simulation, the separation pass's ten-cycle z1 path,
+Open (`signoff/pending` and the run records): a pass from synthesis on the
+committed RTL, slew repair, the scan shift simulation, the separation pass's ten-cycle z1 path,
 and three mutants that no port-level test can catch (listed in
 `doc/verification.rst`). The figures above come from commit 44a9bbb (run 5) and from run 6, whose
 netlist is one butterfly revision older than commit 99cae0d.
