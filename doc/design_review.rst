@@ -94,8 +94,8 @@ row says so.
      - Macro clock pins hang on the register tree about 50 ps ahead of the
        registers that drive them, each on a leaf buffer of its own, with room
        for hold buffers at each pin edge.
-     - sign-off timing at FF and the hold-buffer count of each run (first
-       full pass)
+     - sign-off timing at FF (run 6: hold +2.3 ps) and the hold-buffer count
+       of each run (run 6: 3,037 after the tree, 382 after global route)
    * - R9
      - The rule for B ignores that every engine carries the macros, and B = 3
        was allowed although the mapping does not serve it.
@@ -112,7 +112,8 @@ row says so.
      - ``scan_en`` is held at 0 in ``func`` only, and is a timed input in
        ``shift``.
      - ``signoff --early`` (sdc and constrained checks) in mode ``shift`` on
-       every CI run; slack in mode ``shift`` at SS and FF (first full pass)
+       every CI run; slack in mode ``shift`` at SS and FF (run 6: setup +2.24 ns at SS,
+       hold +2.3 ps at FF)
    * - R11
      - With about 300 ps of insertion on ``clk`` and 120 ps on ``cfg_clk``, a
        crossing lost 200 ps of setup and missed hold by 75 ps at FF.
@@ -127,7 +128,7 @@ row says so.
        against the 60 ps limit.
      - moderate
      - Each macro has a leaf buffer of its own.
-     - sign-off clocks check (first full pass)
+     - sign-off clocks check (run 6: clock slew 41 ps against 60 ps)
    * - R13
      - The crossbar wire is 150 to 200 um from the farthest bank, not 100.
      - minor
