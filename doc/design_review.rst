@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown with a failing case. The last column
 names the test or run that covers it; where that test has not run yet, the
-row says so.
+row says so. A second review of the plan, by reading only, added R19 and
+R20.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,23 @@ row says so.
      - No change. The Liberty tables give 0.218 ns; 0.227 ns is the library's
        default maximum transition.
      - not applicable
+   * - R19
+     - The halves swapped only once the other half was drained and completely
+       loaded. After a burst of two blocks, or with the input paused partway
+       through a block, the finished block before it stayed in its half with
+       ``out_valid`` low. A swap for an empty loading half covered only a
+       burst that ended on a block boundary.
+     - serious
+     - A finished block is drained from the computing half as soon as the
+       other half is drained, while that half goes on loading; the swap
+       follows the end of the load.
+     - bench runs ``burst_end`` and ``input_pause``
+   * - R20
+     - ``cfg_rst_n`` alone returned control and schedule to their reset
+       values, and the next half swap loaded those into the ``clk`` copies,
+       so every later block ran with the reset schedule.
+     - moderate
+     - A copy is loaded only from a register written since the last
+       ``cfg_rst_n``; the others keep the settings in use.
+     - bench run ``rst_cfg``; configuration unit test, seen failing on a
+       bridge that ignores the record

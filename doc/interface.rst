@@ -189,6 +189,14 @@ Where requests meet
   the half swap that starts a block's computation, from the register values
   at that edge. A write answered before that swap applies to that block; a
   later one applies from the next block. No block ever sees two values.
+- ``cfg_rst_n`` against the ``clk`` copies: a copy is loaded only from a
+  register written since the last ``cfg_rst_n``. A write counts when its
+  strobe covers a byte that holds a field of the register (byte 0 of
+  CONTROL, bytes 0 to 2 of SCHEDULE_FWD and SCHEDULE_INV). ``rst_n`` does
+  not clear this record. After ``cfg_rst_n`` alone, an unwritten register
+  reads its reset value while the engine keeps the copy that it had before
+  the reset, and a write answered before the reset but not yet taken by a
+  swap is lost. Firmware that wants the reset values in use writes them.
 - Load against drain: the packer writes a sample only in a cycle after the
   drain has read the sample it replaces. Where a load write and a drain read
   would meet on one bank row in one cycle, the drain waits a cycle. Both can

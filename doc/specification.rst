@@ -334,10 +334,14 @@ completely loaded. A sample is loaded only after the drain has read the
 sample that it replaces. Samples 0 to 127 are never drained, so the first 64
 beats of a block load freely, and the packer then follows the drain.
 
-When the computing half has finished and no new block has started to load,
-the halves also swap, so that the last block of a burst is drained without
-waiting for another. ``in_ready`` is low for three cycles around such a
-swap.
+When the computing half has finished while the other half has been drained
+but not yet completely loaded, or not loaded at all, the drain starts on the
+computing half at once. The packer meanwhile goes on loading the other half,
+which is already drained, so it does not follow the drain. The halves swap
+when that load ends, the next block starts computing, and the drain carries
+on in the half that has then become the loading half. Every accepted block
+is therefore output without further input, and a block whose input pauses
+delays only its own computation.
 
 The packer's write and the drain's read also never meet on one bank row in
 one cycle, because the bank's read of a row that is written in the same
@@ -405,10 +409,12 @@ A reset of one domain alone:
   not accepted until the core is out of reset, and an access already accepted
   ends as the interface specification states.
 - ``cfg_rst_n`` alone returns the registers to their reset values but
-  changes nothing in the ``clk`` domain. A block in flight keeps its
-  ``clk`` copies of control and schedule, and the new register values apply
-  from the next half swap. A coefficient write already passed to the ``clk``
-  side completes there, and its response is dropped.
+  changes nothing in the ``clk`` domain. At a half swap, the ``clk`` copy of
+  CONTROL, SCHEDULE_FWD or SCHEDULE_INV is loaded only from a register that
+  has been written since the last ``cfg_rst_n``. Every block after such a
+  reset is therefore computed with the settings in effect before it, until
+  firmware writes a register again. A coefficient write already passed to
+  the ``clk`` side completes there, and its response is dropped.
 
 Modes
 -----

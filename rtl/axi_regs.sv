@@ -26,6 +26,9 @@ module axi_regs
   output logic        register_bypass,
   output logic [19:0] register_schedule_forward,
   output logic [17:0] register_schedule_inverse,
+  output logic        register_control_written,
+  output logic        register_forward_written,
+  output logic        register_inverse_written,
 
   input  logic        status_core_active,
   input  logic        status_busy,
@@ -173,14 +176,21 @@ module axi_regs
       register_bypass <= 1'b0;
       register_schedule_forward <= 20'h1_1111;
       register_schedule_inverse <= 18'h1_5400;
+      register_control_written <= 1'b0;
+      register_forward_written <= 1'b0;
+      register_inverse_written <= 1'b0;
     end else begin
       case (write_address[4:2])
         CONTROL: begin
           if (write_strobe[0]) begin
             register_bypass <= write_data[0];
+            register_control_written <= 1'b1;
           end
         end
         SCHEDULE_FWD: begin
+          if (|write_strobe[2:0]) begin
+            register_forward_written <= 1'b1;
+          end
           if (write_strobe[0]) begin
             register_schedule_forward[7:0] <= write_data[7:0];
           end
@@ -192,6 +202,9 @@ module axi_regs
           end
         end
         SCHEDULE_INV: begin
+          if (|write_strobe[2:0]) begin
+            register_inverse_written <= 1'b1;
+          end
           if (write_strobe[0]) begin
             register_schedule_inverse[7:0] <= write_data[7:0];
           end

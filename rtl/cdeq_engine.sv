@@ -86,6 +86,9 @@ module cdeq_engine
   logic        register_bypass;
   logic [19:0] register_schedule_forward;
   logic [17:0] register_schedule_inverse;
+  logic        register_control_written;
+  logic        register_forward_written;
+  logic        register_inverse_written;
   logic        status_core_active;
   logic        status_busy;
   logic [31:0] status_blocks_out;
@@ -150,6 +153,9 @@ module cdeq_engine
     .register_bypass           (register_bypass),
     .register_schedule_forward (register_schedule_forward),
     .register_schedule_inverse (register_schedule_inverse),
+    .register_control_written  (register_control_written),
+    .register_forward_written  (register_forward_written),
+    .register_inverse_written  (register_inverse_written),
     .status_core_active        (status_core_active),
     .status_busy               (status_busy),
     .status_blocks_out         (status_blocks_out),
@@ -186,6 +192,9 @@ module cdeq_engine
     .register_bypass           (register_bypass),
     .register_schedule_forward (register_schedule_forward),
     .register_schedule_inverse (register_schedule_inverse),
+    .register_control_written  (register_control_written),
+    .register_forward_written  (register_forward_written),
+    .register_inverse_written  (register_inverse_written),
     .status_core_active        (status_core_active),
     .status_busy               (status_busy),
     .status_blocks_out         (status_blocks_out),
@@ -235,7 +244,8 @@ module cdeq_engine
   logic                load_idle;
   logic                drain_done;
   logic                drain_start;
-  logic                load_hold;
+  logic                drain_ahead;
+  logic                drain_half;
   logic                compute_half;
   logic                compute_loaded;
 
@@ -263,11 +273,10 @@ module cdeq_engine
     .clk                (clk),
     .reset              (reset),
     .load_complete      (load_complete),
-    .load_idle          (load_idle),
     .drain_done         (drain_done),
     .swap               (swap),
     .drain_start        (drain_start),
-    .load_hold          (load_hold),
+    .drain_ahead        (drain_ahead),
     .compute_half       (compute_half),
     .compute_loaded     (compute_loaded),
     .schedule_forward   (schedule_forward),
@@ -408,7 +417,7 @@ module cdeq_engine
     .in_data       (in_data_pin),
     .in_ready      (in_ready),
     .swap          (swap),
-    .hold          (load_hold),
+    .free          (drain_ahead),
     .drain_count   (drain_count),
     .load_complete (load_complete),
     .load_idle     (load_idle),
@@ -426,9 +435,8 @@ module cdeq_engine
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .swap          (swap),
     .drain_start   (drain_start),
-    .pending_valid (pending_valid),
+    .pending_valid (pending_valid & ~drain_ahead),
     .pending_row   (pending_row),
     .drain_count   (drain_count),
     .drain_done    (drain_done),
@@ -452,19 +460,27 @@ module cdeq_engine
   logic [7:0][63:0] bank_write_data;
   logic [7:0][63:0] bank_write_mask;
 
+  // the drain reads the computing half while it drains a finished block
+  // ahead of the swap
+  assign drain_half = compute_half ^ ~drain_ahead;
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (compute_half == i[2]) begin
+      if (drain_half == i[2]) begin
+        bank_read_enable[i] = drain_read_enable;
+        bank_read_row[i] = drain_read_row;
+      end
+      else begin
         bank_read_enable[i] = compute_read_enable[i % 4];
         bank_read_row[i] = compute_read_row[i % 4];
+      end
+      if (compute_half == i[2]) begin
         bank_write_enable[i] = compute_write_enable[i % 4];
         bank_write_row[i] = compute_write_row[i % 4];
         bank_write_data[i] = compute_write_data[i % 4];
         bank_write_mask[i] = compute_write_mask[i % 4];
       end
       else begin
-        bank_read_enable[i] = drain_read_enable;
-        bank_read_row[i] = drain_read_row;
         bank_write_enable[i] = load_write_enable[i % 4];
         bank_write_row[i] = load_write_row[i % 4];
         bank_write_data[i] = load_write_data[i % 4];
@@ -473,7 +489,7 @@ module cdeq_engine
     end
     for (int m = 0; m < 4; m++) begin
       compute_read_data[m] = compute_half ? bank_read_data[4 + m] : bank_read_data[m];
-      drain_read_data[m] = compute_half ? bank_read_data[m] : bank_read_data[4 + m];
+      drain_read_data[m] = drain_half ? bank_read_data[4 + m] : bank_read_data[m];
     end
   end
 

@@ -19,6 +19,9 @@ module cfg_bridge (
   input  logic        register_bypass,
   input  logic [19:0] register_schedule_forward,
   input  logic [17:0] register_schedule_inverse,
+  input  logic        register_control_written,
+  input  logic        register_forward_written,
+  input  logic        register_inverse_written,
 
   output logic        status_core_active,
   output logic        status_busy,
@@ -116,6 +119,8 @@ module cfg_bridge (
   end
 
   // clk copies of control and schedule
+  // A copy loads only from a register written since cfg_reset, so that
+  // cfg_reset alone leaves the settings of later blocks as they were.
   clock_gate copy_gate (
     .clk         (clk),
     .enable      (swap | reset),
@@ -129,9 +134,15 @@ module cfg_bridge (
       schedule_forward <= 20'h1_1111;
       schedule_inverse <= 18'h1_5400;
     end else begin
-      bypass <= register_bypass;
-      schedule_forward <= register_schedule_forward;
-      schedule_inverse <= register_schedule_inverse;
+      if (register_control_written) begin
+        bypass <= register_bypass;
+      end
+      if (register_forward_written) begin
+        schedule_forward <= register_schedule_forward;
+      end
+      if (register_inverse_written) begin
+        schedule_inverse <= register_schedule_inverse;
+      end
     end
   end
 

@@ -9,7 +9,7 @@ module in_packer (
   output logic             in_ready,
 
   input  logic             swap,
-  input  logic             hold,
+  input  logic             free,
   input  logic [7:0]       drain_count,
   output logic             load_complete,
   output logic             load_idle,
@@ -69,8 +69,8 @@ module in_packer (
 
   // ready one cycle ahead, counting the beat that may be taken meanwhile
   assign ahead = (in_block_next ? {1'b0, count_next} : 9'd0) + {8'd0, in_ready};
-  assign ready_next = ~hold & ~full_next & (ahead < 9'd256)
-                      & ((ahead < 9'd64) | ({1'b0, drain_count} + 9'd63 >= ahead));
+  assign ready_next = ~full_next & (ahead < 9'd256)
+                      & ((ahead < 9'd64) | free | ({1'b0, drain_count} + 9'd63 >= ahead));
 
   always_ff @(posedge clk) begin
     if (reset) begin

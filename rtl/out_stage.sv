@@ -5,7 +5,6 @@ module out_stage
   input  logic             reset,
   input  logic             scan_en,
 
-  input  logic             swap,
   input  logic             drain_start,
   input  logic             pending_valid,
   input  logic [6:0]       pending_row,
@@ -50,14 +49,14 @@ module out_stage
       read_enable <= 1'b0;
     end
     else begin
-      if (swap && drain_start) begin
+      if (drain_start) begin
         drain_count <= '0;
       end
       else if (issue) begin
         drain_count <= drain_count + 8'd1;
       end
       credits <= credits - 3'(issue) + 3'(pop);
-      settle <= (swap && drain_start) ? 3'b000 : {settle[1:0], drain_count == 8'(DRAIN_BEATS)};
+      settle <= drain_start ? 3'b000 : {settle[1:0], drain_count == 8'(DRAIN_BEATS)};
       read_enable <= issue;
     end
   end

@@ -5,11 +5,10 @@ module pass_sequencer
   input  logic                                reset,
 
   input  logic                                load_complete,
-  input  logic                                load_idle,
   input  logic                                drain_done,
   output logic                                swap,
   output logic                                drain_start,
-  output logic                                load_hold,
+  output logic                                drain_ahead,
   output logic                                compute_half,
   output logic                                compute_loaded,
 
@@ -96,9 +95,7 @@ module pass_sequencer
   logic       issue;
 
   logic       swap_ready;
-  logic       empty_ready;
-  logic       hold;
-  logic [1:0] hold_age;
+  logic       ahead_ready;
   logic       start;
 
   assign issue = running & ~in_gap;
@@ -221,21 +218,21 @@ module pass_sequencer
   end
 
   // half swap
-  // A finished block with no successor in the loading half is handed to the
-  // drain by a swap that leaves the computing half empty. Input is held for
-  // three cycles first, so that no beat of a new block is in flight at the swap.
-  assign swap_ready = ~running & ~swap & load_complete & drain_done;
-  assign empty_ready = ~running & ~swap & compute_loaded & drain_done & ~load_complete & load_idle;
+  // A finished block whose successor has not finished loading is drained
+  // from the computing half at once, so that no block waits for the next
+  // one. The swap then follows the end of that load, and the drain goes on
+  // in the half that has become the loading half.
+  assign swap_ready = ~running & ~swap & load_complete & (drain_done | drain_ahead);
+  assign ahead_ready = ~running & ~swap & compute_loaded & drain_done & ~load_complete;
   assign start = swap_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       swap <= 1'b0;
       drain_start <= 1'b0;
+      drain_ahead <= 1'b0;
       compute_half <= 1'b0;
       compute_loaded <= 1'b0;
-      hold <= 1'b0;
-      hold_age <= '0;
     end
     else begin
       swap <= 1'b0;
@@ -243,30 +240,17 @@ module pass_sequencer
       if (swap_ready) begin
         swap <= 1'b1;
         drain_start <= compute_loaded;
+        drain_ahead <= 1'b0;
         compute_half <= ~compute_half;
         compute_loaded <= 1'b1;
-        hold <= 1'b0;
       end
-      else if (hold) begin
-        hold_age <= hold_age + 2'd1;
-        if (hold_age == 2'd2) begin
-          hold <= 1'b0;
-          if (empty_ready) begin
-            swap <= 1'b1;
-            drain_start <= 1'b1;
-            compute_half <= ~compute_half;
-            compute_loaded <= 1'b0;
-          end
-        end
-      end
-      else if (empty_ready) begin
-        hold <= 1'b1;
-        hold_age <= '0;
+      else if (ahead_ready) begin
+        drain_start <= 1'b1;
+        drain_ahead <= 1'b1;
+        compute_loaded <= 1'b0;
       end
     end
   end
-
-  assign load_hold = hold;
 
   // word requests of the issue cycle
   logic [B-1:0][7:0] word_location;

@@ -128,6 +128,9 @@ module config_tb;
   logic        register_bypass;
   logic [19:0] register_schedule_forward;
   logic [17:0] register_schedule_inverse;
+  logic        register_control_written;
+  logic        register_forward_written;
+  logic        register_inverse_written;
   logic        status_core_active;
   logic        status_busy;
   logic [31:0] status_blocks_out;
@@ -182,6 +185,9 @@ module config_tb;
     .register_bypass           (register_bypass),
     .register_schedule_forward (register_schedule_forward),
     .register_schedule_inverse (register_schedule_inverse),
+    .register_control_written  (register_control_written),
+    .register_forward_written  (register_forward_written),
+    .register_inverse_written  (register_inverse_written),
     .status_core_active        (status_core_active),
     .status_busy               (status_busy),
     .status_blocks_out         (status_blocks_out),
@@ -218,6 +224,9 @@ module config_tb;
     .register_bypass           (register_bypass),
     .register_schedule_forward (register_schedule_forward),
     .register_schedule_inverse (register_schedule_inverse),
+    .register_control_written  (register_control_written),
+    .register_forward_written  (register_forward_written),
+    .register_inverse_written  (register_inverse_written),
     .status_core_active        (status_core_active),
     .status_busy               (status_busy),
     .status_blocks_out         (status_blocks_out),
@@ -695,6 +704,12 @@ module config_tb;
     check(bypass === expected_bypass && schedule_forward === expected_forward && schedule_inverse === expected_inverse, $sformatf("clk copies wrong %s: %b %h %h", when, bypass, schedule_forward, schedule_inverse));
   endtask
 
+  task automatic check_registers(input logic expected_bypass, input logic [19:0] expected_forward, input logic [17:0] expected_inverse);
+    read_register(14'h0004, {31'd0, expected_bypass}, OKAY);
+    read_register(14'h000c, {12'd0, expected_forward}, OKAY);
+    read_register(14'h0010, {14'd0, expected_inverse}, OKAY);
+  endtask
+
   task automatic pulse_swap();
     clk_cycles(1);
     swap = 1'b1;
@@ -789,34 +804,79 @@ module config_tb;
 
   // clk copies
   task automatic test_copies();
-    check_copies(1'b0, 20'h1_1111, 18'h1_5400, "after reset");
-    write_register(14'h0004, 32'h1, 4'hf, OKAY);
-    write_register(14'h000c, 32'h000a_bcde, 4'hf, OKAY);
-    write_register(14'h0010, 32'h0003_1234, 4'hf, OKAY);
-    clk_cycles(5);
-    check_copies(1'b0, 20'h1_1111, 18'h1_5400, "before swap");
-    pulse_swap();
-    check_copies(1'b1, 20'ha_bcde, 18'h3_1234, "after swap");
+    reset_pulse(BOTH);
+    wait (core_active === 1'b1);
+    wait_cfg_edge();
+    check_copies(1'b0, 20'h1_1111, 18'h1_5400, "after both resets");
+    for (int n = 0; n < 3; n++) begin
+      pulse_swap();
+      check_copies(1'b0, 20'h1_1111, 18'h1_5400, $sformatf("at swap %0d after both resets", n));
+    end
+    check_registers(1'b0, 20'h1_1111, 18'h1_5400);
 
+    // one register at a time
+    write_register(14'h000c, 32'h000a_bcde, 4'hf, OKAY);
+    clk_cycles(5);
+    check_copies(1'b0, 20'h1_1111, 18'h1_5400, "before the swap after a SCHEDULE_FWD write");
+    pulse_swap();
+    check_copies(1'b0, 20'ha_bcde, 18'h1_5400, "at the swap after a SCHEDULE_FWD write");
+    write_register(14'h0004, 32'h1, 4'hf, OKAY);
+    pulse_swap();
+    check_copies(1'b1, 20'ha_bcde, 18'h1_5400, "at the swap after a CONTROL write");
+    write_register(14'h0010, 32'h0003_1234, 4'hf, OKAY);
+    pulse_swap();
+    check_copies(1'b1, 20'ha_bcde, 18'h3_1234, "at the swap after a SCHEDULE_INV write");
+
+    // a write not yet swapped in is lost with cfg_rst_n
+    write_register(14'h000c, 32'h0002_4680, 4'hf, OKAY);
     reset_pulse(CONFIG);
     clk_cycles(6);
-    read_register(14'h0004, 32'h0, OKAY);
-    read_register(14'h000c, 32'h0001_1111, OKAY);
-    read_register(14'h0010, 32'h0001_5400, OKAY);
-    check_copies(1'b1, 20'ha_bcde, 18'h3_1234, "after cfg_reset alone");
-    pulse_swap();
-    check_copies(1'b0, 20'h1_1111, 18'h1_5400, "at the swap after cfg_reset");
+    check_registers(1'b0, 20'h1_1111, 18'h1_5400);
+    check_copies(1'b1, 20'ha_bcde, 18'h3_1234, "after cfg_rst_n alone");
+    for (int n = 0; n < 3; n++) begin
+      pulse_swap();
+      check_copies(1'b1, 20'ha_bcde, 18'h3_1234, $sformatf("at swap %0d after cfg_rst_n alone", n));
+    end
 
-    write_register(14'h0004, 32'h1, 4'hf, OKAY);
-    write_register(14'h000c, 32'h0005_5555, 4'hf, OKAY);
+    // no strobe, no write
+    write_register(14'h0004, 32'h0, 4'h0, OKAY);
+    write_register(14'h000c, 32'h0007_7777, 4'h0, OKAY);
+    write_register(14'h0010, 32'h0002_2222, 4'h0, OKAY);
+    check_registers(1'b0, 20'h1_1111, 18'h1_5400);
     pulse_swap();
-    check_copies(1'b1, 20'h5_5555, 18'h1_5400, "after second swap");
+    check_copies(1'b1, 20'ha_bcde, 18'h3_1234, "at the swap after writes without strobes");
+
+    // schedule_inv written alone
+    write_register(14'h0010, 32'h0000_0f0f, 4'hf, OKAY);
+    for (int n = 0; n < 2; n++) begin
+      pulse_swap();
+      check_copies(1'b1, 20'ha_bcde, 18'h0_0f0f, $sformatf("at swap %0d after a SCHEDULE_INV write alone", n));
+    end
+
+    // one byte counts, and the copy takes the whole register
+    write_register(14'h000c, 32'h0006_0000, 4'h4, OKAY);
+    pulse_swap();
+    check_copies(1'b1, 20'h6_1111, 18'h0_0f0f, "at the swap after a one-byte SCHEDULE_FWD write");
+
+    // swap held high across cfg_rst_n loads a copy at every clk edge
+    write_register(14'h000c, 32'h0005_5555, 4'hf, OKAY);
+    swap = 1'b1;
+    reset_pulse(CONFIG);
+    clk_cycles(4);
+    swap = 1'b0;
+    check_copies(1'b1, 20'h5_5555, 18'h0_0f0f, "after cfg_rst_n with swap held high");
+    check_registers(1'b0, 20'h1_1111, 18'h1_5400);
+
+    // rst_n alone resets the copies but not the written record
+    write_register(14'h0004, 32'h1, 4'hf, OKAY);
+    write_register(14'h0010, 32'h0002_0202, 4'hf, OKAY);
     reset_pulse(CORE);
     clk_cycles(4);
     check_copies(1'b0, 20'h1_1111, 18'h1_5400, "after core reset");
-    read_register(14'h0004, 32'h1, OKAY);
-    read_register(14'h000c, 32'h0005_5555, OKAY);
+    check_registers(1'b1, 20'h1_1111, 18'h2_0202);
     wait (core_active === 1'b1);
+    pulse_swap();
+    check_copies(1'b1, 20'h1_1111, 18'h2_0202, "at the swap after core reset");
     wait_cfg_edge();
   endtask
 
