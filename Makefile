@@ -8,7 +8,7 @@ CONFIG := signoff/cdeq_engine.toml
 all: place
 
 rtl:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Irtl $$($(PYTHON) scripts/design_files.py) rtl/models/*.sv --top-module cdeq_engine
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl tb/unit/core_lint.vlt $$($(PYTHON) scripts/design_files.py) rtl/models/*.sv --top-module cdeq_engine
 
 model:
 	$(PYTHON) model/check_model.py
@@ -45,4 +45,4 @@ ci:
 	scripts/ci.sh
 
 signoff:
-	signoff run $(CONFIG)
+	scripts/signoff.sh

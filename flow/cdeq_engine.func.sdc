@@ -21,7 +21,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_case_analysis 0 [get_ports scan_en]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# the timing views leave the drive to the chip, because write_timing_model
+# would count the driving cell into every arc of the view
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -17,7 +17,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# the timing views leave the drive to the chip, because write_timing_model
+# would count the driving cell into every arc of the view
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

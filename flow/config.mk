@@ -54,6 +54,10 @@ export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/detail_place_checks.tcl
 # repair margins for the later stages
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+# run 6 read 68 pins over the Liberty slew limit after extraction, where
+# repair at global route had seen 2: extraction reads about 15% more
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # clock tree, repaired in the hook once the port delays follow the tree
 export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_prepare.tcl

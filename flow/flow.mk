@@ -72,3 +72,20 @@ place-image: place
 
 floorplan-outline: floorplan
 	cp $(FLOW_RESULTS)/2_outline.txt $(FLOW_DIR)/cdeq_engine.outline
+
+# hand-off views of the finished block, each timing view in a session of its own
+VIEWS_DIR ?= $(FLOW_WORK)/views
+FLOW_VIEW = VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CORNERS=$(1) run RUN_SCRIPT=$(FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$(1)
+
+.PHONY: views
+views: finish
+	@mkdir -p $(VIEWS_DIR)
+	$(call FLOW_VIEW,slow)
+	$(call FLOW_VIEW,fast)
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/cdeq_engine.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/cdeq_engine.spef
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/cdeq_engine.gds
+	cp $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/cdeq_engine.def
+	cp $(FLOW_DIR)/cdeq_engine.func.sdc $(FLOW_DIR)/cdeq_engine.shift.sdc $(VIEWS_DIR)/
+	cd $(VIEWS_DIR) && for view in cdeq_engine.lef cdeq_engine_slow.lib cdeq_engine_fast.lib; do \
+	  test -s $$view || { echo "views: $$view missing"; exit 1; }; done

@@ -7,15 +7,20 @@ CLOCK_SKEW_SPEF ?=
 CLOCK_SKEW_LIMIT_SLOW_PS ?= 30
 CLOCK_SKEW_LIMIT_FAST_PS ?= 15
 CHECK_THREADS ?= 3
+SCAN_SHIFT_DB ?= $(CHECK_RESULTS)/6_final.odb
+SCAN_SHIFT_CHAINS ?= $(CHECK_RESULTS)/3_scan_chains.txt
 export CHECK_WORK
 
-.PHONY: four-state vt-mix clock-skew checks-bad
+.PHONY: four-state vt-mix clock-skew scan-shift checks-bad
 
 four-state:
 	scripts/four_state.sh $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))
 
 vt-mix:
 	$(if $(filter %.odb,$(VT_MIX_DB)),openroad -python,python3) scripts/vt_mix.py $(VT_MIX_DB)
+
+scan-shift:
+	scripts/scan_shift.py --odb $(SCAN_SHIFT_DB) --chains $(SCAN_SHIFT_CHAINS) --work $(CHECK_WORK)/scan-shift
 
 # one openroad session for each corner
 clock-skew:
@@ -34,3 +39,6 @@ checks-bad:
 	tests/bad/four_state_rresp_unreset.sh
 	tests/bad/vt_mix_slvt_heavy.sh
 	CLOCK_SKEW_DB=$(CLOCK_SKEW_DB) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_SLOW_PS) tests/bad/clock_skew_bridge_off_tree.sh
+	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_cut_link.sh
+	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_swapped_si.sh
+	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_inputs.sh

@@ -8,6 +8,7 @@ mkdir -p "$work"
 if [ -f design.json ]; then
   mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
   mapfile -t runs < <(python3 -c 'import json; print("\n".join((json.load(open("design.json")).get("bench") or {}).get("plusargs") or []))')
+  rtl+=(rtl/models/*.sv)
 else
   rtl=(rtl/cdeq_pkg.sv)
   for file in rtl/*.sv rtl/models/*.sv; do
@@ -26,8 +27,16 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=tones"
     "+test=rst_core +seed=5"
     "+test=rst_cfg +seed=6"
+    "+test=rst_cfg_settings +seed=11"
+    "+test=rst_cfg_unused_byte +setting=control +seed=12"
+    "+test=rst_cfg_unused_byte +setting=forward +seed=13"
+    "+test=rst_cfg_unused_byte +setting=inverse +seed=14"
     "+test=rst_both +seed=7"
     "+test=rst_transfer +seed=8"
+    "+test=burst_end"
+    "+test=input_pause +seed=9"
+    "+test=input_pause +seed=15"
+    "+test=input_pause +seed=22"
   )
 fi
 

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# inputs the scan shift must refuse: an unparsed listing line, a master without
+# a model, a missing listing, a netlist the simulator rejects, a time-out
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+source_db=${SCAN_SHIFT_DB:-build/flow/results/asap7/cdeq_engine/base/3_place.odb}
+chains=${SCAN_SHIFT_CHAINS:-build/flow/results/asap7/cdeq_engine/base/3_scan_chains.txt}
+work=${CHECK_WORK:-build/checks}/scan-shift-inputs
+rm -rf "$work"
+mkdir -p "$work"
+for file in "$source_db" "$chains"; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL: no file $file"
+    exit 1
+  fi
+done
+
+printf 'read_db {%s}\nwrite_verilog {%s}\n' "$(realpath "$source_db")" "$work/netlist.v" > "$work/write_netlist.tcl"
+if ! openroad -exit -no_init -threads 1 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1; then
+  echo "FAIL: no netlist from $source_db, see $work/write_netlist.log"
+  exit 1
+fi
+
+failures=0
+expect() {
+  local case=$1 pattern=$2
+  shift 2
+  python3 scripts/scan_shift.py --work "$work/$case" "$@" > "$work/$case.log" 2>&1
+  local status=$?
+  if [ $status -eq 1 ] && grep -q -- "$pattern" "$work/$case.log"; then
+    echo "PASS: $case: $(grep -m1 -- "$pattern" "$work/$case.log")"
+  else
+    echo "FAIL: $case: scan_shift.py exited $status without a line like '$pattern', see $work/$case.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# listing with one flop line short of its inversion
+awk '$1 == "flop" && $2 == 7 && $3 == 100 { $5 = ""; sub(/ +$/, "") } { print }' "$chains" > "$work/chains_short_line.txt"
+expect listing-line '^MISS: .*:[0-9]*: unparsed line: flop 7 100 ' --netlist "$work/netlist.v" --chains "$work/chains_short_line.txt"
+
+# one NAND2x1 becomes a cell that the kit does not have
+sed '0,/ NAND2x1_ASAP7_75t_R / s// NAND2x7_ASAP7_75t_R /' "$work/netlist.v" > "$work/netlist_unknown_master.v"
+expect unknown-master '^MISS: no model for master NAND2x7_ASAP7_75t_R' --netlist "$work/netlist_unknown_master.v" --chains "$chains"
+
+expect missing-listing '^MISS: no file ' --netlist "$work/netlist.v" --chains "$work/no_such_listing.txt"
+
+# a port connection without its closing parenthesis
+sed '0,/\.SI(\([^)]*\))/ s//.SI(\1/' "$work/netlist.v" > "$work/netlist_syntax.v"
+expect simulator-error '^MISS: iverilog exited with' --netlist "$work/netlist_syntax.v" --chains "$chains"
+
+expect time-out '^MISS: \(iverilog\|vvp\) timed out after 30 s' --netlist "$work/netlist.v" --chains "$chains" --timeout 30
+
+if [ $failures -gt 0 ]; then
+  echo "FAIL: scan_shift.py took $failures bad inputs"
+  exit 1
+fi
+echo "PASS: scan_shift.py refuses every bad input"
