@@ -32,6 +32,8 @@ export ABC_AREA = 0
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW_DIR)/outline.tcl
+# fixed at RTL freeze by make floorplan-outline
+export FROZEN_OUTLINE = $(BLOCK_FLOW_DIR)/cdeq_engine.outline
 export REMOVE_ABC_BUFFERS = 1
 export CORE_UTILIZATION_TARGET = 46
 export FOOTPRINT_TCL = $(BLOCK_FLOW_DIR)/pins.tcl

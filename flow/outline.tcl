@@ -53,6 +53,28 @@ set margin_x [expr {2.0 * $margin_y}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 
+# the outline frozen with the RTL stands, whatever a later netlist asks for
+if {[info exists ::env(FROZEN_OUTLINE)] && $::env(FROZEN_OUTLINE) ne ""} {
+  set frozen [dict create]
+  set listing [open $::env(FROZEN_OUTLINE)]
+  while {[gets $listing line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    dict set frozen [lindex $line 0] [lrange $line 1 end]
+  }
+  close $listing
+  foreach key {core_width_um core_height_um die_width_um die_height_um core_margin_um} {
+    if {![dict exists $frozen $key]} {
+      error "outline: $key missing from $::env(FROZEN_OUTLINE)"
+    }
+  }
+  puts [format "outline: this netlist asks for a %.3f x %.3f um core, the frozen outline stands" $core_width $core_height]
+  set core_width [dict get $frozen core_width_um]
+  set core_height [dict get $frozen core_height_um]
+  set die_width [dict get $frozen die_width_um]
+  set die_height [dict get $frozen die_height_um]
+  lassign [dict get $frozen core_margin_um] margin_x margin_y
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set core_utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
