@@ -72,8 +72,16 @@
       "+test=tones",
       "+test=rst_core +seed=5",
       "+test=rst_cfg +seed=6",
+      "+test=rst_cfg_settings +seed=11",
+      "+test=rst_cfg_unused_byte +setting=control +seed=12",
+      "+test=rst_cfg_unused_byte +setting=forward +seed=13",
+      "+test=rst_cfg_unused_byte +setting=inverse +seed=14",
       "+test=rst_both +seed=7",
-      "+test=rst_transfer +seed=8"
+      "+test=rst_transfer +seed=8",
+      "+test=burst_end",
+      "+test=input_pause +seed=9",
+      "+test=input_pause +seed=15",
+      "+test=input_pause +seed=22"
     ]
   },
   "spec": "doc/specification.rst",

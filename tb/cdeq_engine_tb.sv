@@ -9,7 +9,7 @@ module cdeq_engine_tb;
   localparam int COEF_WORDS = 2048;
   localparam int MAX_ENTRIES = 64;
   localparam int AXI_TIMEOUT = 4000;
-  localparam int FIRST_SWAP_MARGIN = 128;
+  localparam int SWAP_MARGIN = 128;
 
   localparam logic [13:0] ID_ADDRESS = 14'h0000;
   localparam logic [13:0] CONTROL_ADDRESS = 14'h0004;
@@ -25,6 +25,14 @@ module cdeq_engine_tb;
   localparam logic [31:0] SCHEDULE_INV_MASK = 32'h0003_FFFF;
   localparam logic [31:0] SCHEDULE_FWD_RESET = 32'h0001_1111;
   localparam logic [31:0] SCHEDULE_INV_RESET = 32'h0001_5400;
+
+  localparam int CONTROL_SETTING = 0;
+  localparam int FORWARD_SETTING = 1;
+  localparam int INVERSE_SETTING = 2;
+  localparam logic [13:0] SETTING_ADDRESS [3] = '{CONTROL_ADDRESS, SCHEDULE_FWD_ADDRESS, SCHEDULE_INV_ADDRESS};
+  localparam logic [31:0] SETTING_MASK [3] = '{CONTROL_MASK, SCHEDULE_FWD_MASK, SCHEDULE_INV_MASK};
+  localparam logic [31:0] SETTING_RESET [3] = '{32'h0, SCHEDULE_FWD_RESET, SCHEDULE_INV_RESET};
+  localparam logic [3:0] SETTING_BYTES [3] = '{4'b0001, 4'b0111, 4'b0111};
 
   localparam int TOGETHER = 0;
   localparam int CORE_FIRST = 1;
@@ -104,10 +112,15 @@ module cdeq_engine_tb;
   logic [31:0] settings_file [MAX_BLOCKS * 3];
   int loaded_coefficients = -1;
 
-  // register and window shadows
-  logic [31:0] control_shadow = 32'h0;
-  logic [31:0] forward_shadow = SCHEDULE_FWD_RESET;
-  logic [31:0] inverse_shadow = SCHEDULE_INV_RESET;
+  // register and window shadows. a clk copy is loaded at a half swap only from
+  // a register written since the last cfg_rst_n, so the copy is kept apart.
+  logic [31:0] setting_register [3] = SETTING_RESET;
+  bit setting_written [3] = '{0, 0, 0};
+  logic [31:0] setting_copy [3] = SETTING_RESET;
+  bit cfg_reset_rewrite = 1;
+  bit read_back_settings = 0;
+  bit [2:0] unused_byte_writes [MAX_ENTRIES];
+  bit [2:0] field_byte_writes [MAX_ENTRIES];
   logic [31:0] coefficient_shadow [COEF_WORDS];
   logic [3:0] coefficient_known [COEF_WORDS];
 
@@ -134,6 +147,8 @@ module cdeq_engine_tb;
   int released = 0;
   bit hold_last_beat = 0;
   bit source_pause = 0;
+  int pause_entry = -1;
+  int pause_beat = 0;
   longint beats_sent = 0;
   bit waiting_first = 1;
   bit partial_open = 0;
@@ -305,6 +320,9 @@ module cdeq_engine_tb;
       return;
     end
     entry = source_index;
+    if (entry == pause_entry && source_beat == pause_beat) begin
+      return;
+    end
     if (source_beat < plan_strays[entry]) begin
       offer = 1;
       data = {$urandom, $urandom};
@@ -462,6 +480,18 @@ module cdeq_engine_tb;
     end
   endtask
 
+  // settings registers as written; only a strobe on a byte that holds a field counts as a write
+  task automatic note_register_write(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    for (int index = 0; index < 3; index++) begin
+      if (address[13:2] == SETTING_ADDRESS[index][13:2]) begin
+        setting_register[index] = merge(setting_register[index], data, strobe) & SETTING_MASK[index];
+        if ((strobe & SETTING_BYTES[index]) != 4'h0) begin
+          setting_written[index] = 1;
+        end
+      end
+    end
+  endtask
+
   // axi master
   task automatic axi_write(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            input bit abortable, output bit answered, output logic [1:0] response);
@@ -495,6 +525,7 @@ module cdeq_engine_tb;
         write_accept_edge = cycle + 1;
         write_accepted = 1;
         check_window_accept(address, held_off, write_accept_edge);
+        note_register_write(address, data, strobe);
         break;
       end
       held_off = held_off || core_quiet;
@@ -707,42 +738,79 @@ module cdeq_engine_tb;
   endtask
 
   // settings registers
-  task automatic apply_settings(input logic [31:0] control, input logic [31:0] forward, input logic [31:0] inverse);
-    if ((control & CONTROL_MASK) !== control_shadow) begin
-      register_write(CONTROL_ADDRESS, control);
-      control_shadow = control & CONTROL_MASK;
-    end
-    if ((forward & SCHEDULE_FWD_MASK) !== forward_shadow) begin
-      register_write(SCHEDULE_FWD_ADDRESS, forward);
-      forward_shadow = forward & SCHEDULE_FWD_MASK;
-    end
-    if ((inverse & SCHEDULE_INV_MASK) !== inverse_shadow) begin
-      register_write(SCHEDULE_INV_ADDRESS, inverse);
-      inverse_shadow = inverse & SCHEDULE_INV_MASK;
+  function automatic logic [31:0] setting_next(input int index);
+    return setting_written[index] ? setting_register[index] : setting_copy[index];
+  endfunction
+
+  task automatic settings_swapped();
+    for (int index = 0; index < 3; index++) begin
+      setting_copy[index] = setting_next(index);
     end
   endtask
 
+  // byte 3 holds no field, so the register keeps its value and is not counted as written
+  task automatic unused_byte_write(input int index);
+    $display("register %h written on byte 3 alone, cycle %0d", SETTING_ADDRESS[index], cycle);
+    write_expect(SETTING_ADDRESS[index], $urandom, 4'h8, OKAY);
+    register_check(SETTING_ADDRESS[index], setting_register[index]);
+  endtask
+
+  // random strobe with at least one field byte, noise in the unused bits
+  task automatic field_byte_write(input int index, input logic [31:0] value);
+    logic [31:0] data;
+    logic [3:0] strobe;
+    data = ($urandom & ~SETTING_MASK[index]) | (value & SETTING_MASK[index]);
+    do begin
+      strobe = 4'($urandom_range(15, 1));
+    end while ((strobe & SETTING_BYTES[index]) == 4'h0
+               || (merge(setting_register[index], data, strobe) & SETTING_MASK[index]) !== (value & SETTING_MASK[index]));
+    $display("register %h written on strobe %b, cycle %0d", SETTING_ADDRESS[index], strobe, cycle);
+    write_expect(SETTING_ADDRESS[index], data, strobe, OKAY);
+  endtask
+
+  task automatic apply_setting(input int index, input logic [31:0] value, input bit field_byte);
+    if ((value & SETTING_MASK[index]) === setting_next(index)) begin
+      return;
+    end
+    if (field_byte) begin
+      field_byte_write(index, value);
+    end else begin
+      register_write(SETTING_ADDRESS[index], value);
+    end
+  endtask
+
+  task automatic apply_settings(input logic [31:0] control, input logic [31:0] forward, input logic [31:0] inverse,
+                                input bit [2:0] field_bytes = '0);
+    apply_setting(CONTROL_SETTING, control, field_bytes[CONTROL_SETTING]);
+    apply_setting(FORWARD_SETTING, forward, field_bytes[FORWARD_SETTING]);
+    apply_setting(INVERSE_SETTING, inverse, field_bytes[INVERSE_SETTING]);
+  endtask
+
   function automatic bit settings_differ(input int position);
-    logic [31:0] control;
-    logic [31:0] forward;
-    logic [31:0] inverse;
-    control = block_setting(full_slot[position], full_block[position], 0);
-    forward = block_setting(full_slot[position], full_block[position], 1);
-    inverse = block_setting(full_slot[position], full_block[position], 2);
-    return (control & CONTROL_MASK) !== control_shadow || (forward & SCHEDULE_FWD_MASK) !== forward_shadow
-           || (inverse & SCHEDULE_INV_MASK) !== inverse_shadow;
+    for (int index = 0; index < 3; index++) begin
+      if ((block_setting(full_slot[position], full_block[position], index) & SETTING_MASK[index])
+          !== setting_next(index)) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   task automatic apply_block_settings(input int position);
     apply_settings(block_setting(full_slot[position], full_block[position], 0),
                    block_setting(full_slot[position], full_block[position], 1),
-                   block_setting(full_slot[position], full_block[position], 2));
+                   block_setting(full_slot[position], full_block[position], 2), field_byte_writes[position]);
+    for (int index = 0; index < 3; index++) begin
+      if (unused_byte_writes[position][index]) begin
+        unused_byte_write(index);
+      end
+    end
   endtask
 
   task automatic check_settings_registers();
-    register_check(CONTROL_ADDRESS, control_shadow);
-    register_check(SCHEDULE_FWD_ADDRESS, forward_shadow);
-    register_check(SCHEDULE_INV_ADDRESS, inverse_shadow);
+    for (int index = 0; index < 3; index++) begin
+      register_check(SETTING_ADDRESS[index], setting_register[index]);
+    end
   endtask
 
   task automatic check_reset_registers();
@@ -756,6 +824,7 @@ module cdeq_engine_tb;
     rst_n = 0;
     wait_cycles(length);
     rst_n = 1;
+    setting_copy = SETTING_RESET;
     expected.delete();
     sink_beat = 0;
     waiting_first = 1;
@@ -772,9 +841,8 @@ module cdeq_engine_tb;
       cfg_tick();
     end
     cfg_rst_n = 1;
-    control_shadow = 32'h0;
-    forward_shadow = SCHEDULE_FWD_RESET;
-    inverse_shadow = SCHEDULE_INV_RESET;
+    setting_register = SETTING_RESET;
+    setting_written = '{0, 0, 0};
   endtask
 
   task automatic wait_core_active();
@@ -833,18 +901,21 @@ module cdeq_engine_tb;
     end
   endtask
 
-  // a block starts computing at the swap after its last beat, and block n-2
-  // leaving shows that block n-1 has swapped in. block 1 has no such witness, so
-  // the first swap is taken to follow the last beat of block 0 within the margin.
+  // block n-1 swaps in after its last beat and after block n-2 has finished,
+  // which block n-2 leaving shows. the drain can start before that swap, so
+  // leaving alone is no witness. no latency from the last beat to the swap is
+  // promised, and the window opens a margin after it.
   task automatic settings_window(input int position, input int delay_max);
-    if (position >= 2) begin
-      wait_first_seen(position - 2);
-    end else if (position == 1) begin
-      wait_last_beat(0);
-      while (cycle < last_beat_edge[0] + longint'(FIRST_SWAP_MARGIN)) begin
+    if (position >= 1) begin
+      wait_last_beat(position - 1);
+      while (cycle < last_beat_edge[position - 1] + longint'(SWAP_MARGIN)) begin
         @(negedge clk);
       end
     end
+    if (position >= 2) begin
+      wait_first_seen(position - 2);
+    end
+    settings_swapped();
     if (delay_max > 0) begin
       wait_cycles(int'($urandom_range(delay_max, 0)));
     end
@@ -855,16 +926,18 @@ module cdeq_engine_tb;
     int started;
     logic [31:0] data;
     completed = blocks_since_reset;
-    $display("cfg_rst_n before block %0d of the plan, cycle %0d", position, cycle);
+    $display("cfg_rst_n before block %0d of the plan, cycle %0d, kept in use %h %h %h", position, cycle,
+             setting_next(CONTROL_SETTING), setting_next(FORWARD_SETTING), setting_next(INVERSE_SETTING));
     cfg_reset(4);
-    fork
-      register_check(CONTROL_ADDRESS, 32'h0);
-      begin
+    if (cfg_reset_rewrite) begin
+      fork
+        register_check(CONTROL_ADDRESS, 32'h0);
         register_write(SCHEDULE_INV_ADDRESS, block_setting(full_slot[position], full_block[position], 2));
-        inverse_shadow = block_setting(full_slot[position], full_block[position], 2) & SCHEDULE_INV_MASK;
-      end
-    join
-    register_check(SCHEDULE_FWD_ADDRESS, SCHEDULE_FWD_RESET);
+      join
+      register_check(SCHEDULE_FWD_ADDRESS, SCHEDULE_FWD_RESET);
+    end else begin
+      check_reset_registers();
+    end
     register_check(ID_ADDRESS, {24'hCDE001, 8'(butterflies)});
     register_check(DROPPED_ADDRESS, {16'(frame_errors_expected), 16'(dropped_expected)});
     register_read(BLOCKS_OUT_ADDRESS, data);
@@ -884,6 +957,9 @@ module cdeq_engine_tb;
         settings_window(n, delay_max);
         if (cfg_resets[n]) begin
           cfg_reset_in_flight(n);
+        end
+        if (read_back_settings) begin
+          check_settings_registers();
         end
         apply_block_settings(n);
       end
@@ -929,6 +1005,7 @@ module cdeq_engine_tb;
     source_active = 1;
     write_settings_loop(delay_max, cfg_resets);
     wait_idle();
+    settings_swapped();
   endtask
 
   task automatic final_checks();
@@ -965,6 +1042,20 @@ module cdeq_engine_tb;
       if (first_edges[i] - first_edges[i - 1] > longint'(limit)) begin
         fail($sformatf("blocks %0d and %0d leave %0d cycles apart, limit %0d", i - 1, i,
                        first_edges[i] - first_edges[i - 1], limit));
+      end
+    end
+  endtask
+
+  // every accepted block leaves without further input. the block ahead of the
+  // last may still be computing when its input ends, hence two block times.
+  task automatic wait_blocks_out(input int count, input longint start, input string label);
+    longint deadline;
+    deadline = start + longint'(2 * (11264 / butterflies + 256) + OUT_BEATS + SWAP_MARGIN);
+    while (blocks_received < count) begin
+      @(negedge clk);
+      if (cycle > deadline) begin
+        fail($sformatf("%s: %0d of %0d blocks and %0d beats out %0d cycles after the last input beat", label,
+                       blocks_received, count, sink_beat, cycle - start));
       end
     end
   endtask
@@ -1010,6 +1101,66 @@ module cdeq_engine_tb;
     final_checks();
   endtask
 
+  task automatic test_burst_end();
+    load_case(0, "smoke");
+    plan_clear();
+    plan_blocks(0, 2);
+    first_edges.delete();
+    fork
+      play(0, '0);
+      begin
+        while (!source_active) begin
+          @(negedge clk);
+        end
+        wait_last_beat(1);
+        wait_blocks_out(2, last_beat_edge[1], "burst of two blocks");
+      end
+    join
+    check_block_intervals();
+    final_checks();
+  endtask
+
+  task automatic test_input_pause();
+    int hold;
+    load_case(0, "workload");
+    plan_clear();
+    plan_blocks(0, 3 + int'($urandom_range(1, 0)));
+    pause_entry = 2;
+
+    // within the first 64 beats, which load freely, past them, or short of the last beat only
+    case ($urandom_range(2, 0))
+      0: pause_beat = int'($urandom_range(63, 1));
+      1: pause_beat = int'($urandom_range(IN_BEATS - 2, 64));
+      default: pause_beat = IN_BEATS - 1;
+    endcase
+    hold = int'($urandom_range(2000, 0));
+    fork
+      play(0, '0);
+      begin
+        while (!source_active) begin
+          @(negedge clk);
+        end
+        while (source_index != pause_entry || source_beat != pause_beat || in_valid) begin
+          @(negedge clk);
+        end
+        $display("block 2 paused after %0d beats, cycle %0d", pause_beat, cycle);
+
+        // blocks 0 and 1 leave while block 2 waits
+        wait_blocks_out(2, last_beat_edge[1], "blocks 0 and 1 with block 2 paused");
+        wait_cycles(hold);
+        if (blocks_received != 2 || sink_beat != 0) begin
+          fail($sformatf("output of block 2 while its input is paused, %0d blocks and %0d beats out",
+                         blocks_received, sink_beat));
+        end
+        pause_entry = -1;
+
+        wait_last_beat(full_count - 1);
+        wait_blocks_out(full_count, last_beat_edge[full_count - 1], "blocks after the pause");
+      end
+    join
+    final_checks();
+  endtask
+
   task automatic stall_output(input int delay, input int length);
     wait_cycles(delay);
     stall_until = cycle + longint'(length);
@@ -1052,6 +1203,8 @@ module cdeq_engine_tb;
   task automatic register_tests();
     logic [31:0] data;
     logic [31:0] value;
+    logic [31:0] forward;
+    logic [31:0] inverse;
     logic [3:0] strobe;
     logic [13:0] address;
 
@@ -1073,19 +1226,19 @@ module cdeq_engine_tb;
     register_check(SCHEDULE_FWD_ADDRESS, SCHEDULE_FWD_MASK);
     register_write(SCHEDULE_INV_ADDRESS, 32'hFFFF_FFFF);
     register_check(SCHEDULE_INV_ADDRESS, SCHEDULE_INV_MASK);
-    forward_shadow = SCHEDULE_FWD_MASK;
-    inverse_shadow = SCHEDULE_INV_MASK;
+    forward = SCHEDULE_FWD_MASK;
+    inverse = SCHEDULE_INV_MASK;
     for (int i = 0; i < 12; i++) begin
       value = $urandom;
       strobe = 4'($urandom_range(15, 0));
       address = i % 2 == 0 ? SCHEDULE_FWD_ADDRESS : SCHEDULE_INV_ADDRESS;
       write_expect(address, value, strobe, OKAY);
       if (i % 2 == 0) begin
-        forward_shadow = merge(forward_shadow, value, strobe) & SCHEDULE_FWD_MASK;
-        register_check(address, forward_shadow);
+        forward = merge(forward, value, strobe) & SCHEDULE_FWD_MASK;
+        register_check(address, forward);
       end else begin
-        inverse_shadow = merge(inverse_shadow, value, strobe) & SCHEDULE_INV_MASK;
-        register_check(address, inverse_shadow);
+        inverse = merge(inverse, value, strobe) & SCHEDULE_INV_MASK;
+        register_check(address, inverse);
       end
     end
 
@@ -1103,7 +1256,6 @@ module cdeq_engine_tb;
     register_check(14'h0003, {24'hCDE001, 8'(butterflies)});
     register_write(14'h0006, 32'h1);
     register_check(14'h0005, 32'h1);
-    control_shadow = 32'h1;
 
     // unmapped addresses
     for (int i = 0; i < 10; i++) begin
@@ -1235,7 +1387,6 @@ module cdeq_engine_tb;
 
     // long core reset with a window write held off
     register_write(CONTROL_ADDRESS, 32'h1);
-    control_shadow = 32'h1;
     fork
       core_reset(40);
       begin
@@ -1357,8 +1508,8 @@ module cdeq_engine_tb;
 
     // first cycle after the reset
     case (round % 4)
-      0, 2: register_check(SCHEDULE_FWD_ADDRESS, forward_shadow);
-      1: register_write(SCHEDULE_INV_ADDRESS, inverse_shadow);
+      0, 2: register_check(SCHEDULE_FWD_ADDRESS, setting_register[FORWARD_SETTING]);
+      1: register_write(SCHEDULE_INV_ADDRESS, setting_register[INVERSE_SETTING]);
       default: begin
         axi_read(COEF_BASE + 14'(word * 4), 0, answered, data, response);
         if (!answered || response !== OKAY) begin
@@ -1463,12 +1614,15 @@ module cdeq_engine_tb;
     check_reset_registers();
   endtask
 
+  // block 4 repeats the settings of block 3 and is computed with the CONTROL
+  // and SCHEDULE_FWD kept over the cfg_rst_n before it
   task automatic test_rst_cfg();
     load_case(0, "schedule");
     plan_clear();
     plan_add(0, 0, IN_BEATS, 0);
     plan_add(0, 1, IN_BEATS, int'($urandom_range(5, 1)));
     plan_add(0, 2, IN_BEATS, 0);
+    plan_add(0, 3, IN_BEATS, 0);
     plan_add(0, 3, IN_BEATS, 0);
     plan_add(0, 0, IN_BEATS, 0);
     plan_add(0, 1, IN_BEATS, 0);
@@ -1477,6 +1631,95 @@ module cdeq_engine_tb;
       cfg_reset_responses_held(round);
     end
     final_checks();
+  endtask
+
+  task automatic test_rst_cfg_settings();
+    bit [MAX_ENTRIES-1:0] resets;
+    int kept;
+    load_case(0, "schedule");
+    load_case(1, "saturation");
+    cfg_reset_rewrite = 0;
+    read_back_settings = 1;
+    kept = int'($urandom_range(2, 1));
+    resets = '0;
+    plan_clear();
+
+    // bypass and both schedules off their reset values, kept over cfg_rst_n
+    plan_add(0, 3, IN_BEATS, 0);
+    resets[full_count] = 1;
+    plan_add(0, 3, IN_BEATS, 0);
+    repeat (kept) begin
+      plan_add(0, 3, IN_BEATS, 0);
+    end
+
+    // all three written, CONTROL with the 0 it reads, kept over a second cfg_rst_n
+    plan_add(0, 0, IN_BEATS, 0);
+    resets[full_count] = 1;
+    plan_add(0, 0, IN_BEATS, 0);
+    repeat (kept) begin
+      plan_add(0, 0, IN_BEATS, 0);
+    end
+
+    // SCHEDULE_FWD alone written, SCHEDULE_INV 0 kept while it reads 0x15400
+    plan_add(1, 0, IN_BEATS, 0);
+    plan_add(1, 3, IN_BEATS, 0);
+
+    // SCHEDULE_INV written with the 0x15400 it reads
+    plan_add(1, 1, IN_BEATS, 0);
+
+    play(2500, resets);
+    final_checks();
+    cfg_reset_rewrite = 1;
+    read_back_settings = 0;
+  endtask
+
+  // after cfg_rst_n alone, a write to byte 3 alone leaves the kept setting in
+  // use for the next block, and a write on a field byte then puts the reset
+  // value in use for the block after
+  task automatic test_rst_cfg_unused_byte();
+    string setting_name;
+    int index;
+    int kept_block;
+    int probe_slot;
+    int probe_block;
+    int kept;
+    int probe;
+    bit [MAX_ENTRIES-1:0] resets;
+    setting_name = "control";
+    void'($value$plusargs("setting=%s", setting_name));
+    case (setting_name)
+      "control": index = CONTROL_SETTING;
+      "forward": index = FORWARD_SETTING;
+      "inverse": index = INVERSE_SETTING;
+      default: fail({"unknown +setting ", setting_name});
+    endcase
+    load_case(0, "schedule");
+    load_case(1, "saturation");
+    cfg_reset_rewrite = 0;
+    read_back_settings = 1;
+
+    // schedule block 3 keeps BYPASS set for schedule block 0, and schedule
+    // block 0 keeps both schedules off reset for saturation block 1
+    kept_block = index == CONTROL_SETTING ? 3 : 0;
+    probe_slot = index == CONTROL_SETTING ? 0 : 1;
+    probe_block = index == CONTROL_SETTING ? 0 : 1;
+    resets = '0;
+    plan_clear();
+    plan_add(0, kept_block, IN_BEATS, 0);
+    kept = full_count;
+    resets[kept] = 1;
+    unused_byte_writes[kept][index] = 1;
+    plan_add(0, kept_block, IN_BEATS, 0);
+    probe = full_count;
+    field_byte_writes[probe][index] = 1;
+    plan_add(probe_slot, probe_block, IN_BEATS, 0);
+
+    play(2500, resets);
+    final_checks();
+    cfg_reset_rewrite = 1;
+    read_back_settings = 0;
+    unused_byte_writes[kept] = '0;
+    field_byte_writes[probe] = '0;
   endtask
 
   task automatic both_resets(input int order);
@@ -1725,6 +1968,10 @@ module cdeq_engine_tb;
       "tones": test_blocks("tones");
       "rst_core": test_rst_core();
       "rst_cfg": test_rst_cfg();
+      "rst_cfg_settings": test_rst_cfg_settings();
+      "rst_cfg_unused_byte": test_rst_cfg_unused_byte();
+      "burst_end": test_burst_end();
+      "input_pause": test_input_pause();
       "rst_both": test_rst_both();
       "rst_transfer": test_rst_transfer();
       default: fail("unknown +test");
