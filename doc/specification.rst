@@ -438,22 +438,30 @@ Floorplan
 
 The outline is a 2:1 rectangle with the long edge north, facing the spine,
 sized at 46% starting utilization: standard cells with the scan flip-flops
-swapped in, plus the ten macros, over the core. From the synthesized netlist
-of run 5 (the run records give each run's figures):
+swapped in, plus the ten macros, over the core. It was fixed at RTL freeze
+from the synthesized netlist of the frozen RTL (run 8):
 
 =====================================  ==================
-cell area after buffer removal         6,475.8 um2
-scan swap (SDFH against DFFHQN)        +510.2 um2
+cell area after buffer removal         6,457.0 um2
+scan swap (SDFH against DFFHQN)        +512.9 um2
 macros (8 x 280.9 + 2 x 1,404.5)       5,056.1 um2
-core at 46%                            228.96 x 114.48 um
+core                                   228.96 x 114.48 um
+starting utilization                   45.88%
 die, with the core margins             237.60 x 118.80 um
+die area                               28,226.9 um2
 =====================================  ==================
 
 Scan, the clock trees and repair add 8 to 24% of cell area on ASAP7, so
-routing starts near 55%. ``flow/outline.tcl`` computes the outline from the
-netlist of each run and writes the figures into
-``build/flow/results/asap7/cdeq_engine/base/2_outline.txt``; the outline is
-fixed at RTL freeze.
+routing starts near 55%. ``flow/outline.tcl`` still sizes a core at 46%
+from each run's netlist and reports it in ``2_outline.txt``, but the die and
+core are taken from ``flow/cdeq_engine.outline``.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit c546c60, and the outline with commit f3682d8.
+From then on a change to ``rtl/`` needs a reason from a report, a review or
+a failing test, named in its commit.
 
 The data banks stand along the south edge, half 0 (banks 0 to 3) west of the
 center and half 1 east of it, as back-to-back pairs. Every pin of a bank is on

@@ -19,6 +19,10 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 6    see record   clock tree and repair       +0.6      0         +14.7
 6    see record   global route and repair     -0.9      -1.0      +14.8    none                56,957       7,982
 6    see record   GDS, sign-off timing        +16.0     0         +2.3     none      0      53,781       7,890
+7    5b9f56f      detailed placement          +3.7      0                                                 7,343
+7    5b9f56f      clock tree and repair       +1.2      0         +14.8
+7    5b9f56f      global route and repair     -0.7      -0.7                none                      7,997
+7    5b9f56f      detailed route, stopped                                             1,700
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Cells and area are standard cells after detailed placement (taps and
