@@ -66,22 +66,15 @@
       "+test=smoke",
       "+test=workload",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=axi +seed=3",
       "+test=schedule +seed=4",
       "+test=tones",
       "+test=rst_core +seed=5",
       "+test=rst_cfg +seed=6",
       "+test=rst_cfg_settings +seed=11",
-      "+test=rst_cfg_unused_byte +setting=control +seed=12",
-      "+test=rst_cfg_unused_byte +setting=forward +seed=13",
-      "+test=rst_cfg_unused_byte +setting=inverse +seed=14",
       "+test=rst_both +seed=7",
       "+test=rst_transfer +seed=8",
-      "+test=burst_end",
-      "+test=input_pause +seed=9",
-      "+test=input_pause +seed=15",
-      "+test=input_pause +seed=22"
+      "+test=input_end +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

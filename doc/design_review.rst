@@ -181,7 +181,8 @@ R20.
      - A finished block is drained from the computing half as soon as the
        other half is drained, while that half goes on loading; the swap
        follows the end of the load.
-     - bench runs ``burst_end`` and ``input_pause``
+     - bench run ``input_end`` (its paused case fails on the design before
+       the fix; the burst that ends on a block boundary passed there too)
    * - R20
      - ``cfg_rst_n`` alone returned control and schedule to their reset
        values, and the next half swap loaded those into the ``clk`` copies,
@@ -189,5 +190,6 @@ R20.
      - moderate
      - A copy is loaded only from a register written since the last
        ``cfg_rst_n``; the others keep the settings in use.
-     - bench run ``rst_cfg``; configuration unit test, seen failing on a
+     - bench runs ``rst_cfg`` and ``rst_cfg_settings`` (both fail on the
+       design before the fix); configuration unit test, seen failing on a
        bridge that ignores the record

@@ -55,7 +55,8 @@ run                   what it covers
 smoke                 two blocks, and the block interval
 workload              eight blocks without gaps; prints ``block_cycles`` and
                       ``butterflies`` and gives the activity for power
-backpressure (x2)     random gaps on ``in_valid`` and random ``out_ready``
+backpressure          two rounds of random gaps on ``in_valid`` and random
+                      ``out_ready``
 axi                   every register, unmapped and read-only addresses,
                       partial-strobe coefficient writes with readback at many
                       offsets within a block, including separation passes
@@ -64,14 +65,32 @@ tones                 DC, single bins and degenerate pairs
 rst_core              ``rst_n`` alone at a random beat for its minimum length,
                       framing and DROPPED after it, window access held off
                       during it, accesses in the first cycle after it
-rst_cfg               ``cfg_rst_n`` alone in mid-traffic, blocks still matching,
-                      held AXI responses cleared by it
+rst_cfg               ``cfg_rst_n`` alone in mid-traffic, blocks still matching
+                      with the settings kept from before it, held AXI
+                      responses cleared by it
+rst_cfg_settings      two ``cfg_rst_n`` pulses alone, then one register
+                      written at a time, each taking effect alone from the
+                      next block; then, from both resets for each of
+                      CONTROL, SCHEDULE_FWD and SCHEDULE_INV, a write to
+                      byte 3 alone after ``cfg_rst_n`` alone leaves the kept
+                      copy in use, and a write to a field byte replaces it
 rst_both              both resets together and in each order
 rst_transfer          each reset in each cycle of a window write and read, with
                       the outcomes of the interface specification
+input_end             two blocks and no more input, both must leave; then,
+                      each time from both resets, the third block's input
+                      held within its first 64 beats, past them and just
+                      before its last beat, the two blocks before it must
+                      leave, then the rest
 ====================  ==============================================================
 
-All eleven runs take about 3 s after a 3-minute build.
+All twelve runs take about 10 s after a Verilator build of 6 minutes on an idle machine (25 under load). Two
+bounds are the testbench's own, because the specification gives none: a
+block's settings are taken within 128 cycles of its last input beat and
+once the block two before it has started to leave, and a block must be out
+within 2 x (11,264/B + 256) + 320 cycles of the input ending. The
+``backpressure`` run stops ``out_ready`` for 5,000 cycles in each round,
+which is enough at B = 4 only; at B = 2 the check would have to grow with B.
 
 Mutants and coverage
 --------------------
@@ -101,9 +120,32 @@ reset over every cycle of a window read and write, and
 ``tb/unit/run_core_smoke.sh`` runs every case at B = 4 and B = 2. Each is
 seen failing on a kept faulty variant under ``tests/bad/``.
 
-Not yet written
----------------
+Checks of the layout netlist
+----------------------------
 
-The scan shift simulation through all sixteen chains and the four-state
-Icarus simulation of the control outputs after reset wait for the stitched
-netlist.
+``scripts/scan_shift.py`` writes the netlist of a layout database, simulates
+it in Icarus with the platform's cell models and the project's macro
+models, holds ``scan_en`` at 1 with both clocks in phase, and shifts a
+pseudo-random stream into all sixteen ``scan_in`` ports at once. Each
+``scan_out`` must carry its stream after exactly the chain length that the
+stitch listed (``3_scan_chains.txt``), inverted once per flip-flop, since
+the scan flip-flop has only QN. It fails on a missing file, an unparsed
+listing line, a cell without a model, a simulator error and a time-out, and
+``tests/bad/scan_shift_*`` show it failing on a cut link, on two swapped SI
+pins and on each of those inputs. The kit models only RVT cells, so the
+LVT and SLVT cells take the RVT model under their own names, and the scan
+flip-flops get 10 ps on QN so that a zero-delay clock through gates and
+buffers cannot race the data. The check has these limits:
+
+- The clocks run in phase, so a ``cfg_clk`` flip-flop on a ``clk`` chain
+  would pass.
+- It has no timing; hold on the shift paths is judged by sign-off in mode
+  ``shift``.
+- Only the shift path is exercised. A flip-flop whose SE input is stuck at 1
+  would pass, and the capture path is not checked.
+- The per-flip-flop inversion is taken from the chain length, not checked
+  link by link.
+
+``scripts/four_state.sh --netlist`` runs the four-state reset check on a
+layout netlist as well as on the RTL.
+

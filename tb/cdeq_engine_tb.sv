@@ -81,6 +81,7 @@ module cdeq_engine_tb;
 
   // run control
   string test_name = "smoke";
+  string phase = "";
   int seed = 1;
   bit failed = 0;
   longint cycle = 0;
@@ -220,7 +221,11 @@ module cdeq_engine_tb;
   task automatic fail(input string reason);
     if (!failed) begin
       failed = 1;
-      $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+      if (phase == "") begin
+        $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+      end else begin
+        $display("BENCH FAIL %s, %s: %s (cycle %0d)", test_name, phase, reason, cycle);
+      end
     end
     $finish;
   endtask
@@ -738,6 +743,14 @@ module cdeq_engine_tb;
   endtask
 
   // settings registers
+  function automatic string setting_name(input int index);
+    case (index)
+      CONTROL_SETTING: return "CONTROL";
+      FORWARD_SETTING: return "SCHEDULE_FWD";
+      default: return "SCHEDULE_INV";
+    endcase
+  endfunction
+
   function automatic logic [31:0] setting_next(input int index);
     return setting_written[index] ? setting_register[index] : setting_copy[index];
   endfunction
@@ -854,6 +867,19 @@ module cdeq_engine_tb;
       end
     end
     fail("STATUS.CORE_ACTIVE stays 0 after rst_n");
+  endtask
+
+  // both resets as at power-up, for a part of a run that starts afresh
+  task automatic restart(input string label);
+    phase = label;
+    $display("both resets at cycle %0d, then %s", cycle, label);
+    cfg_align();
+    fork
+      core_reset(16);
+      cfg_reset(8);
+    join
+    wait_cycles(4);
+    read_id();
   endtask
 
   // plan and play
@@ -1051,11 +1077,11 @@ module cdeq_engine_tb;
   task automatic wait_blocks_out(input int count, input longint start, input string label);
     longint deadline;
     deadline = start + longint'(2 * (11264 / butterflies + 256) + OUT_BEATS + SWAP_MARGIN);
-    while (blocks_received < count) begin
+    while (blocks_since_reset < count) begin
       @(negedge clk);
       if (cycle > deadline) begin
         fail($sformatf("%s: %0d of %0d blocks and %0d beats out %0d cycles after the last input beat", label,
-                       blocks_received, count, sink_beat, cycle - start));
+                       blocks_since_reset, count, sink_beat, cycle - start));
       end
     end
   endtask
@@ -1101,7 +1127,8 @@ module cdeq_engine_tb;
     final_checks();
   endtask
 
-  task automatic test_burst_end();
+  task automatic burst_end();
+    phase = "burst end";
     load_case(0, "smoke");
     plan_clear();
     plan_blocks(0, 2);
@@ -1120,7 +1147,7 @@ module cdeq_engine_tb;
     final_checks();
   endtask
 
-  task automatic test_input_pause();
+  task automatic input_pause(input int position);
     int hold;
     load_case(0, "workload");
     plan_clear();
@@ -1128,12 +1155,13 @@ module cdeq_engine_tb;
     pause_entry = 2;
 
     // within the first 64 beats, which load freely, past them, or short of the last beat only
-    case ($urandom_range(2, 0))
+    case (position)
       0: pause_beat = int'($urandom_range(63, 1));
       1: pause_beat = int'($urandom_range(IN_BEATS - 2, 64));
       default: pause_beat = IN_BEATS - 1;
     endcase
     hold = int'($urandom_range(2000, 0));
+    restart($sformatf("pause after %0d beats of block 2", pause_beat));
     fork
       play(0, '0);
       begin
@@ -1148,9 +1176,9 @@ module cdeq_engine_tb;
         // blocks 0 and 1 leave while block 2 waits
         wait_blocks_out(2, last_beat_edge[1], "blocks 0 and 1 with block 2 paused");
         wait_cycles(hold);
-        if (blocks_received != 2 || sink_beat != 0) begin
+        if (blocks_since_reset != 2 || sink_beat != 0) begin
           fail($sformatf("output of block 2 while its input is paused, %0d blocks and %0d beats out",
-                         blocks_received, sink_beat));
+                         blocks_since_reset, sink_beat));
         end
         pause_entry = -1;
 
@@ -1159,6 +1187,13 @@ module cdeq_engine_tb;
       end
     join
     final_checks();
+  endtask
+
+  task automatic test_input_end();
+    burst_end();
+    for (int position = 0; position < 3; position++) begin
+      input_pause(position);
+    end
   endtask
 
   task automatic stall_output(input int delay, input int length);
@@ -1170,13 +1205,11 @@ module cdeq_engine_tb;
     end
   endtask
 
-  task automatic test_backpressure();
-    load_case(0, "bypass");
-    load_case(1, "smoke");
+  task automatic backpressure_round(input int round);
+    phase = $sformatf("round %0d", round);
     gap_percent = int'($urandom_range(40, 10));
     ready_percent = int'($urandom_range(80, 30));
-    bready_percent = 60;
-    rready_percent = 60;
+    $display("round %0d, %0d%% input gaps, %0d%% out_ready, cycle %0d", round, gap_percent, ready_percent, cycle);
 
     // strays, a cut block and a long output stall
     plan_clear();
@@ -1198,6 +1231,15 @@ module cdeq_engine_tb;
     plan_add(1, 0, IN_BEATS, 0);
     play(0, '0);
     final_checks();
+  endtask
+
+  task automatic test_backpressure();
+    load_case(0, "bypass");
+    load_case(1, "smoke");
+    bready_percent = 60;
+    rready_percent = 60;
+    backpressure_round(1);
+    backpressure_round(2);
   endtask
 
   task automatic register_tests();
@@ -1633,13 +1675,10 @@ module cdeq_engine_tb;
     final_checks();
   endtask
 
-  task automatic test_rst_cfg_settings();
+  task automatic one_register_at_a_time();
     bit [MAX_ENTRIES-1:0] resets;
     int kept;
-    load_case(0, "schedule");
-    load_case(1, "saturation");
-    cfg_reset_rewrite = 0;
-    read_back_settings = 1;
+    phase = "one register at a time";
     kept = int'($urandom_range(2, 1));
     resets = '0;
     plan_clear();
@@ -1669,34 +1708,19 @@ module cdeq_engine_tb;
 
     play(2500, resets);
     final_checks();
-    cfg_reset_rewrite = 1;
-    read_back_settings = 0;
   endtask
 
   // after cfg_rst_n alone, a write to byte 3 alone leaves the kept setting in
   // use for the next block, and a write on a field byte then puts the reset
   // value in use for the block after
-  task automatic test_rst_cfg_unused_byte();
-    string setting_name;
-    int index;
+  task automatic unused_byte(input int index);
     int kept_block;
     int probe_slot;
     int probe_block;
     int kept;
     int probe;
     bit [MAX_ENTRIES-1:0] resets;
-    setting_name = "control";
-    void'($value$plusargs("setting=%s", setting_name));
-    case (setting_name)
-      "control": index = CONTROL_SETTING;
-      "forward": index = FORWARD_SETTING;
-      "inverse": index = INVERSE_SETTING;
-      default: fail({"unknown +setting ", setting_name});
-    endcase
-    load_case(0, "schedule");
-    load_case(1, "saturation");
-    cfg_reset_rewrite = 0;
-    read_back_settings = 1;
+    restart({"byte 3 of ", setting_name(index)});
 
     // schedule block 3 keeps BYPASS set for schedule block 0, and schedule
     // block 0 keeps both schedules off reset for saturation block 1
@@ -1716,10 +1740,22 @@ module cdeq_engine_tb;
 
     play(2500, resets);
     final_checks();
-    cfg_reset_rewrite = 1;
-    read_back_settings = 0;
     unused_byte_writes[kept] = '0;
     field_byte_writes[probe] = '0;
+  endtask
+
+  // settings kept over cfg_rst_n alone, read back before each block's writes
+  task automatic test_rst_cfg_settings();
+    load_case(0, "schedule");
+    load_case(1, "saturation");
+    cfg_reset_rewrite = 0;
+    read_back_settings = 1;
+    one_register_at_a_time();
+    unused_byte(CONTROL_SETTING);
+    unused_byte(FORWARD_SETTING);
+    unused_byte(INVERSE_SETTING);
+    cfg_reset_rewrite = 1;
+    read_back_settings = 0;
   endtask
 
   task automatic both_resets(input int order);
@@ -1969,11 +2005,9 @@ module cdeq_engine_tb;
       "rst_core": test_rst_core();
       "rst_cfg": test_rst_cfg();
       "rst_cfg_settings": test_rst_cfg_settings();
-      "rst_cfg_unused_byte": test_rst_cfg_unused_byte();
-      "burst_end": test_burst_end();
-      "input_pause": test_input_pause();
       "rst_both": test_rst_both();
       "rst_transfer": test_rst_transfer();
+      "input_end": test_input_end();
       default: fail("unknown +test");
     endcase
 
