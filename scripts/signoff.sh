@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# the flow to GDS and the hand-off views, a whole sign-off run and the
-# project's own checks on the final layout; every step runs, and any failure
-# fails the whole
+# the flow to GDS and the hand-off views, a whole sign-off run (SIGNOFF_ARGS,
+# such as --record, go to it) and the project's own checks on the final
+# layout; every step runs, and any failure fails the whole
 set -u
 cd "$(dirname "$0")/.."
 step_tag=signoff
@@ -11,7 +11,8 @@ source scripts/steps.sh
 results=build/flow/results/asap7/cdeq_engine/base
 
 step flow make views
-step signoff signoff_step signoff 'PASS|OPEN'
+# shellcheck disable=SC2086
+step signoff signoff_step signoff 'PASS|OPEN' ${SIGNOFF_ARGS:-}
 step four-state make four-state FOUR_STATE_NETLIST=$results/6_final.v
 step scan-shift make scan-shift
 step vt-mix make vt-mix VT_MIX_DB=$results/6_final.odb

@@ -62,14 +62,19 @@ The test command is
     make ci
 
 which runs `signoff run signoff/cdeq_engine.toml --only lock,design,bench,coverage,mutants`,
-the model's checks, the bank-mapping proof, the unit tests, the flow through
-detailed placement, `signoff run --early` on the placed database and the
-floorplan check with its bad input. `.ci/run` installs what is needed and
-calls it.
+RTL lint, the model's checks, the bank-mapping proof, the unit tests, the
+four-state reset check, the flow through detailed placement, `signoff run
+--early` on the placed database, the floorplan check, the Vt mix, the scan
+shift simulation on the placed netlist and the checks' bad inputs. `.ci/run`
+installs what is needed and calls it.
 
 Other targets: `make model`, `make proof`, `make unit`, `make synth`,
-`make floorplan`, `make place` (each stage is redone only when the content
-of its inputs changes), and `make signoff` for the whole sign-off run.
+`make floorplan`, `make place`, `make cts`, `make route`, `make finish`
+(each stage is redone only when the content of its inputs changes),
+`make views` for the hand-off views, and `make signoff`, which builds to GDS
+and the views, runs `signoff run signoff/cdeq_engine.toml` whole and then
+the project's own checks on the final layout (four-state, scan shift, Vt
+mix, clock-tree skew, floorplan, and the bad inputs of each).
 
 ## Status
 
