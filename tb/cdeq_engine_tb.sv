@@ -1995,21 +1995,8 @@ module cdeq_engine_tb;
     axi_on = 1;
     read_id();
 
-    case (test_name)
-      "smoke": test_blocks("smoke");
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "axi": test_axi();
-      "schedule": test_schedule();
-      "tones": test_blocks("tones");
-      "rst_core": test_rst_core();
-      "rst_cfg": test_rst_cfg();
-      "rst_cfg_settings": test_rst_cfg_settings();
-      "rst_both": test_rst_both();
-      "rst_transfer": test_rst_transfer();
-      "input_end": test_input_end();
-      default: fail("unknown +test");
-    endcase
+    tests_started = 1;
+    wait (tests_finished);
 
     wait_cycles(8);
     $display("checked %0d blocks, %0d input beats, %0d cycles", blocks_received, beats_sent, cycle);
@@ -2017,6 +2004,114 @@ module cdeq_engine_tb;
       $display("BENCH PASS");
     end
     $finish;
+  end
+
+  // one initial block a test, so that each compiles as a function of its own
+  bit tests_started;
+  bit tests_finished;
+
+  initial begin : run_smoke
+    wait (tests_started);
+    if (test_name == "smoke") begin
+      test_blocks("smoke");
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_workload
+    wait (tests_started);
+    if (test_name == "workload") begin
+      test_workload();
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_backpressure
+    wait (tests_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_axi
+    wait (tests_started);
+    if (test_name == "axi") begin
+      test_axi();
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_schedule
+    wait (tests_started);
+    if (test_name == "schedule") begin
+      test_schedule();
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_tones
+    wait (tests_started);
+    if (test_name == "tones") begin
+      test_blocks("tones");
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_rst_core
+    wait (tests_started);
+    if (test_name == "rst_core") begin
+      test_rst_core();
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_rst_cfg
+    wait (tests_started);
+    if (test_name == "rst_cfg") begin
+      test_rst_cfg();
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_rst_cfg_settings
+    wait (tests_started);
+    if (test_name == "rst_cfg_settings") begin
+      test_rst_cfg_settings();
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_rst_both
+    wait (tests_started);
+    if (test_name == "rst_both") begin
+      test_rst_both();
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_rst_transfer
+    wait (tests_started);
+    if (test_name == "rst_transfer") begin
+      test_rst_transfer();
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_input_end
+    wait (tests_started);
+    if (test_name == "input_end") begin
+      test_input_end();
+      tests_finished = 1;
+    end
+  end
+
+  initial begin : run_unknown
+    wait (tests_started);
+    if (!(test_name inside {"smoke", "workload", "backpressure", "axi", "schedule", "tones", "rst_core", "rst_cfg", "rst_cfg_settings", "rst_both", "rst_transfer", "input_end"})) begin
+      fail("unknown +test");
+      tests_finished = 1;
+    end
   end
 
 endmodule
