@@ -29,7 +29,7 @@ signoff_step() {
     shift 2
     signoff run signoff/cdeq_engine.toml "$@" 2>&1 | tee "$log.full"
     local status=${PIPESTATUS[0]}
-    tail -n 1 "$log.full" | grep -q -E "^SIGNOFF ($verdicts)\$" || return 1
+    tail -n 1 "$log.full" | grep -q -E "^SIGNOFF ($verdicts) " || return 1
     return "$status"
 }
 
