@@ -77,8 +77,8 @@ R20.
      - Gates are held open while their domain's reset is asserted, which adds
        a cycle to the minimum reset length. The flow leaves ``scan_en`` free.
      - ``scripts/four_state.sh`` (no control output unknown after reset) on
-       the RTL in CI, and on the final netlist in the first full pass;
-       sign-off slack in mode ``shift`` at FF (first full pass)
+       the RTL in CI and on the final netlist of run 8; sign-off slack in
+       mode ``shift`` at FF (run 8: hold -0.6 ps on one scan path, open)
    * - R7
      - The AXI slave accepted coefficient accesses while the core was in
        reset.
@@ -95,8 +95,10 @@ R20.
      - Macro clock pins hang on the register tree about 50 ps ahead of the
        registers that drive them, each on a leaf buffer of its own, with room
        for hold buffers at each pin edge.
-     - sign-off timing at FF (run 6: hold +2.3 ps) and the hold-buffer count
-       of each run (run 6: 3,037 after the tree, 382 after global route)
+     - sign-off timing at FF (run 8: no macro input among the hold misses;
+       bank leaves 42.0 to 59.4 ps ahead of their registers at FF) and the
+       hold-buffer count of each run (run 6: 3,037 after the tree, 382 after
+       global route)
    * - R9
      - The rule for B ignores that every engine carries the macros, and B = 3
        was allowed although the mapping does not serve it.
@@ -113,23 +115,24 @@ R20.
      - ``scan_en`` is held at 0 in ``func`` only, and is a timed input in
        ``shift``.
      - ``signoff --early`` (sdc and constrained checks) in mode ``shift`` on
-       every CI run; slack in mode ``shift`` at SS and FF (run 6: setup +2.24 ns at SS,
-       hold +2.3 ps at FF)
+       every CI run; slack in mode ``shift`` at SS and FF (run 8: setup
+       +0.86 ns at SS, hold -0.6 ps at FF on one endpoint, open)
    * - R11
      - With about 300 ps of insertion on ``clk`` and 120 ps on ``cfg_clk``, a
        crossing lost 200 ps of setup and missed hold by 75 ps at FF.
      - moderate
      - The ``cfg_clk`` tree is padded at its root to the ``clk`` insertion,
        and the specification limits the skew between the trees.
-     - ``scripts/clock_skew.tcl`` against the specification's limit (15 ps
-       at FF, 30 ps at SS), and sign-off slack on the crossings (first full
-       pass)
+     - ``scripts/clock_skew.tcl`` against the specification's limit (run 8:
+       21.1 ps at SS against 30, 8.8 ps at FF against 15), and sign-off slack
+       on the crossings (run 8: none among the misses)
    * - R12
      - A macro clock pin on a shared register leaf gave 92 ps of clock slew
        against the 60 ps limit.
      - moderate
      - Each macro has a leaf buffer of its own.
-     - sign-off clocks check (run 6: clock slew 41 ps against 60 ps)
+     - sign-off clocks check (run 8: every macro clock pin within the limit;
+       one register pin at 61.4 ps at TT on a long leaf, open)
    * - R13
      - The crossbar wire is 150 to 200 um from the farthest bank, not 100.
      - minor
@@ -142,8 +145,8 @@ R20.
      - serious
      - No change to the limit. The integration notes state the split and the
        M8 pitch, and the block keeps its own drop well under 3%.
-     - sign-off ``ir`` with sources at the stated M8 crossings (first full
-       pass)
+     - sign-off ``ir`` with sources at the stated M8 crossings (run 8:
+       2.62%, within 3% but over the block's 1.5% share, open)
    * - R15
      - Sized before the scan swap, the floorplan would start at 48.8%, not
        46%.
@@ -164,7 +167,7 @@ R20.
      - minor
      - Port registers are held to 30 ps of the mean arrival.
      - a goal of 30 ps on sign-off's own port-register skew figure, and the
-       sign-off clocks check (first full pass)
+       sign-off clocks check (run 8: 29.6 ps)
    * - R18
      - The bank's clock-to-output was read as 0.227 ns.
      - none

@@ -108,8 +108,14 @@ catch them:
   multiplexer. The register is wrong only on odd gap counts, when nothing
   reads it, and is right again when the pass change is decided.
 
-Line and branch coverage of all runs together passed the 90% bars in the
-last run of the coverage check.
+Line and branch coverage of all runs together was 99.8% and 99.3% in the
+sign-off run of run 8, against bars of 90%. Two points in constant functions
+are not counted.
+
+Gate-level runs of sign-off start from three random states and from all
+ones. Run 8's random starts pass; every run from all ones stops at the
+first edge, where a bank sees a read and a write of one row before the core
+reset has reached its port registers (listed in ``signoff/pending``).
 
 Unit tests
 ----------

@@ -23,6 +23,10 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 7    5b9f56f      clock tree and repair       +1.2      0         +14.8
 7    5b9f56f      global route and repair     -0.7      -0.7                none                      7,997
 7    5b9f56f      detailed route, stopped                                             1,700
+8    f3682d8      detailed placement          -23.4     -260.2                                            7,348
+8    f3682d8      clock tree and repair       +0.1      0         +14.8
+8    f3682d8      global route and repair     -0.4      -0.4                none                      8,016
+8    f3682d8      GDS, sign-off timing        +11.5     0         -0.6     none      0      54,120       7,923
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Cells and area are standard cells after detailed placement (taps and
@@ -35,5 +39,10 @@ router and DRC deck both clean; cells placed without fill).
 Run 6 is the first pass past placement, in its own build folder
 (``build/flow-full``); its slack after the tree is with propagated clocks.
 
-Records: ``trial-netlist.rst`` (runs 1 to 5), ``first-pass-6.rst`` (run 6)
-and ``butterflies.rst`` (the choice of B).
+Run 7 is the first pass with the slew margin, on the RTL before the last
+changes, stopped in detailed routing. Run 8 is ``make signoff`` from a clean
+checkout of the frozen RTL; its last row is sign-off's own, as for run 6.
+
+Records: ``trial-netlist.rst`` (runs 1 to 5), ``first-pass-6.rst`` (run 6),
+``full-pass-8.rst`` (runs 7 and 8) and ``butterflies.rst`` (the choice of
+B).

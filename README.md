@@ -10,28 +10,35 @@ out 384 new samples per polarization. It is one flat block in ASAP7 at
 256x128 coefficient macros, an AXI4-Lite port on a half-rate configuration
 clock, and every pin on the north edge.
 
-The design is **not signed off**. The full RTL passes its testbench,
-mutants and coverage, and is placed on its floorplan; a first pass has reached
-GDS and a whole sign-off run (SIGNOFF FAIL, 9 of 29 checks open, most from
-a netlist one RTL revision old). A second pass from synthesis comes next.
+The design is **not signed off**. The RTL is frozen (commit c546c60) with
+the outline (237.60 x 118.80 um die, 28,226.9 um2). Run 8, `make signoff`
+from a clean checkout, reached GDS, the hand-off views and a whole sign-off
+run in both modes at all corners: 20 checks pass, and four items stay open
+in `signoff/pending` (a hold miss of 0.6 ps and a clock slew of 61.4 ps on
+one flip-flop, gate-level runs from an all-ones start, and the record).
 
-![placement of run 5](runs/trial-placement.png)
+![layout of run 8](runs/layout-8.png)
 
 ## Targets
 
+Figures from run 8 (commit f3682d8, sign-off at commit f6c261a with the
+faster-building testbench of a8e0eee; see `runs/full-pass-8.rst`).
+
 | target (requirements) | measured | source |
 |---|---|---|
-| core clock 914 ps at SS, 0.63 V, 100 C | worst setup slack -37.2 ps after placement, ideal clocks; +16.0 ps at sign-off on run 6, whose netlist is one RTL revision old | runs 5 and 6 |
-| one block in 11,264/B + 256 cycles (3,072 at B = 4) | 2,847 cycles | testbench workload run, `FIGURE block_cycles` |
-| about 50,000 cells | 50,065 after synthesis, B = 4 | run 5 |
+| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +11.5 ps at sign-off | run 8 |
+| hold met at FF, 8 ps uncertainty | -0.6 ps on one endpoint of 38,415 (open) | run 8 |
+| one block in 11,264/B + 256 cycles (3,072 at B = 4) | 2,844 cycles | testbench workload run, `FIGURE block_cycles` |
+| about 50,000 cells | 49,485 after synthesis, B = 4 | run 8 |
 | bank read to write at most 9 cycles | 9 in forward and inverse passes, 10 for the z1 word of the separation pass (open) | `scripts/bank_proof.py` |
-| starting utilization 46%, 2:1 outline | 45.94%, 237.60 x 118.80 um die | run 5 |
-| all pins north in the spine's order | met | `scripts/check_floorplan.py`, run 5 |
-| hold met at FF, 8 ps uncertainty | +2.3 ps at sign-off | run 6 |
-| static IR drop 3% per rail | not measured yet | |
-| SLVT at most 35% of cells | 4.3% after placement | run 5 |
-| 16 scan chains, full scan | 7,034 scan flip-flops in 16 chains, `cfg_clk` on its own; shift simulation not written | run 6 |
-| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 6 |
+| starting utilization 46%, 2:1 outline | 45.88%, 237.60 x 118.80 um die | run 8 |
+| all pins north in the spine's order | met | `scripts/check_floorplan.py` |
+| static IR drop 3% per rail | 2.62% (over the block's own 1.5% share, open) | run 8 |
+| SLVT at most 35% of cells | 5.3% of 54,120 | run 8, `scripts/vt_mix.py` |
+| 16 scan chains, full scan | 7,035 scan flip-flops in 16 chains, `cfg_clk` on its own; all shift in simulation | run 8, `scripts/scan_shift.py` |
+| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 8 |
+| port registers within 30 ps of the mean arrival | 29.6 ps | run 8 |
+| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 21.1 ps and 8.8 ps | run 8, `scripts/clock_skew.tcl` |
 
 ## Layout of the repository
 
@@ -78,11 +85,16 @@ mix, clock-tree skew, floorplan, and the bad inputs of each).
 
 ## Status
 
-Closed: the specification, model, RTL and testbench; the bank-mapping proof
-over all five passes; the trial placement within 5% of the period.
+Closed: the specification, model, RTL and testbench (twelve runs, 99.8% of
+lines and 99.3% of branches covered); the bank-mapping proof; RTL freeze
+and the outline; a pass from a clean checkout to GDS, the hand-off views and
+a whole sign-off run; the project's own checks on the final layout (scan
+shift, four-state, Vt mix, inter-tree skew, floorplan), each seen failing on
+a bad input.
 
-Open (`signoff/pending` and the run records): a pass from synthesis on the
-committed RTL, slew repair, the scan shift simulation, the separation pass's ten-cycle z1 path,
-and three mutants that no port-level test can catch (listed in
-`doc/verification.rst`). The figures above come from commit 44a9bbb (run 5) and from run 6, whose
-netlist is one butterfly revision older than commit 99cae0d.
+Open (`signoff/pending`): the all-ones gate-level start, which needs the
+bank enables held low in reset (an RTL change); the hold miss and the clock
+slew on one long clock leaf, for an ECO on the routed database; the IR share;
+the separation pass's ten-cycle z1 path; the record, written once these are
+mended; and three mutants that no port-level test can catch (listed in
+`doc/verification.rst`).
