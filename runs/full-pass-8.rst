@@ -137,8 +137,10 @@ notes leave to the block. The hold miss and the slew share one cause, the
 long leaf, which the next pass mends by an ECO on the routed database; the
 gatesim miss needs an RTL change in ``bank_ram``.
 
-``make signoff`` reported its sign-off step as failed twice over: once for
-the verdict, and once because the step runner's pattern then required the
-verdict word to end the line (fixed in commit ec25753). The own checks that
-it runs after sign-off were also run by hand on the same layout, with the
-results above.
+``make signoff`` ended with 7 steps passed and 1 failed, the sign-off step,
+for the verdict above; its step runner's pattern also required the verdict
+word to end the line, which would have failed an OPEN verdict too (fixed in
+commit ec25753). Its own checks on the final layout (four-state, scan shift,
+Vt mix, clock skew at both corners, floorplan, and every bad input, the
+scan shift's among them) all passed. They were also run by hand on the same
+layout while sign-off ran, with the results above.
