@@ -14,15 +14,22 @@ module bank_ram (
   logic        read_pending;
   logic        gated_clk;
   logic [63:0] macro_data;
+  logic        macro_read;
+  logic        macro_write;
+
+  // the enables come from unreset pipeline registers, so the macro is kept
+  // idle until reset has cleared them
+  assign macro_read = read_enable & ~reset;
+  assign macro_write = write_enable & ~reset;
 
   fakeregfile_128x64 regfile (
     .rclk      (clk),
     .wclk      (clk),
     .raddr_in  (read_row),
-    .ren_in    (read_enable),
+    .ren_in    (macro_read),
     .rdata_out (macro_data),
     .waddr_in  (write_row),
-    .wen_in    (write_enable),
+    .wen_in    (macro_write),
     .wdata_in  (write_data),
     .wmask_in  (write_mask)
   );
