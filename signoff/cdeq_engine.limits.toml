@@ -3,7 +3,8 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 3
+# the block's share of the 3% per rail; the chip grid above M7 owns the rest
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -69,3 +70,8 @@ load_ff = 4
 figure = "block_interval_excess_cycles"
 value = "bench_block_cycles * bench_butterflies - 11264 - 256 * bench_butterflies"
 max = 0
+
+# outline frozen with the RTL: 237.60 x 118.80 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28227
