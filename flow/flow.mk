@@ -63,8 +63,13 @@ route: cts
 finish: route
 	$(call flow_stage,finish,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/route.key --with-stages final --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)
 
+# Once the block is finished, the check also reads the LEF view, and fails
+# without it. CI stops at placement, before any view is written.
+CHECK_FLOORPLAN_LEF ?= $(if $(wildcard $(FLOW_RESULTS)/6_final.odb),$(VIEWS_DIR)/cdeq_engine.lef)
+
 check-floorplan: place
-	openroad -python $(FLOW_ROOT)/scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb --config $(FLOW_DIR)/config.mk --pins $(FLOW_DIR)/cdeq_engine.pins --limits $(FLOW_ROOT)/signoff/cdeq_engine.limits.toml
+	$(FLOW_DIR)/pin_order.py --check $(FLOW_DIR)/cdeq_engine.pins
+	openroad -python $(FLOW_ROOT)/scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_place.odb --config $(FLOW_DIR)/config.mk --pins $(FLOW_DIR)/cdeq_engine.pins --limits $(FLOW_ROOT)/signoff/cdeq_engine.limits.toml $(if $(CHECK_FLOORPLAN_LEF),--lef $(CHECK_FLOORPLAN_LEF))
 
 place-image: place
 	openroad -python $(FLOW_DIR)/layout_image.py --odb $(FLOW_RESULTS)/3_place.odb --image $(FLOW_WORK)/3_place.png
@@ -75,17 +80,22 @@ floorplan-outline: floorplan
 
 # hand-off views of the finished block, each timing view in a session of its own
 VIEWS_DIR ?= $(FLOW_WORK)/views
+VIEW_FILES = cdeq_engine.gds cdeq_engine.lef cdeq_engine.def cdeq_engine.v cdeq_engine.spef \
+  cdeq_engine_slow.lib cdeq_engine_typical.lib cdeq_engine_fast.lib \
+  cdeq_engine.func.sdc cdeq_engine.shift.sdc cdeq_engine.pins
 FLOW_VIEW = VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CORNERS=$(1) run RUN_SCRIPT=$(FLOW_DIR)/write_views.tcl RUN_LOG_NAME_STEM=7_views_$(1)
 
 .PHONY: views
 views: finish
 	@mkdir -p $(VIEWS_DIR)
+	cd $(VIEWS_DIR) && rm -f $(VIEW_FILES) cdeq_engine_*.timing.rpt
 	$(call FLOW_VIEW,slow)
+	$(call FLOW_VIEW,typical)
 	$(call FLOW_VIEW,fast)
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/cdeq_engine.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/cdeq_engine.spef
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/cdeq_engine.gds
 	cp $(FLOW_RESULTS)/6_final.def $(VIEWS_DIR)/cdeq_engine.def
-	cp $(FLOW_DIR)/cdeq_engine.func.sdc $(FLOW_DIR)/cdeq_engine.shift.sdc $(VIEWS_DIR)/
-	cd $(VIEWS_DIR) && for view in cdeq_engine.lef cdeq_engine_slow.lib cdeq_engine_fast.lib; do \
+	cp $(FLOW_DIR)/cdeq_engine.func.sdc $(FLOW_DIR)/cdeq_engine.shift.sdc $(FLOW_DIR)/cdeq_engine.pins $(VIEWS_DIR)/
+	cd $(VIEWS_DIR) && for view in $(VIEW_FILES); do \
 	  test -s $$view || { echo "views: $$view missing"; exit 1; }; done

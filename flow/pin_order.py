@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import argparse
+import os
 import sys
 
 SAMPLE_LANES = ("XI", "XQ", "YI", "YQ")
@@ -19,7 +21,7 @@ def bus(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
 
 
-def main():
+def listing():
     input_low, input_high = split(interleaved("in_data", 8))
     output_low, output_high = split(interleaved("out_data", 10))
 
@@ -42,10 +44,30 @@ def main():
              "# north edge, west to east: section and port bit"]
     for section, pins in (("west", west), ("center", center), ("east", east)):
         lines += [f"{section} {pin}" for pin in pins]
+    return "\n".join(lines) + "\n"
 
-    path = sys.argv[1] if len(sys.argv) > 1 else "flow/cdeq_engine.pins"
-    with open(path, "w") as out:
-        out.write("\n".join(lines) + "\n")
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("path", nargs="?",
+                        default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cdeq_engine.pins"))
+    parser.add_argument("--check", action="store_true", help="compare the file with a fresh listing, write nothing")
+    options = parser.parse_args()
+    text = listing()
+
+    if options.check:
+        try:
+            with open(options.path) as held:
+                same = held.read() == text
+        except OSError as error:
+            sys.exit(f"pin_order: cannot read {options.path}: {error}")
+        if not same:
+            sys.exit(f"pin_order: {options.path} is not what flow/pin_order.py generates")
+        print(f"pin_order: {options.path} is as generated")
+        return
+
+    with open(options.path, "w") as out:
+        out.write(text)
 
 
 if __name__ == "__main__":

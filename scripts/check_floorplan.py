@@ -126,10 +126,23 @@ def check_outline(block, settings):
     (passed if abs(aspect - 2.0) <= 2.0 * ASPECT_TOLERANCE else miss)(text)
 
 
+def check_order(placed, order, on_edge, prefix=""):
+    sequence = [name for _, name in sorted(placed)]
+    if sorted(sequence) != sorted(order):
+        miss(f"{prefix}ports and the pin order file differ: {sorted(set(sequence) ^ set(order))[:6]}")
+    elif sequence != order:
+        first = next(index for index, (a, b) in enumerate(zip(sequence, order)) if a != b)
+        miss(f"{prefix}pin order differs from the file at position {first}: {sequence[first]} where the file has {order[first]}")
+    else:
+        where = " on the north edge" if on_edge else ""
+        passed(f"{prefix}{len(sequence)} pins{where} in the order of the pin order file")
+
+
 def check_pins(block, order, settings, layer_order):
     die = block.getDieArea()
     top_layer = layer_order[settings["MAX_ROUTING_LAYER"]]
     placed = []
+    on_edge = True
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -141,17 +154,74 @@ def check_pins(block, order, settings, layer_order):
         for box in boxes:
             if box.yMax() != die.yMax():
                 miss(f"pin {name} is not on the north edge")
+                on_edge = False
             if layer_order[box.getTechLayer().getName()] > top_layer:
                 miss(f"pin {name} is on {box.getTechLayer().getName()}, above {settings['MAX_ROUTING_LAYER']}")
         placed.append(((boxes[0].xMin() + boxes[0].xMax()) / 2, name))
-    sequence = [name for _, name in sorted(placed)]
-    if sorted(sequence) != sorted(order):
-        miss(f"ports and the pin order file differ: {sorted(set(sequence) ^ set(order))[:6]}")
-    elif sequence != order:
-        first = next(index for index, (a, b) in enumerate(zip(sequence, order)) if a != b)
-        miss(f"pin order differs from the file at position {first}: {sequence[first]} where the file has {order[first]}")
+    check_order(placed, order, on_edge)
+
+
+def layer_name(box):
+    layer = box.getTechLayer()
+    return layer.getName() if layer is not None else "a via"
+
+
+# the delivered abstract, read as the chip reads it
+def check_view(path, db, block, order, settings, layer_order):
+    if not os.path.isfile(path):
+        stop(f"check_floorplan: no LEF view {path}")
+    library = odb.read_lef(db, path)
+    master = library.findMaster(block.getName()) if library is not None else None
+    if master is None:
+        stop(f"check_floorplan: {path} holds no macro {block.getName()}")
+    micron = db.getTech().getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width, height = master.getWidth(), master.getHeight()
+    text = f"LEF view: {width / micron:.2f} x {height / micron:.2f} um"
+    if (width, height) == (die.dx(), die.dy()):
+        passed(f"{text}, as the layout")
     else:
-        passed(f"{len(sequence)} pins on the north edge in the order of the pin order file")
+        miss(f"{text}, the layout is {die.dx() / micron:.2f} x {die.dy() / micron:.2f} um")
+
+    top_layer = layer_order[settings["MAX_ROUTING_LAYER"]]
+    placed = []
+    on_edge = True
+    supplies = {}
+    for mterm in master.getMTerms():
+        name = plain(mterm.getName())
+        boxes = [box for pin in mterm.getMPins() for box in pin.getGeometry()]
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            supplies[name] = (mterm.getSigType(), boxes)
+            continue
+        if not boxes:
+            miss(f"LEF view: pin {name} has no shape")
+            continue
+        for box in boxes:
+            if box.yMax() != height:
+                miss(f"LEF view: pin {name} is off the north edge, at y {box.yMin() / micron:.3f} to {box.yMax() / micron:.3f} um")
+                on_edge = False
+            if layer_order.get(layer_name(box), top_layer + 1) > top_layer:
+                miss(f"LEF view: pin {name} is on {layer_name(box)}, above {settings['MAX_ROUTING_LAYER']}")
+        placed.append(((boxes[0].xMin() + boxes[0].xMax()) / 2, name))
+    check_order(placed, order, on_edge, "LEF view: ")
+
+    supply_layer = settings["SUPPLY_PIN_LAYER"]
+    for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        if name not in supplies:
+            miss(f"LEF view: no {name} pin with USE {use}")
+            continue
+        kind, boxes = supplies[name]
+        layers = sorted({layer_name(box) for box in boxes})
+        text = f"LEF view: {name} pin with USE {kind}, {len(boxes)} shapes on {layers or 'no layer'}"
+        (passed if kind == use and layers == [supply_layer] else miss)(text)
+
+    wanted = [layer for layer, level in sorted(layer_order.items(), key=lambda item: item[1]) if level <= top_layer]
+    covered = {layer_name(box) for box in master.getObstructions()}
+    lacking = [layer for layer in wanted if layer not in covered]
+    if lacking:
+        miss(f"LEF view: no obstruction on {lacking}")
+    else:
+        passed(f"LEF view: obstructions on {wanted[0]} to {wanted[-1]}")
 
 
 def check_macros(block, settings):
@@ -288,6 +358,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--lef")
     options = parser.parse_args()
 
     settings = read_settings(options.config)
@@ -309,10 +380,12 @@ def main():
     check_keepouts(placed, banks, settings)
     check_scan(placed)
     check_layers(placed, settings, limits, layer_order)
+    if options.lef:
+        check_view(options.lef, db, placed, order, settings, layer_order)
 
     if misses:
         stop(f"check_floorplan: {len(misses)} misses", 1)
-    print("check_floorplan: floorplan and scan targets held")
+    print("check_floorplan: floorplan and scan targets held" + (", and the LEF view with them" if options.lef else ""))
     sys.stdout.flush()
 
 

@@ -36,6 +36,7 @@ clock-skew:
 	exit $$status
 
 checks-bad:
+	tests/bad/check_floorplan_broken.sh
 	tests/bad/four_state_rresp_unreset.sh
 	tests/bad/vt_mix_slvt_heavy.sh
 	CLOCK_SKEW_DB=$(CLOCK_SKEW_DB) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_SLOW_PS) tests/bad/clock_skew_bridge_off_tree.sh
