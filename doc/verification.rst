@@ -129,23 +129,29 @@ seen failing on a kept faulty variant under ``tests/bad/``.
 Checks of the layout netlist
 ----------------------------
 
-``scripts/scan_shift.py`` writes the netlist of a layout database, simulates
-it in Icarus with the platform's cell models and the project's macro
-models, holds ``scan_en`` at 1 with both clocks in phase, and shifts a
-pseudo-random stream into all sixteen ``scan_in`` ports at once. Each
-``scan_out`` must carry its stream after exactly the chain length that the
-stitch listed (``3_scan_chains.txt``), inverted once per flip-flop, since
-the scan flip-flop has only QN. It fails on a missing file, an unparsed
-listing line, a cell without a model, a simulator error and a time-out, and
-``tests/bad/scan_shift_*`` show it failing on a cut link, on two swapped SI
-pins and on each of those inputs. The kit models only RVT cells, so the
-LVT and SLVT cells take the RVT model under their own names, and the scan
-flip-flops get 10 ps on QN so that a zero-delay clock through gates and
-buffers cannot race the data. The check has these limits:
+``scripts/scan_shift.py`` writes the netlist of a layout database and
+simulates it in Icarus with the platform's cell models and the project's
+macro models, with ``scan_en`` held at 1. The clock of each chain is traced
+in the netlist from the clock pins back through buffers, inverters and
+clock gates to ``clk`` or ``cfg_clk``. A chain that mixes the two clocks,
+or whose clock differs from the stitch listing (``3_scan_chains.txt``),
+fails. Each clock shifts pseudo-random streams through its own chains in two
+halves while the other clock is held low, and the other clock shifts its
+chains in between. Each ``scan_out`` must carry its stream after exactly
+the listed chain length, counted in edges of the chain's own clock and
+inverted once per flip-flop, since the scan flip-flop has only QN. The bits
+loaded before the other clock's shift must come out unchanged, and
+``scan_out`` must not move while its clock is held. The check fails on a
+missing file, an unparsed listing line, a cell without a model, a simulator
+error and a time-out, and ``tests/bad/scan_shift_*`` show it failing on a
+cut link, on two swapped SI pins, on a ``cfg_clk`` flip-flop stitched into a
+``clk`` chain and on each of those inputs. The kit models only RVT cells, so
+the LVT and SLVT cells take the RVT model under their own names. The timing
+part of the models is left out, and the scan flip-flops get 10 ps on QN so
+that a zero-delay clock through gates and buffers cannot race the data. The
+check has these limits:
 
-- The clocks run in phase, so a ``cfg_clk`` flip-flop on a ``clk`` chain
-  would pass.
-- It has no timing; hold on the shift paths is judged by sign-off in mode
+- It has no timing. Hold on the shift paths is judged by sign-off in mode
   ``shift``.
 - Only the shift path is exercised. A flip-flop whose SE input is stuck at 1
   would pass, and the capture path is not checked.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import os
 import random
 import re
@@ -10,13 +11,82 @@ import time
 
 CHAINS = 16
 TOP = "cdeq_engine"
-CLOCKS = {"clk", "cfg_clk"}
+CLOCKS = ("clk", "cfg_clk")
 EXTRA_CYCLES = 64
 SHORTEST_WINDOW = 64
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|R|SL)$")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 QN_BUFFER = re.compile(r"buf\s*\(\s*QN\s*,\s*int_fwire_IQN\s*\)\s*;")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)")
+ASSIGN = re.compile(r"\bassign\s+(\\\S+|[^=\s]+)\s*=\s*(\\\S+|[^;\s]+)\s*;")
+CLOCK_BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+
+BENCH = """`timescale 1ns / 10ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS = @CHAINS@;
+  localparam int MAX_CYCLES = 65536;
+
+  logic              clk;
+  logic              cfg_clk;
+  logic              clk_pulse;
+  logic              cfg_clk_pulse;
+  logic [CHAINS-1:0] scan_in;
+  wire  [CHAINS-1:0] scan_out;
+  logic [CHAINS+1:0] pattern [MAX_CYCLES];
+  string             pattern_file;
+  int                cycles;
+
+  cdeq_engine dut (
+    .clk       (clk),
+    .cfg_clk   (cfg_clk),
+    .rst_n     (1'b1),
+    .cfg_rst_n (1'b1),
+    .scan_en   (1'b1),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("cycles=%d", cycles)) begin
+      $display("MISS: no +pattern= or +cycles= given");
+      $finish;
+    end
+    if (cycles < 1 || cycles > MAX_CYCLES) begin
+      $display("MISS: %0d cycles, at most %0d", cycles, MAX_CYCLES);
+      $finish;
+    end
+    $readmemb(pattern_file, pattern, 0, cycles - 1);
+
+    // clock gates open on the first low phase
+    clk = 1'bx;
+    cfg_clk = 1'bx;
+    scan_in = 'x;
+    #0.5;
+    clk = 1'b0;
+    cfg_clk = 1'b0;
+
+    // scan_in after the fall, scan_out before the rise, a clock not pulsed stays low
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      {clk_pulse, cfg_clk_pulse, scan_in} = pattern[cycle];
+      #1.5 $display("out %0d %b", cycle, scan_out);
+      #0.5;
+      clk = clk_pulse;
+      cfg_clk = cfg_clk_pulse;
+      #2.5;
+      clk = 1'b0;
+      cfg_clk = 1'b0;
+      #0.5;
+    end
+    $display("shifted %0d", cycles);
+    $finish;
+  end
+
+endmodule
+""".replace("@CHAINS@", str(CHAINS))
 
 misses = []
 
@@ -90,7 +160,7 @@ def read_chains(path):
             if index in chains:
                 miss(f"{path}:{number}: chain {index} listed twice")
                 continue
-            chains[index] = {"clock": fields[2], "length": int(fields[3]), "flops": []}
+            chains[index] = {"listed": fields[2], "length": int(fields[3]), "flops": []}
         elif fields[0] == "flop" and len(fields) == 5 and fields[1].isdigit() and fields[2].isdigit() and fields[4] in ("0", "1"):
             index, position, name, inversion = int(fields[1]), int(fields[2]), fields[3], int(fields[4])
             if index not in chains:
@@ -142,8 +212,94 @@ def macro_files(directory):
     return found
 
 
-def write_models(masters, kit, models_dir, work):
-    modules, primitives = kit_blocks(kit)
+def model_of(master, modules):
+    # the kit models only the RVT flavor; LVT and SLVT cells take its function
+    cell = CELL.match(master)
+    if master in modules or not cell:
+        return modules.get(master)
+    return modules.get(f"{cell.group(1)}_ASAP7_75t_R")
+
+
+def pin_directions(text):
+    header = text[: text.index(";") + 1]
+    body = text[len(header):]
+    directions = {}
+    for direction in ("input", "output"):
+        for declaration in re.findall(rf"\b{direction}\s+([^;]*);", body):
+            for pin in declaration.split(","):
+                directions[pin.strip()] = direction
+    return directions
+
+
+def net_name(text):
+    return text.strip().lstrip("\\")
+
+
+def clock_drivers(body, modules):
+    drivers = {}
+    directions = {}
+    for master, name, connections in instances(body):
+        if master not in directions:
+            model = model_of(master, modules)
+            directions[master] = pin_directions(model) if model else {}
+        pins = {pin: net_name(net) for pin, net in PIN.findall(connections)}
+        for pin, net in pins.items():
+            if directions[master].get(pin) == "output":
+                drivers[net] = (master, name, pins, directions[master])
+    for target, source in ASSIGN.findall(body):
+        drivers[net_name(target)] = ("assign", None, {"A": net_name(source)}, {"A": "input"})
+    return drivers
+
+
+def trace_clock(net, drivers, known):
+    # back through buffers, inverters and clock gates to a port
+    path = []
+    result = None
+    while result is None:
+        if net in CLOCKS:
+            result = (net, None)
+        elif net in known:
+            result = known[net]
+        elif net in path:
+            result = (None, f"net {net} lies on a loop")
+        elif net not in drivers:
+            result = (None, f"net {net} has no driver")
+        else:
+            path.append(net)
+            master, name, pins, directions = drivers[net]
+            stem = CELL.match(master).group(1) if CELL.match(master) else master
+            inputs = [pin for pin, direction in directions.items() if direction == "input"]
+            if CLOCK_GATE.match(stem):
+                net = pins.get("CLK")
+            elif master == "assign" or (CLOCK_BUFFER.match(stem) and len(inputs) == 1):
+                net = pins.get(inputs[0])
+            else:
+                result = (None, f"net {net} comes from {master} {name}")
+            if net is None:
+                result = (None, f"{master} {name} has its clock input open")
+    for each in path:
+        known[each] = result
+    return result
+
+
+def chain_clocks(chains, clock_of):
+    for index, chain in sorted(chains.items()):
+        counts = collections.Counter(clock_of.get(name) for name, _ in chain["flops"])
+        traced = {clock: counts[clock] for clock in CLOCKS if counts[clock]}
+        if not traced:
+            miss(f"chain {index} has no flip-flop whose clock traces to a port")
+            continue
+        chain["clock"] = max(traced, key=lambda clock: (traced[clock], clock == chain["listed"]))
+        if len(traced) > 1:
+            other = next(clock for clock in traced if clock != chain["clock"])
+            example = next(name for name, _ in chain["flops"] if clock_of.get(name) == other)
+            miss(f"chain {index} mixes the clocks: {traced[chain['clock']]} flops on {chain['clock']} "
+                 f"and {traced[other]} on {other}, such as {example}")
+        if chain["clock"] != chain["listed"]:
+            miss(f"chain {index} is listed on {chain['listed']} but its flops are on {chain['clock']}")
+
+
+def write_models(masters, modules, primitives, models_dir, work):
     macros = macro_files(models_dir)
     cells = []
     sources = []
@@ -154,12 +310,21 @@ def write_models(masters, kit, models_dir, work):
                 miss(f"physical-only cell {master} has connections in the netlist")
             cells.append(f"module {master};\nendmodule\n")
         elif cell:
-            # the kit models only the RVT flavor; LVT and SLVT cells take its function
-            text = modules.get(master) or modules.get(f"{cell.group(1)}_ASAP7_75t_R")
+            text = model_of(master, modules)
             if text is None:
                 miss(f"no model for master {master}")
                 continue
             text = re.sub(r"^module\s+\w+", f"module {master}", text)
+
+            # icarus runs without specify, so the timing part only adds events;
+            # the delayed copies that its timing checks drove become buffers
+            timing = re.search(r"\n\s*// Timing\b.*?\bendspecify\b", text, flags=re.S)
+            if timing:
+                inputs = [pin for pin, direction in pin_directions(text).items() if direction == "input"]
+                copies = "".join(f"\tbuf (delayed_{pin}, {pin});\n" for pin in inputs
+                                 if re.search(rf"\bdelayed_{pin}\b", text[: timing.start()]))
+                text = text[: timing.start()] + "\n" + copies + text[timing.end():]
+
             # zero-delay models race: a flip-flop whose clock passes more gates
             # than the data from the flip-flop before takes the new SI at its own
             # edge, so QN gets 10 ps
@@ -183,14 +348,37 @@ def write_models(masters, kit, models_dir, work):
     return [path] + sources
 
 
-def write_pattern(path, cycles, seed):
+def own_cycles(pulses, clock):
+    return [cycle for cycle, pulsed in enumerate(pulses) if pulsed == clock]
+
+
+def hold_start(own):
+    return next((step for step in range(1, len(own)) if own[step] != own[step - 1] + 1), len(own))
+
+
+def plan(chains):
+    # each clock shifts in two halves around a half of the other clock, so
+    # the clk chains hold through the first cfg_clk half and the cfg_clk
+    # chains through the second clk half
+    longest = {clock: max((chain["length"] for chain in chains.values() if chain["clock"] == clock), default=0)
+               for clock in CLOCKS}
+    halves = [(clock, longest[clock] + EXTRA_CYCLES // 2) for clock in CLOCKS]
+    pulses = []
+    for _ in range(2):
+        for clock, cycles in halves:
+            pulses += [clock] * cycles
+    return pulses
+
+
+def write_pattern(path, pulses, seed):
     streams = []
     for index in range(CHAINS):
         generator = random.Random(seed * 1000 + index)
-        streams.append("".join(generator.choice("01") for _ in range(cycles)))
+        streams.append("".join(generator.choice("01") for _ in pulses))
     with open(path, "w") as output:
-        for cycle in range(cycles):
-            output.write("".join(streams[index][cycle] for index in reversed(range(CHAINS))) + "\n")
+        for cycle, pulsed in enumerate(pulses):
+            clocks = "".join("1" if clock == pulsed else "0" for clock in CLOCKS)
+            output.write(clocks + "".join(streams[index][cycle] for index in reversed(range(CHAINS))) + "\n")
     return streams
 
 
@@ -273,7 +461,6 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
-    bench = os.path.join(root, "tb", "scan", "scan_shift_tb.sv")
     models_dir = os.path.join(root, "rtl", "models")
     kit_dir = os.path.join(arguments.platform, "verilog", "stdcell")
     kit = sorted(os.path.join(kit_dir, name) for name in os.listdir(kit_dir) if name.startswith("asap7sc7p5t_") and name.endswith(".v")) if os.path.isdir(kit_dir) else []
@@ -284,7 +471,7 @@ def main():
     for tool in tools:
         if shutil.which(tool) is None:
             miss(f"no {tool} on PATH")
-    for path in [arguments.chains, arguments.netlist or arguments.odb, bench]:
+    for path in [arguments.chains, arguments.netlist or arguments.odb]:
         if not os.path.isfile(path):
             miss(f"no file {path}")
     if not kit:
@@ -318,20 +505,58 @@ def main():
         width = port_width(modules[TOP], direction, port)
         if width != CHAINS:
             miss(f"{port} of {TOP} is {width} bits wide, expected {CHAINS}")
+    for clock in CLOCKS:
+        if port_width(modules[TOP], "input", clock) != 1:
+            miss(f"{TOP} has no input {clock}")
     absent = sorted(set(listed) - scan_flops)
     if absent:
         miss(f"{len(absent)} listed flops are no scan flip-flops of the netlist, such as {' '.join(absent[:3])}")
     unlisted = sorted(scan_flops - set(listed))
     if unlisted:
         miss(f"{len(unlisted)} scan flip-flops of the netlist are on no listed chain, such as {' '.join(unlisted[:3])}")
-    sources = write_models(masters, kit, models_dir, work)
+    modules_of_kit, primitives = kit_blocks(kit)
+    sources = write_models(masters, modules_of_kit, primitives, models_dir, work)
     if misses:
         return finish()
 
+    # clock of each chain, traced in the netlist
+    drivers = clock_drivers(modules[TOP], modules_of_kit)
+    clock_pins = {}
+    for master, name, connections in instances(modules[TOP]):
+        if master.startswith("SDF"):
+            clock_pins[name] = dict(PIN.findall(connections)).get("CLK")
+    known = {}
+    clock_of = {}
+    untraced = []
+    for name in sorted(listed):
+        if clock_pins.get(name) is None:
+            untraced.append((name, f"no CLK connection in {TOP}"))
+            continue
+        clock, reason = trace_clock(net_name(clock_pins[name]), drivers, known)
+        if clock:
+            clock_of[name] = clock
+        else:
+            untraced.append((name, reason))
+    counts = collections.Counter(clock_of.values())
+    print("clocks traced: " + ", ".join(f"{counts[clock]} scan flip-flops on {clock}" for clock in CLOCKS))
+    if untraced:
+        name, reason = untraced[0]
+        miss(f"{len(untraced)} scan flip-flops have a clock that does not trace to a port through buffers, "
+             f"inverters and clock gates, such as {name}: {reason}")
+
+    # a chain that mixes the clocks still shifts, on the clock of most of its
+    # flip-flops, so that the simulation shows what the mix does
+    chain_clocks(chains, clock_of)
+    if any("clock" not in chain for chain in chains.values()):
+        return finish()
+
     # build
-    longest = max(chain["length"] for chain in chains.values())
-    cycles = 2 * longest + EXTRA_CYCLES
-    streams = write_pattern(os.path.join(work, "pattern.txt"), cycles, arguments.seed)
+    pulses = plan(chains)
+    cycles = len(pulses)
+    streams = write_pattern(os.path.join(work, "pattern.txt"), pulses, arguments.seed)
+    bench = os.path.join(work, "scan_shift_tb.sv")
+    with open(bench, "w") as output:
+        output.write(BENCH)
     simulation = os.path.join(work, "scan_shift.vvp")
     command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", simulation, bench, netlist] + sources
     status = run(command, os.path.join(work, "build.log"), arguments.timeout)
@@ -345,6 +570,12 @@ def main():
         return finish(f"iverilog exited with {status}, see {work}/build.log")
 
     # shift
+    phases = []
+    for cycle, pulsed in enumerate(pulses):
+        if cycle == 0 or pulsed != pulses[cycle - 1]:
+            phases.append([pulsed, 0])
+        phases[-1][1] += 1
+    print("shift: " + ", then ".join(f"{count} cycles of {clock}" for clock, count in phases) + ", the other clock held low")
     log = os.path.join(work, "run.log")
     status = run(["vvp", "-n", simulation, f"+pattern={work}/pattern.txt", f"+cycles={cycles}"], log, arguments.timeout)
     simulated = time.monotonic()
@@ -362,41 +593,61 @@ def main():
     if len(others) > 10:
         miss(f"and {len(others) - 10} more lines, see {log}")
 
-    # check each scan_out against its scan_in
+    # each scan_out against its scan_in on the chain's own clock edges
     failed = 0
     for index in range(CHAINS):
         chain = chains[index]
-        matches = follows(outputs[index], streams[index], cycles)
-        if len(matches) == 1 and matches[0] == (chain["length"], chain["parity"]):
-            verdict = "PASS"
-        else:
-            verdict = "FAIL"
-            failed += 1
+        clock = chain["clock"]
+        other = next(each for each in CLOCKS if each != clock)
+        length, parity = chain["length"], chain["parity"]
+        own = own_cycles(pulses, clock)
+        sent = "".join(streams[index][cycle] for cycle in own)
+        seen = "".join(outputs[index][cycle] for cycle in own)
+        matches = follows(seen, sent, len(own))
+
+        # hold while the other clock shifts
+        split = hold_start(own)
+        loaded = sent[split - length: split]
+        expected = flip(loaded) if parity else loaded
+        changed = sum(out != bit for out, bit in zip(seen[split: split + length], expected))
+        held = outputs[index][own[split - 1] + 1: own[split] + 1]
+        moved = sum(bit != held[0] for bit in held)
+        gap = own[split] - own[split - 1] - 1
+
+        shifts = len(matches) == 1 and matches[0] == (length, parity)
+        holds = changed == 0 and moved == 0
+        verdict = "PASS" if shifts and holds else "FAIL"
+        failed += verdict == "FAIL"
         measured = " or ".join(str(lag) for lag, _ in matches) if matches else "none"
-        parity = " or ".join(str(parity) for _, parity in matches) if matches else "none"
-        print(f"chain {index:2d} {chain['clock']:7s} length listed {chain['length']:4d} measured {measured:>4s}, "
-              f"inversion listed {chain['parity']} measured {parity}: {verdict}")
-        if verdict == "PASS":
+        inversion = " or ".join(str(each) for _, each in matches) if matches else "none"
+        print(f"chain {index:2d} {clock:7s} length listed {length:4d} measured {measured:>4s}, "
+              f"inversion listed {parity} measured {inversion}, "
+              f"held through {gap} {other} cycles with {length - changed:4d} of {length:4d} bits kept: {verdict}")
+
+        if not holds:
+            miss(f"chain {index} on {clock}: {changed} of {length} bits loaded before the {other} shift came out changed, "
+                 f"and scan_out[{index}] moved in {moved} of {len(held)} cycles of the hold")
+        if shifts:
             continue
         if not matches:
-            sources_seen = [(other, lag, parity) for other in range(CHAINS) if other != index
-                            for lag, parity in follows(outputs[index], streams[other], cycles)]
+            sources_seen = [(source, lag, each) for source in range(CHAINS) if source != index
+                            for lag, each in follows(seen, "".join(streams[source][cycle] for cycle in own), len(own))]
             if sources_seen:
-                other, lag, parity = sources_seen[0]
-                miss(f"scan_out[{index}] carries scan_in[{other}] after {lag} cycles, inversion {parity}")
+                source, lag, each = sources_seen[0]
+                miss(f"scan_out[{index}] carries scan_in[{source}] after {lag} cycles, inversion {each}")
             else:
-                tail = outputs[index][chain["length"]:]
+                tail = seen[length:]
                 unknown = sum(bit not in "01" for bit in tail)
                 if unknown == len(tail):
                     detail = f"all {unknown} bits after the listed length are unknown"
                 else:
-                    share, lag, parity = best_agreement(outputs[index], streams[index], cycles)
-                    detail = (f"at best {100 * share:.0f}% of bits agree, after {lag} cycles with inversion {parity}, "
+                    share, lag, each = best_agreement(seen, sent, len(own))
+                    detail = (f"at best {100 * share:.0f}% of bits agree, after {lag} cycles with inversion {each}, "
                               f"and {unknown} of {len(tail)} bits after the listed length are unknown")
                 miss(f"scan_out[{index}] follows scan_in[{index}] at no lag; {detail}")
         else:
-            miss(f"scan_out[{index}] follows scan_in[{index}] after {measured} cycles, inversion {parity}; "
-                 f"the listing has {chain['length']}, inversion {chain['parity']}")
+            miss(f"scan_out[{index}] follows scan_in[{index}] after {measured} cycles, inversion {inversion}; "
+                 f"the listing has {length}, inversion {parity}")
 
     flops = sum(chain["length"] for chain in chains.values())
     print(f"{CHAINS - failed} passed, {failed} failed")
@@ -404,7 +655,8 @@ def main():
     if misses:
         print(f"scan-shift: FAIL, {failed} of {CHAINS} chains failed, {len(misses)} misses")
         return 1
-    print(f"scan-shift: PASS, {CHAINS} chains of {flops} flops shift with their listed length and inversion")
+    print(f"scan-shift: PASS, {CHAINS} chains of {flops} flops shift on their own clock with their listed length "
+          f"and inversion, and hold while the other clock shifts")
     return 0
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # inputs the scan shift must refuse: an unparsed listing line, a master without
-# a model, a missing listing, a netlist the simulator rejects, a time-out
+# a model, a missing listing, a netlist the simulator rejects, a time-out and a
+# cfg_clk flip-flop on a clk chain
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -36,6 +37,14 @@ sed '0,/\.SI(\([^)]*\))/ s//.SI(\1/' "$work/netlist.v" > "$work/netlist_syntax.v
 expect simulator-error '^MISS: iverilog exited with' --netlist "$work/netlist_syntax.v" --chains "$chains"
 
 expect time-out '^MISS: \(iverilog\|vvp\) timed out after 30 s' --netlist "$work/netlist.v" --chains "$chains" --timeout 30
+
+# a whole shift of its own, with its own work folder
+if tests/bad/scan_shift_cfg_flop_on_clk_chain.sh > "$work/cfg-flop-on-clk-chain.log" 2>&1; then
+  echo "PASS: cfg-flop-on-clk-chain: $(grep -m1 '^MISS: chain 3 mixes' "$work/cfg-flop-on-clk-chain.log")"
+else
+  echo "FAIL: cfg-flop-on-clk-chain: see $work/cfg-flop-on-clk-chain.log"
+  failures=$((failures + 1))
+fi
 
 if [ $failures -gt 0 ]; then
   echo "FAIL: scan_shift.py took $failures bad inputs"
