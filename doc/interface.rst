@@ -179,8 +179,9 @@ Where requests meet
 -------------------
 
 - Window access against the separation pass: firmware slots are the cycles
-  in which the separation pass does not read the coefficient macros, so
-  neither waits long, and nothing is lost. A coefficient written while a
+  in which the separation pass does not read the coefficient macros, so the
+  pass never waits, the window's macro read and write each wait at most one
+  cycle for a slot, and nothing is lost. A coefficient written while a
   separation pass runs is used by that pass for a bin whose read comes after
   the macro's write edge, and by the next block otherwise. To change a
   whole coefficient set atomically, firmware writes it while STATUS.BUSY is

@@ -160,9 +160,11 @@ Separation pass
 ---------------
 
 After the forward pass, location l of z1 holds Z1(k, 512-k) and location l of
-z2 holds Z2(k, 512-k), with k = pm_512(l). Pair l produces four results, each
-in a butterfly of its own, from two operations, one on the z1 word and one on
-the z2 word:
+z2 holds Z2(k, 512-k), with k = pm_512(l). Pair l produces four results. Each
+result is formed by two operations in the same cycle on a pair of
+butterflies (2m, 2m+1): the first operation on the z1 word in butterfly 2m,
+the second on the z2 word in butterfly 2m+1. Butterfly 2m+1 passes its
+product to butterfly 2m, which adds the two:
 
 ======  ========  ===================  =====================  ================
 result  output    inputs (a, b)        pre-add p              lanes (1st, 2nd)
@@ -174,8 +176,7 @@ result  output    inputs (a, b)        pre-add p              lanes (1st, 2nd)
 ======  ========  ===================  =====================  ================
 
 For location 0, b is replaced by a in every row, so each half of the word is
-combined with its own conjugate (XI(0) = Re Z1(0)). The first operation uses
-the z1 word, the second the z2 word. Results 0 and 2 take bin k from
+combined with its own conjugate (XI(0) = Re Z1(0)). Results 0 and 2 take bin k from
 ``coef[0]`` at address k, results 1 and 3 take bin 512-k from ``coef[1]`` at
 address (256 - k) mod 256, so bin 256 pairs with bin 0. A coefficient word
 holds the four lanes, lane XI in bits 31:0, XQ in 63:32, YI in 95:64 and YQ in
@@ -278,13 +279,16 @@ stage 1, forward and inverse   locations B c to B c + B - 1, one a
 stages 2 to 9, B = 4           the quads of the E locations of rank 2c and
                                2c + 1, on butterflies (0, 1) and (2, 3)
 stages 2 to 9, B = 2           the quad of the E location of rank c
-separation, B = 4              pair c >> 1; z1 word in even cycles, z2 word
-                               in odd cycles; results 0 to 3 on butterflies
-                               0 to 3
-separation, B = 2              pair c >> 2; z1 word in cycles 4p and 4p+2,
-                               z2 word in 4p+1 and 4p+3; results 0 and 1 on
-                               butterflies 0 and 1 in the first two cycles,
-                               results 2 and 3 in the last two
+separation, B = 4              pair p = c >> 1; the z1 and z2 words in
+                               every cycle; results 0 and 1 on butterfly
+                               pairs (0, 1) and (2, 3) respectively in cycle
+                               2p, written as the X word; results 2 and 3 on
+                               the same pairs respectively in cycle 2p+1,
+                               written as the Y word
+separation, B = 2              pair p = c >> 2; the z1 and z2 words in
+                               every cycle; result r on butterflies (0, 1)
+                               in cycle 4p+r, written as one half of its
+                               word under the half-word write mask
 packer, input beat b           samples n = 2b and n + 1 of z1 and z2,
                                four half-word writes to locations
                                n mod 256 and (n + 1) mod 256
@@ -293,19 +297,24 @@ drain, output beat b           samples n = 128 + 2b and n + 1 of both
 =============================  ===========================================
 
 The rank of an E location is its position among the 128 E locations of the
-stage in increasing order. In every case the words of one cycle lie in
+stage in increasing order. The separation pass counts its cycles c from its
+first bank read. Both coefficient macros are read once for each pair, in the
+cycle before the pair's first bank read, and the two words are held for all
+four of its results. Firmware window accesses take the other cycles, every
+second cycle at B = 4 and three of four at B = 2. In every case the words of one cycle lie in
 distinct banks, which ``scripts/bank_proof.py`` proves exhaustively for B = 2
 and B = 4, and ``read_xbar`` and ``write_xbar`` assert in simulation.
 
 Pipeline
 --------
 
-A butterfly's bank read and its write of the same word are at most nine
-cycles apart in the forward and inverse passes, counted from the edge at
-which the bank samples the read address to the edge at which it samples the
-write. In the separation pass a result needs the z1 word and the z2 word,
-read in consecutive cycles, so the z1 word is written ten cycles after its
-read and the z2 word nine.
+Every word written by a butterfly depends only on bank reads at most nine
+cycles earlier, in every pass, counted from the edge at which the bank
+samples the read address to the edge at which it samples the write. In the
+separation pass both words of a pair are read in every cycle that forms one
+of its results, so a result never waits for a word read in an earlier
+cycle. A word written by the separation pass is read again only in cycles
+before its write.
 
 =======  ==================================================================
 cycle    stage
@@ -316,6 +325,12 @@ cycle    stage
 8        write crossbar hop, registered next to the bank
 9        bank write
 =======  ==================================================================
+
+In the separation pass, butterfly 2m+1 passes its product, in carry-save
+form, from its third register stage straight to a register of butterfly 2m
+at the fourth stage, with no logic between the two. Butterfly 2m adds it to
+its own product in its fifth stage, ahead of the shift and saturation, so
+the pair's result leaves in cycle 7 like every other.
 
 A stage run of one sequence lasts at least 64 cycles, so the next stage of
 the same sequence never reads a word that is still in the pipeline. Only the

@@ -28,6 +28,7 @@ expect 0 '^caught degenerate-quad' python3 model/check_model.py --faults tests/b
 expect 1 'forward +FAIL .*bank conflicts [1-9]' python3 scripts/bank_proof.py --mapping tests/bad/bank_map_low_bits.txt
 expect 1 'forward +FAIL .*data errors [1-9][0-9]*, hazards [1-9]' python3 scripts/bank_proof.py --butterflies 4 --latency 100
 expect 1 'load/drain FAIL any timing: [1-9]' python3 scripts/bank_proof.py --butterflies 4 --no-loader-guard
+expect 0 '^PASS: bank_proof.py rejects' tests/bad/bank_proof_serial_separation.sh
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,4 +1,6 @@
-module butterfly (
+module butterfly #(
+  parameter bit TAKES_PRODUCT = 1'b1
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -9,6 +11,10 @@ module butterfly (
   input  logic [31:0] a,
   input  logic [31:0] b,
   input  logic [31:0] factor,
+  output logic        product_valid,
+  output logic [85:0] product,
+  input  logic        partner_valid,
+  input  logic [85:0] partner_product,
   output logic        y_valid,
   output logic [31:0] y0,
   output logic [31:0] y1
@@ -116,14 +122,11 @@ module butterfly (
   logic [17:0] s3_y0_left_im;
   logic [17:0] s3_y1_left_re;
   logic [17:0] s3_y1_left_im;
-  logic        s3_second;
 
   logic [20:0] y0_left_re;
   logic [20:0] y0_left_im;
   logic [20:0] y1_left_re;
   logic [20:0] y1_left_im;
-  logic        y0_spare_re;
-  logic        y0_carry_in_re;
   logic [20:0] y0_re_sum;
   logic [20:0] y0_im_sum;
   logic [20:0] y1_re_sum;
@@ -135,6 +138,8 @@ module butterfly (
   logic [20:0] s4_y0_im;
   logic [20:0] s4_y1_re;
   logic [20:0] s4_y1_im;
+  logic [20:0] r_re;
+  logic [20:0] r_im;
 
   logic [15:0] y0_re;
   logic [15:0] y0_im;
@@ -164,7 +169,7 @@ module butterfly (
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
-      y_valid <= s4_valid & (s4_mode != SEPARATION_FIRST);
+      y_valid <= s4_valid & (s4_mode != SEPARATION_SECOND);
     end
   end
 
@@ -395,7 +400,6 @@ module butterfly (
   always_ff @(posedge gated_clk) begin
     s3_mode <= s2_mode;
     s3_shift <= s2_shift;
-    s3_second <= s2_mode == SEPARATION_SECOND;
     s3_y0_left_re <= y0_left_next_re;
     s3_y0_left_im <= y0_left_next_im;
     s3_y1_left_re <= y1_left_next_re;
@@ -408,9 +412,10 @@ module butterfly (
     s3_im_carry_row <= im_carry_row;
   end
 
-  // The second separation operation takes R.re = P1.re - P2.im and
-  // R.im = P1.im + P2.re, so the y0 rows are swapped and the real one is
-  // inverted before the register.  The inverse y0 takes no product.
+  // The second separation operation passes j P2 to its partner, so that
+  // R.re = P1.re - P2.im and R.im = P1.im + P2.re are sums of rows: its y0
+  // rows are swapped and the real one is inverted before the register.  The
+  // inverse y0 takes no product.
   always_ff @(posedge gated_clk) begin
     if (s2_mode == INVERSE) begin
       s3_y0_re_sum_row <= '0;
@@ -436,26 +441,27 @@ module butterfly (
     end
   end
 
+  // The product leaves straight from the stage 3 registers, and the partner
+  // registers it next to its own stage 4 registers.
+  assign product_valid = s3_valid & (s3_mode == SEPARATION_SECOND);
+  assign product = {s3_y0_im_low_carry, s3_y0_im_carry_row, s3_y0_im_sum_row,
+                    s3_y0_re_low_carry, s3_y0_re_carry_row, s3_y0_re_sum_row};
+
   // stage 4: rounded product into the butterfly sums
-  // P1 of a separation pair is left in s4_y0 by the first operation and is
-  // read back by the second, which always follows in the next cycle.
-  assign y0_left_re = {{3{s3_y0_left_re[17]}}, s3_y0_left_re} | ({21{s3_second}} & s4_y0_re);
-  assign y0_left_im = {{3{s3_y0_left_im[17]}}, s3_y0_left_im} | ({21{s3_second}} & s4_y0_im);
+  assign y0_left_re = {{3{s3_y0_left_re[17]}}, s3_y0_left_re};
+  assign y0_left_im = {{3{s3_y0_left_im[17]}}, s3_y0_left_im};
   assign y1_left_re = {{3{s3_y1_left_re[17]}}, s3_y1_left_re};
   assign y1_left_im = {{3{s3_y1_left_im[17]}}, s3_y1_left_im};
 
   // Adding the product s + c + k needs k in the free low carry bit.  The
   // subtractions add ~s + ~c + 1 + ~k, with the 1 in that bit and ~k as the
   // carry-in.
-  assign y0_spare_re = s3_second | s3_y0_re_low_carry;
-  assign y0_carry_in_re = s3_second & ~s3_y0_re_low_carry;
-
   product_adder y0_re_adder (
     .left      (y0_left_re),
     .sum_row   (s3_y0_re_sum_row),
     .carry_row (s3_y0_re_carry_row),
-    .spare_bit (y0_spare_re),
-    .carry_in  (y0_carry_in_re),
+    .spare_bit (s3_y0_re_low_carry),
+    .carry_in  (1'b0),
     .result    (y0_re_sum)
   );
 
@@ -495,15 +501,85 @@ module butterfly (
     s4_y1_im <= y1_im_sum;
   end
 
-  // stage 5: scheduled shift and saturation
+  // stage 5: the partner's product, scheduled shift and saturation
+  // A first separation operation adds j P2, which the partner's second
+  // operation of the same cycle left in the partner registers, to its own
+  // P1 in s4_y0.  The product takes no other logic between the two
+  // butterflies' registers.
+  if (TAKES_PRODUCT) begin : partner
+    logic        load;
+    logic        partner_clk;
+    logic        take;
+    logic [85:0] rows;
+    logic [20:0] partner_re_sum_row;
+    logic [20:0] partner_re_carry_row;
+    logic [20:0] partner_im_sum_row;
+    logic [20:0] partner_im_carry_row;
+
+    assign load = s3_valid & (s3_mode == SEPARATION_FIRST);
+
+    clock_gate partner_gate (
+      .clk         (clk),
+      .enable      (load | reset),
+      .test_enable (scan_en),
+      .gated_clk   (partner_clk)
+    );
+
+    always_ff @(posedge partner_clk) begin
+      rows <= partner_product;
+    end
+
+    always_ff @(posedge gated_clk) begin
+      take <= (s3_mode == SEPARATION_FIRST) & partner_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!load || partner_valid)
+          else $error("butterfly: first separation operation without a second one in its partner");
+      end
+    end
+
+    assign partner_re_sum_row = {21{take}} & rows[20:0];
+    assign partner_re_carry_row = {21{take}} & rows[41:21];
+    assign partner_im_sum_row = {21{take}} & rows[63:43];
+    assign partner_im_carry_row = {21{take}} & rows[84:64];
+
+    // R.re subtracts P2.im, whose rows arrive inverted
+    product_adder r_re_adder (
+      .left      (s4_y0_re),
+      .sum_row   (partner_re_sum_row),
+      .carry_row (partner_re_carry_row),
+      .spare_bit (take),
+      .carry_in  (take & ~rows[42]),
+      .result    (r_re)
+    );
+
+    product_adder r_im_adder (
+      .left      (s4_y0_im),
+      .sum_row   (partner_im_sum_row),
+      .carry_row (partner_im_carry_row),
+      .spare_bit (take & rows[85]),
+      .carry_in  (1'b0),
+      .result    (r_im)
+    );
+  end else begin : alone
+    // a butterfly that takes no product leaves its partner inputs open
+    logic unused_partner;
+
+    assign unused_partner = partner_valid ^ (^partner_product);
+    assign r_re = s4_y0_re;
+    assign r_im = s4_y0_im;
+  end
+
   shift_saturate y0_re_output (
-    .value  (s4_y0_re),
+    .value  (r_re),
     .shift  (s4_shift),
     .result (y0_re)
   );
 
   shift_saturate y0_im_output (
-    .value  (s4_y0_im),
+    .value  (r_im),
     .shift  (s4_shift),
     .result (y0_im)
   );
@@ -520,7 +596,7 @@ module butterfly (
     .result (y1_im)
   );
 
-  // separation leaves y1 at zero
+  // separation leaves y1 at zero; y0 of a second operation is not a result
   always_ff @(posedge gated_clk) begin
     y0 <= {y0_im, y0_re};
     y1 <= s4_mode[1] ? '0 : {y1_im, y1_re};

@@ -316,6 +316,8 @@ module cdeq_engine
   logic [B-1:0][31:0] operand_b;
   logic [2*B-1:0][31:0] result;
   logic [B-1:0]       result_ready;
+  logic [B-1:0]       product_valid;
+  logic [B-1:0][85:0] product;
 
   read_xbar read_xbar (
     .clk         (clk),
@@ -364,20 +366,28 @@ module cdeq_engine
       .factor             (factor)
     );
 
-    butterfly butterfly (
-      .clk      (clk),
-      .reset    (reset),
-      .scan_en  (scan_en),
-      .op_valid (op_valid),
-      .op_mode  (op_mode),
-      .op_ypol  (op_ypol),
-      .op_shift (op_shift),
-      .a        (operand_a[j]),
-      .b        (operand_b[j]),
-      .factor   (factor),
-      .y_valid  (result_ready[j]),
-      .y0       (result[2*j]),
-      .y1       (result[2*j+1])
+    // butterfly 2m + 1 passes the product of a second separation operation
+    // to butterfly 2m
+    butterfly #(
+      .TAKES_PRODUCT (j % 2 == 0)
+    ) butterfly (
+      .clk             (clk),
+      .reset           (reset),
+      .scan_en         (scan_en),
+      .op_valid        (op_valid),
+      .op_mode         (op_mode),
+      .op_ypol         (op_ypol),
+      .op_shift        (op_shift),
+      .a               (operand_a[j]),
+      .b               (operand_b[j]),
+      .factor          (factor),
+      .product_valid   (product_valid[j]),
+      .product         (product[j]),
+      .partner_valid   (product_valid[j ^ 1]),
+      .partner_product (product[j ^ 1]),
+      .y_valid         (result_ready[j]),
+      .y0              (result[2*j]),
+      .y1              (result[2*j+1])
     );
   end
 

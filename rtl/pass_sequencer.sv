@@ -195,7 +195,8 @@ module pass_sequencer
     end
   end
 
-  // coefficient read one edge ahead of the first bank read of a pair
+  // coefficient read one edge ahead of the first bank read of a pair, held
+  // for all the pair's results
   always_ff @(posedge clk) begin
     if (reset) begin
       coef_read <= 1'b0;
@@ -260,8 +261,10 @@ module pass_sequencer
   always_comb begin
     logic [7:0] even;
     logic       degenerate;
+    logic       high_bin;
     even = '0;
     degenerate = 1'b0;
+    high_bin = 1'b0;
     word_valid = '0;
     word_location = '0;
     word_sequence = '0;
@@ -270,12 +273,24 @@ module pass_sequencer
 
     if (issue) begin
       if (pass == PASS_SEPARATION) begin
-        word_valid[0] = 1'b1;
-        word_location[0] = pair_location(index);
-        word_sequence[0] = index[0];
+        // Both words of the pair in every cycle, z1 to butterfly 2m and z2
+        // to butterfly 2m + 1, which form result r = 2 y + h together: X
+        // (y = 0) or Y (y = 1) of bin k (h = 0) or 512 - k (h = 1). At
+        // B = 4, cycle 2p forms results 0 and 1 on m = 0 and 1, cycle 2p + 1
+        // results 2 and 3. At B = 2, cycle 4p + r forms result r. A result
+        // of bin 512 - k takes the high half as a, and location 0 takes a
+        // half with its own conjugate.
+        for (int w = 0; w < 2; w++) begin
+          word_valid[w] = 1'b1;
+          word_location[w] = pair_location(index);
+          word_sequence[w] = w[0];
+        end
         for (int j = 0; j < B; j++) begin
-          source_high[2*j] = j[0];
-          source_high[2*j+1] = (pair_location(index) == 8'd0) ? j[0] : ~j[0];
+          high_bin = (B == 4) ? 1'(j / 2) : index[0];
+          source_word[2*j] = WORD_BITS'(j % 2);
+          source_word[2*j+1] = WORD_BITS'(j % 2);
+          source_high[2*j] = high_bin;
+          source_high[2*j+1] = (pair_location(index) == 8'd0) ? high_bin : ~high_bin;
         end
       end
       else if (stage == 4'd1) begin
@@ -420,11 +435,12 @@ module pass_sequencer
       separation = slot_pass[2] == PASS_SEPARATION;
       stage_bit = 5'(2 * slot_stage[2] - 2);
       op_valid[j] = slot_valid[2];
-      op_ypol[j] = separation & ((B == 4) ? (j >= 2) : slot_index[2][1]);
+      op_ypol[j] = separation & ((B == 4) ? slot_index[2][0] : slot_index[2][1]);
       factor_inverse[j] = slot_pass[2] == PASS_INVERSE;
       factor_coefficient[j] = separation;
-      coefficient_high[j] = j[0];
-      coefficient_lane[j] = {op_ypol[j], slot_index[2][0]};
+      // lanes XI and YI for the first operation, XQ and YQ for the second
+      coefficient_high[j] = (B == 4) ? 1'(j / 2) : slot_index[2][0];
+      coefficient_lane[j] = {op_ypol[j], j[0]};
       case (slot_pass[2])
         PASS_FORWARD: begin
           op_mode[j] = 2'd0;
@@ -435,7 +451,7 @@ module pass_sequencer
           op_shift[j] = schedule_inverse[stage_bit +: 2];
         end
         default: begin
-          op_mode[j] = {1'b1, slot_index[2][0]};
+          op_mode[j] = {1'b1, j[0]};
           op_shift[j] = schedule_forward[19:18];
         end
       endcase
@@ -468,18 +484,12 @@ module pass_sequencer
 
     if (slot_valid[DEPTH-1]) begin
       if (late_pass == PASS_SEPARATION) begin
-        // results 0 to 3 come out with the second operation
-        for (int j = 0; j < B; j++) begin
+        // a result comes out of y0 of butterfly 2m, X into z1, Y into z2
+        for (int j = 0; j < B; j += 2) begin
+          target_valid[2*j] = 1'b1;
           target_location[2*j] = pair_location(late_index);
-          target_high[2*j] = j[0];
-          if (B == 4) begin
-            target_valid[2*j] = late_index[0];
-            target_sequence[2*j] = j >= 2;
-          end
-          else begin
-            target_valid[2*j] = late_index[0];
-            target_sequence[2*j] = late_index[1];
-          end
+          target_sequence[2*j] = (B == 4) ? late_index[0] : late_index[1];
+          target_high[2*j] = (B == 4) ? 1'(j / 2) : late_index[0];
         end
       end
       else if (late_stage == 4'd1) begin

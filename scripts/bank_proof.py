@@ -4,7 +4,75 @@ import collections
 import sys
 
 LATENCY = 9
+READ_TO_WRITE_BOUND = 9
 MAX_MESSAGES = 6
+
+# The separation schedule as pass_sequencer issues it. For each B, one line
+# for each cycle of a pair (pair p takes cycles period * p to period * p +
+# period - 1 of the pass): the words of the pair read in that cycle, and after
+# the colon the results formed in it. Result r = 2 y + h is X (y = 0, written
+# to z1) or Y (y = 1, written to z2) of bin k (h = 0, the low half) or 512 - k
+# (h = 1, the high half). A result takes the latest read of each word at or
+# before its cycle, and is written LATENCY cycles after its cycle; results of
+# one word written in one cycle make one write, a lone result a half-word
+# write. --separation FILE takes another schedule in this form.
+SEPARATION_SCHEDULE = """
+4 0 z1 z2 : 0 1
+4 1 z1 z2 : 2 3
+2 0 z1 z2 : 0
+2 1 z1 z2 : 1
+2 2 z1 z2 : 2
+2 3 z1 z2 : 3
+"""
+
+
+class ScheduleError(Exception):
+    pass
+
+
+def parse_schedule(text, where):
+    slots = collections.defaultdict(dict)
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        if ":" not in line:
+            raise ScheduleError(f"{where}:{number}: no ':' between the reads and the results")
+        left, right = line.split(":", 1)
+        fields = left.split()
+        if len(fields) < 2 or not fields[0].isdigit() or not fields[1].isdigit():
+            raise ScheduleError(f"{where}:{number}: expected 'B cycle reads : results'")
+        butterflies, cycle = int(fields[0]), int(fields[1])
+        reads = fields[2:]
+        if any(word not in ("z1", "z2") for word in reads) or len(set(reads)) != len(reads):
+            raise ScheduleError(f"{where}:{number}: reads must be z1 and or z2, each once")
+        try:
+            results = [int(field) for field in right.split()]
+        except ValueError:
+            raise ScheduleError(f"{where}:{number}: results must be numbers 0 to 3") from None
+        if cycle in slots[butterflies]:
+            raise ScheduleError(f"{where}:{number}: B={butterflies} cycle {cycle} given twice")
+        slots[butterflies][cycle] = ([0 if word == "z1" else 1 for word in reads], results)
+    schedule = {}
+    for butterflies, by_cycle in slots.items():
+        if sorted(by_cycle) != list(range(len(by_cycle))):
+            raise ScheduleError(f"{where}: B={butterflies} cycles are not 0 to {len(by_cycle) - 1}")
+        ordered = [by_cycle[cycle] for cycle in range(len(by_cycle))]
+        formed = sorted(result for _, results in ordered for result in results)
+        if formed != [0, 1, 2, 3]:
+            raise ScheduleError(f"{where}: B={butterflies} forms results {formed}, not 0 to 3 once each")
+        read = set()
+        for cycle, (reads, results) in enumerate(ordered):
+            read.update(reads)
+            if results and read != {0, 1}:
+                raise ScheduleError(f"{where}: B={butterflies} cycle {cycle} forms results before both words are read")
+        schedule[butterflies] = ordered
+    return schedule
+
+
+def read_schedule(path):
+    with open(path) as handle:
+        return parse_schedule(handle.read(), path)
 
 
 def parity(value):
@@ -118,7 +186,8 @@ def separation_result(first, second, y_polarization, coefficient_bin):
 
 # cycle simulation of one half
 
-Operation = collections.namedtuple("Operation", "reads compute run")
+# an operation is written LATENCY cycles after its issue cycle, by default its last read
+Operation = collections.namedtuple("Operation", "reads compute run issue", defaults=(None,))
 
 
 class Half:
@@ -138,7 +207,8 @@ class Half:
         for operation in operations:
             for cycle, q, location in operation.reads:
                 by_cycle[cycle].append((q, location, operation))
-            finishing[max(cycle for cycle, _, _ in operation.reads)].append(operation)
+            issue = operation.issue if operation.issue is not None else max(cycle for cycle, _, _ in operation.reads)
+            finishing[issue].append(operation)
         first_read = {id(op): min(cycle for cycle, _, _ in op.reads) for op in operations}
         fetched = collections.defaultdict(dict)
         last = 0
@@ -249,9 +319,11 @@ def stage_operations(start, butterflies, stage, q, direction, block):
     return operations, start + 128 // per_cycle
 
 
-def separation_operations(start, butterflies, block):
+def separation_operations(start, butterflies, block, schedule):
     operations = []
     run = "separation"
+    slots = schedule[butterflies]
+    period = len(slots)
     for location in range(256):
         k = pm(512, location)
         coefficient_bins = (k, 256 + (256 - k) % 256)
@@ -266,22 +338,31 @@ def separation_operations(start, butterflies, block):
                 inputs.append((a, b))
             return separation_result(inputs[0], inputs[1], y_polarization, coefficient_bins[high])
 
-        if butterflies == 4:
-            cycle = start + 2 * location
+        latest = {}
+        taken = set()
+        pair_reads = []
+        for offset, (reads, results) in enumerate(slots):
+            cycle = start + period * location + offset
+            for q in reads:
+                latest[q] = cycle
+                pair_reads.append((cycle, q, location))
+            if not results:
+                continue
 
-            def compute(words, location=location, result=result):
-                values = [result(words, index) for index in range(4)]
-                return [(0, location, values[0:2]), (1, location, values[2:4])]
-            operations.append(Operation([(cycle, 0, location), (cycle + 1, 1, location)], compute, run))
-        else:
-            cycle = start + 4 * location
-            for polarization in range(2):
-                def compute(words, location=location, polarization=polarization, result=result):
-                    values = [result(words, 2 * polarization + index) for index in range(2)]
-                    return [(polarization, location, values)]
-                reads = [(cycle + 2 * polarization, 0, location), (cycle + 2 * polarization + 1, 1, location)]
-                operations.append(Operation(reads, compute, run))
-    return operations, start + 256 * (8 // butterflies)
+            def compute(words, results=tuple(results), result=result, location=location):
+                written = {}
+                for index in results:
+                    halves = written.setdefault(index >> 1, [None, None])
+                    halves[index & 1] = result(words, index)
+                return [(q, location, halves) for q, halves in sorted(written.items())]
+            reads_used = [(latest[q], q, location) for q in (0, 1)]
+            taken.update(reads_used)
+            operations.append(Operation(reads_used, compute, run, cycle))
+        # a read that no result takes still occupies its bank
+        for read in pair_reads:
+            if read not in taken:
+                operations.append(Operation([read], lambda words: [], run, read[0]))
+    return operations, start + 256 * period
 
 
 def check_layout(half, expected_by_q, where, tally):
@@ -293,7 +374,7 @@ def check_layout(half, expected_by_q, where, tally):
 
 
 # each pass starts once the previous one has drained
-def compute_passes(mapping, butterflies, summaries):
+def compute_passes(mapping, butterflies, summaries, schedule, bound):
     block = 0
     start = 0
     total_failures = 0
@@ -312,7 +393,7 @@ def compute_passes(mapping, butterflies, summaries):
                     operations += stage_ops
             expected = [layout("F", block, q, 512) for q in range(2)]
         elif pass_name == "separation":
-            operations, cycle = separation_operations(cycle, butterflies, block)
+            operations, cycle = separation_operations(cycle, butterflies, block, schedule)
             expected = [layout("I", block, q, 512) for q in range(2)]
         else:
             for stage in range(9, 0, -1):
@@ -326,13 +407,16 @@ def compute_passes(mapping, butterflies, summaries):
         issue_cycles = cycle - start
         start = last_write + 1
         cycles_used = start
+        if half.distance > bound:
+            tally.fail("bound", f"{pass_name}: a word is written {half.distance} cycles after a read that it depends on, over {bound}")
         failures = tally.failures()
         total_failures += failures
         summaries.append(
             f"B={butterflies} {pass_name:<10} {'ok  ' if not failures else 'FAIL'} {issue_cycles} issue cycles, "
             f"{tally.counts['reads']} reads, {tally.counts['writes']} writes, "
             f"bank conflicts {tally.counts['fail bank']}, data errors {tally.counts['fail data']}, "
-            f"hazards {tally.counts['fail hazard']}, longest read-to-write {half.distance}")
+            f"hazards {tally.counts['fail hazard']}, longest read-to-write {half.distance}"
+            + (f" over the bound of {bound}" if half.distance > bound else ""))
         summaries += ["    " + message for message in tally.messages]
     limit = 11264 // butterflies + 256
     within = cycles_used <= limit
@@ -442,7 +526,11 @@ def main(argv=None):
     parser.add_argument("--mapping", default="spec",
                         help="spec (bank {parity(l[7:1]) xor q, l[0]}, row l[7:1]), bad (bank l[1:0]) or a file of 512 'bank row' lines")
     parser.add_argument("--butterflies", type=int, nargs="*", default=[2, 4])
-    parser.add_argument("--latency", type=int, default=LATENCY, help="cycles from an operation's last read to its write")
+    parser.add_argument("--latency", type=int, default=LATENCY, help="cycles from an operation's issue (its last read) to its write")
+    parser.add_argument("--bound", type=int, default=READ_TO_WRITE_BOUND,
+                        help="most cycles allowed from a bank read to the write of a word that depends on it")
+    parser.add_argument("--separation", metavar="FILE",
+                        help="separation schedule in the form of SEPARATION_SCHEDULE, instead of the one the RTL issues")
     parser.add_argument("--no-loader-guard", dest="loader_guard", action="store_false",
                         help="drop the rule that keeps a load write and a drain read off one bank row in one cycle")
     args = parser.parse_args(argv)
@@ -453,12 +541,23 @@ def main(argv=None):
         mapping = low_bits_mapping
     else:
         mapping = file_mapping(args.mapping)
+    try:
+        if args.separation:
+            schedule = read_schedule(args.separation)
+        else:
+            schedule = parse_schedule(SEPARATION_SCHEDULE, "SEPARATION_SCHEDULE")
+    except (OSError, ScheduleError) as error:
+        print(f"FAIL: separation schedule: {error}")
+        return 1
     summaries = []
     failures = check_mapping(mapping, summaries)
     for butterflies in args.butterflies:
         if butterflies not in (2, 4):
             parser.error("B must be 2 or 4")
-        failures += compute_passes(mapping, butterflies, summaries)
+        if butterflies not in schedule:
+            print(f"FAIL: the separation schedule has no cycles for B={butterflies}")
+            return 1
+        failures += compute_passes(mapping, butterflies, summaries, schedule, args.bound)
         failures += load_and_drain(mapping, butterflies, summaries, args.loader_guard)
     print("\n".join(summaries))
     failed = sum(1 for line in summaries if " FAIL " in f" {line} ")

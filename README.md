@@ -30,7 +30,7 @@ faster-building testbench of a8e0eee; see `runs/full-pass-8.rst`).
 | hold met at FF, 8 ps uncertainty | -0.6 ps on one endpoint of 38,415 (open) | run 8 |
 | one block in 11,264/B + 256 cycles (3,072 at B = 4) | 2,844 cycles | testbench workload run, `FIGURE block_cycles` |
 | about 50,000 cells | 49,485 after synthesis, B = 4 | run 8 |
-| bank read to write at most 9 cycles | 9 in forward and inverse passes, 10 for the z1 word of the separation pass (open) | `scripts/bank_proof.py` |
+| bank read to write at most 9 cycles | 9 in every pass at B = 2 and B = 4 | `scripts/bank_proof.py` |
 | starting utilization 46%, 2:1 outline | 45.88%, 237.60 x 118.80 um die | run 8 |
 | all pins north in the spine's order | met | `scripts/check_floorplan.py` |
 | static IR drop 3% per rail | 2.62% (over the block's own 1.5% share, open) | run 8 |
