@@ -62,7 +62,15 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # clock tree, repaired in the hook once the port delays follow the tree
+# Clustering by load alone gave leaves up to 91 um across (61 ps of clock
+# slew at TT at the far end); SLVT buffers take about 40 ps off the insertion.
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(BLOCK_FLOW_DIR)/cdeq_engine.flow.sdc
+
+# routed database: the ECO mends what is left below this hold margin
+export ECO_HOLD_MARGIN_PS = 3

@@ -40,7 +40,7 @@ endef
 FLOW_RTL = $(FLOW_ROOT)/rtl/cdeq_pkg.sv $(filter-out %/cdeq_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 FLOW_CONSTRAINTS = $(FLOW_DIR)/cdeq_engine.flow.sdc $(FLOW_DIR)/cdeq_engine.func.sdc $(FLOW_DIR)/cdeq_engine.shift.sdc $(FLOW_DIR)/query_guard.tcl
 
-.PHONY: synth floorplan place cts route finish check-floorplan place-image floorplan-outline
+.PHONY: synth floorplan place cts route eco finish check-floorplan place-image floorplan-outline
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_DONT_USE),--files $(FLOW_RTL) $(FLOW_CONSTRAINTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -60,8 +60,23 @@ cts: place
 route: cts
 	$(call flow_stage,route,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/cts.key --with-stages grt --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/5_route.odb,do-route)
 
-finish: route
-	$(call flow_stage,finish,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/route.key --with-stages final --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)
+# The ECO starts from the routed database as the route stage left it, kept as
+# 5_4_routed.odb, and writes 5_route.odb for the finish stage.
+eco: route
+	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
+	if [ -f $(FLOW_WORK)/eco.key ] && [ "$$(cat $(FLOW_WORK)/eco.key)" = "$$key" ] && [ -f $(FLOW_RESULTS)/5_4_routed.odb ]; then \
+	  echo "eco: inputs unchanged, 5_route.odb kept"; \
+	else \
+	  rm -f $(FLOW_WORK)/eco.key; \
+	  if ! cmp -s $(FLOW_WORK)/route.key $(FLOW_WORK)/routed.key; then \
+	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_routed.odb && cp $(FLOW_WORK)/route.key $(FLOW_WORK)/routed.key || exit 1; \
+	  fi; \
+	  $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  echo $$key > $(FLOW_WORK)/eco.key; \
+	fi
+
+finish: eco
+	$(call flow_stage,finish,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/eco.key --with-stages final --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)
 
 # Once the block is finished, the check also reads the LEF view, and fails
 # without it. CI stops at placement, before any view is written.

@@ -11,7 +11,7 @@ SCAN_SHIFT_DB ?= $(CHECK_RESULTS)/6_final.odb
 SCAN_SHIFT_CHAINS ?= $(CHECK_RESULTS)/3_scan_chains.txt
 export CHECK_WORK
 
-.PHONY: four-state vt-mix clock-skew scan-shift checks-bad
+.PHONY: four-state vt-mix clock-skew scan-shift checks-bad power-sources
 
 four-state:
 	scripts/four_state.sh $(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST))
@@ -43,3 +43,9 @@ checks-bad:
 	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_cut_link.sh
 	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_swapped_si.sh
 	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_inputs.sh
+
+# the committed feed points must be those of the floorplan that was built
+power-sources:
+	@mkdir -p $(CHECK_WORK)
+	openroad -python scripts/power_sources.py $(CHECK_RESULTS)/2_floorplan.odb $(CHECK_WORK)/power.toml
+	diff signoff/cdeq_engine.power.toml $(CHECK_WORK)/power.toml

@@ -11,6 +11,7 @@ source scripts/steps.sh
 results=build/flow/results/asap7/cdeq_engine/base
 
 step flow make views
+step power-sources make power-sources
 # shellcheck disable=SC2086
 step signoff signoff_step signoff 'PASS|OPEN' ${SIGNOFF_ARGS:-}
 step four-state make four-state FOUR_STATE_NETLIST=$results/6_final.v
