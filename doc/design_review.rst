@@ -7,7 +7,10 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown with a failing case. The last column
 names the test or run that covers it; where that test has not run yet, the
 row says so. A second review of the plan, by reading only, added R19 and
-R20.
+R20. R21 was found by the bank proof after the first full pass, and the
+separation pass was redesigned; a review of that change against the
+requirements and the specification, by working its cycles at B = 2 and
+B = 4, added R22 and R23.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +199,38 @@ R20.
      - bench runs ``rst_cfg`` and ``rst_cfg_settings`` (both fail on the
        design before the fix); configuration unit test, seen failing on a
        bridge that ignores the record
+   * - R21
+     - The separation pass read the z1 word of a pair a cycle before the z2
+       word, and each butterfly formed both products of a result on its one
+       multiplier, so the z1 word was written ten cycles after its read,
+       over the nine-cycle bound.
+     - serious
+     - Both words of a pair are read in every cycle that forms one of its
+       results, and the two products of a result are formed in one cycle on
+       a pair of butterflies and added in butterfly 2m.
+     - ``scripts/bank_proof.py`` (9 cycles in every pass at B = 2 and
+       B = 4; fails at 10 on the old schedule kept under tests/bad); all
+       bench runs at B = 4 and at B = 2
+   * - R22
+     - The specification left open how often the coefficient macros are read
+       in the separation pass. Read in every cycle that uses them, both
+       macros would be busy for all 512 cycles, and a window write accepted
+       at the start of the pass would wait over 512 cycles, against the
+       interface's statement that neither side waits long.
+     - moderate
+     - Both macros are read once a pair, in the cycle before its first bank
+       read, and the words are held for its four results. Firmware has every
+       second cycle at B = 4 and three of four at B = 2, so the window's
+       macro read and write each wait at most one cycle.
+     - bench run ``axi`` (window accesses during separation passes, read
+       back against the model); the one-cycle bound on the wait is stated
+       but not measured by any test (open)
+   * - R23
+     - The cycle-order rows of the separation pass gave butterfly pairs only
+       for results 0 and 1, used p without defining it, and did not say
+       where the pass's cycles are counted from.
+     - minor
+     - The rows say "respectively", define p, and count the cycles from the
+       pass's first bank read.
+     - ``scripts/bank_proof.py``, whose separation table follows the
+       specification's rows, and the crossbar assertions of every bench run
