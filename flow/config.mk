@@ -72,5 +72,9 @@ export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(BLOCK_FLOW_DIR)/cdeq_engine.flow.sdc
 
-# routed database: the ECO mends what is left below this hold margin
+# routed database: the ECO swaps threshold voltages on what is left below
+# this hold margin or under zero setup, keeping the guard band of setup slack
+# on any cell that it slows down
 export ECO_HOLD_MARGIN_PS = 3
+export ECO_SETUP_GUARD_PS = 40
+export ECO_MAX_SWAPS = 200

@@ -1,19 +1,32 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_routed.odb 5_route.sdc
 source $::env(BLOCK_FLOW_DIR)/checks.tcl
+source $::env(BLOCK_FLOW_DIR)/query_guard.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
 
-set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
-set hold_margin $::env(ECO_HOLD_MARGIN_PS)
-
-# timing on the routed wires, the same extraction as the final report
-proc extracted_timing {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set_propagated_clock [all_clocks]
+# routed wires, read for each corner on its own so that the fast corner's
+# hold sees its own parasitics
+set mode $::env(ECO_MODE)
+set spef $::env(RESULTS_DIR)/5_4_eco_$mode.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
 
-# misses: worst setup at the slow corner, worst hold at the fast corner, and
-# pins over their slew or capacitance limit
+# the mode's own constraints, as sign-off reads them: with the tree built,
+# the port delays count from the registers' mean clock arrival
+set ::clock_tree_built 1
+guard_queries
+read_sdc $::env(BLOCK_FLOW_DIR)/cdeq_engine.$mode.sdc
+release_queries
+set_propagated_clock [all_clocks]
+
+set report [open $::env(REPORTS_DIR)/5_4_eco_$mode.rpt w]
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+# worst setup, worst hold, and pins over their slew or capacitance limit
 proc misses {label} {
   global report hold_margin
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -27,91 +40,112 @@ proc misses {label} {
   return [expr {$setup < 0 || $hold < $hold_margin || $slew > 0 || $capacitance > 0}]
 }
 
-extracted_timing
-if {![misses "routed"]} {
+if {![misses "$mode, routed"]} {
   puts $report "nothing to mend"
   close $report
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
   exit
 }
-report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORTS_DIR)/5_4_eco.rpt
+report_checks -path_delay min_max -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_4_eco_${mode}_before.rpt
 
-# cells that stay put
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend fixed $inst
+# Cells are only swapped between threshold voltages. The three flavours of a
+# cell share its layout apart from the implants, so no wire moves and the
+# routing stays as it is.
+proc flavour {master direction} {
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return ""
   }
-}
-set masters [dict create]
-foreach inst $fixed {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# repair against the extracted wires; new and resized cells are placed next
-# to their pins and legalized with every other cell locked
-foreach inst $fixed {
-  $inst setPlacementStatus LOCKED
-}
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -verbose
-
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    lappend moved $inst
+  set index [expr {[lsearch $order $vt] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
   }
-}
-detailed_placement
-foreach inst $fixed {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set name $stem[lindex $order $index]
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    return ""
   }
+  return $name
 }
-check_placement -verbose
-puts $report "[llength $moved] cells added or resized"
 
-# the nets of those cells lose their wires and are routed again
-set touched [dict create]
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# the worst path of one kind: its cells, from the endpoint back, with the
+# path's slack
+proc worst_path {kind} {
+  set ends [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set cells {}
+  foreach point [lreverse [get_property $end points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    lappend cells [get_cells -of_objects $pin]
+  }
+  return [list [get_property $end slack] $cells]
+}
+
+# a cell may slow down only where setup keeps its guard band, and speed up
+# only where hold keeps its margin
+proc pins_allow {cell kind} {
+  global hold_margin
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} continue
+    if {$kind eq "slower"} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $::env(ECO_SETUP_GUARD_PS)} {
+        return 0
+      }
+    } else {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $hold_margin + $::env(ECO_SETUP_GUARD_PS) / 2} {
+        return 0
+      }
     }
   }
+  return 1
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# combinational cells first, and a launching flip-flop only when no other
+# cell on the path can move
+proc candidate {cells direction} {
+  set flops {}
+  foreach cell $cells {
+    set master [get_property $cell ref_name]
+    if {[get_property $cell is_macro] || [string match ICG* $master]} continue
+    set swap [flavour $master $direction]
+    if {$swap eq "" || ![pins_allow $cell $direction]} continue
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend flops [list $cell $swap]
+      continue
+    }
+    return [list $cell $swap]
+  }
+  return [lindex $flops 0]
+}
+
+set swaps 0
+foreach {kind direction goal} [list min slower $hold_margin max faster 0] {
+  for {set round 0} {$round < $::env(ECO_MAX_SWAPS)} {incr round} {
+    lassign [worst_path $kind] slack cells
+    if {$slack eq "" || $slack >= $goal} break
+    lassign [candidate $cells $direction] cell swap
+    if {$cell eq ""} {
+      puts $report [format "no cell to swap on the worst %s path, slack %.1f ps" $kind $slack]
+      break
+    }
+    set line "[get_full_name $cell] [get_property $cell ref_name] -> $swap"
+    puts $line
+    puts $report $line
+    replace_cell [get_full_name $cell] $swap
+    incr swaps
   }
 }
-puts $report "[dict size $touched] nets routed again"
-global_route -end_incremental
+puts $report "$swaps cells swapped"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-extracted_timing
-if {[misses "after the eco"]} {
-  report_checks -path_delay min_max -group_path_count 10 -format end >> $::env(REPORTS_DIR)/5_4_eco.rpt
-  close $report
-  error "eco: misses remain, see 5_4_eco.rpt"
-}
+set left [misses "$mode, after the eco"]
+report_checks -path_delay min_max -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_4_eco_${mode}_after.rpt
 close $report
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+if {$left} {
+  error "eco: misses remain in $mode, see 5_4_eco_$mode.rpt"
+}
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -61,9 +61,10 @@ route: cts
 	$(call flow_stage,route,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/cts.key --with-stages grt --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/5_route.odb,do-route)
 
 # The ECO starts from the routed database as the route stage left it, kept as
-# 5_4_routed.odb, and writes 5_route.odb for the finish stage.
+# 5_4_routed.odb, mends shift and then func, and writes 5_route.odb for the
+# finish stage.
 eco: route
-	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
+	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS ECO_SETUP_GUARD_PS ECO_MAX_SWAPS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
 	if [ -f $(FLOW_WORK)/eco.key ] && [ "$$(cat $(FLOW_WORK)/eco.key)" = "$$key" ] && [ -f $(FLOW_RESULTS)/5_4_routed.odb ]; then \
 	  echo "eco: inputs unchanged, 5_route.odb kept"; \
 	else \
@@ -71,7 +72,8 @@ eco: route
 	  if ! cmp -s $(FLOW_WORK)/route.key $(FLOW_WORK)/routed.key; then \
 	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_routed.odb && cp $(FLOW_WORK)/route.key $(FLOW_WORK)/routed.key || exit 1; \
 	  fi; \
-	  $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_routed.odb ECO_OUTPUT=5_4_eco_shift.odb && \
+	  $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_route.odb && \
 	  echo $$key > $(FLOW_WORK)/eco.key; \
 	fi
 
