@@ -120,8 +120,12 @@ reset has reached its port registers (listed in ``signoff/pending``).
 Unit tests
 ----------
 
-``tb/unit/run_butterfly.sh`` checks the butterfly against a reference of the
-specification's formulas in every mode, ``tb/unit/run_config.sh`` sweeps each
+``tb/unit/run_butterfly.sh`` checks a pair of butterflies, wired as
+``cdeq_engine`` wires butterflies 2m and 2m+1, against a reference of the
+specification's formulas in every mode, with each separation result formed
+from both products in one cycle, and checks ``y_valid`` at latency 5 and
+``product_valid`` at latency 3 in every cycle. It then runs each
+``tests/bad/butterfly_*.patch`` variant, which must fail. ``tb/unit/run_config.sh`` sweeps each
 reset over every cycle of a window read and write, and
 ``tb/unit/run_core_smoke.sh`` runs every case at B = 4 and B = 2. Each is
 seen failing on a kept faulty variant under ``tests/bad/``.
