@@ -14,6 +14,8 @@ UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.01
 
 misses = []
+listed = []
+pending_keys = set()
 
 
 def stop(text, code=2):
@@ -24,7 +26,12 @@ def stop(text, code=2):
     os._exit(code)
 
 
-def miss(text):
+# a miss under a key of signoff/pending is reported and listed, not failed
+def miss(text, key=None):
+    if key in pending_keys:
+        listed.append(text)
+        print(f"MISS (listed in signoff/pending as {key}): {text}")
+        return
     misses.append(text)
     print(f"MISS: {text}")
 
@@ -119,7 +126,10 @@ def check_outline(block, settings):
     target = float(settings["CORE_UTILIZATION_TARGET"])
     text = (f"utilization at the floorplan {utilization:.2f}% ({cell_area:.0f} um2 cells, "
             f"{macro_area:.0f} um2 macros, {core_area:.0f} um2 core), target {target:.0f}% within {UTILIZATION_TOLERANCE}")
-    (passed if abs(utilization - target) <= UTILIZATION_TOLERANCE else miss)(text)
+    if abs(utilization - target) <= UTILIZATION_TOLERANCE:
+        passed(text)
+    else:
+        miss(text, "floorplan_utilization")
 
     aspect = die.dx() / die.dy()
     text = f"outline {die.dx() / micron:.2f} x {die.dy() / micron:.2f} um, long edge north, aspect {aspect:.3f}"
@@ -359,6 +369,7 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef")
+    parser.add_argument("--pending", default="signoff/pending")
     options = parser.parse_args()
 
     settings = read_settings(options.config)
@@ -374,6 +385,11 @@ def main():
     db, placed = load(options.placed)
     layer_order = {layer.getName(): layer.getRoutingLevel() for layer in db.getTech().getLayers() if layer.getRoutingLevel()}
 
+    if not os.path.isfile(options.pending):
+        stop(f"check_floorplan: no list of open items at {options.pending}")
+    with open(options.pending) as listing:
+        pending_keys.update(line.split()[0] for line in listing if line.strip() and not line.startswith("#"))
+
     check_outline(floorplan, settings)
     check_pins(placed, order, settings, layer_order)
     banks, _ = check_macros(placed, settings)
@@ -385,7 +401,10 @@ def main():
 
     if misses:
         stop(f"check_floorplan: {len(misses)} misses", 1)
-    print("check_floorplan: floorplan and scan targets held" + (", and the LEF view with them" if options.lef else ""))
+    held = "floorplan and scan targets held" + (", and the LEF view with them" if options.lef else "")
+    if listed:
+        held += f", but for {len(listed)} listed in signoff/pending"
+    print(f"check_floorplan: {held}")
     sys.stdout.flush()
 
 

@@ -6,18 +6,30 @@ step_tag=ci
 step_logs=build/ci
 source scripts/steps.sh
 
+results=build/flow/results/asap7/cdeq_engine/base
+
+# The flow runs at make signoff's 8 threads while the checks that need no
+# layout take the other 7 cores, one step at a time. The checks on the placed
+# database then run side by side on 8 threads between them.
+step_start place make place FLOW_THREADS=8
+
 step lock signoff lock
-step signoff-function signoff_step signoff-function 'PASS|PARTIAL|OPEN' --only lock,design,bench,coverage,mutants --out build/signoff-function
 step lint make rtl
 step model make model
 step proof make proof
 step unit make unit
 step four-state make four-state
-step place make place
-step early signoff_step early 'PASS|PARTIAL|OPEN' --early build/flow/results/asap7/cdeq_engine/base/3_place.odb --out build/signoff-early
-step floorplan make floorplan-checks
-step vt-mix make vt-mix
-step scan-shift make scan-shift SCAN_SHIFT_DB=build/flow/results/asap7/cdeq_engine/base/3_place.odb
-step bad-inputs bash -c 'tests/bad/four_state_rresp_unreset.sh && tests/bad/vt_mix_slvt_heavy.sh && SCAN_SHIFT_DB=build/flow/results/asap7/cdeq_engine/base/3_place.odb tests/bad/scan_shift_inputs.sh'
+step signoff-function signoff_step signoff-function 'PASS|PARTIAL|OPEN' -j 7 --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+step_wait place
+
+# placed database
+step_start early signoff_step early 'PASS|PARTIAL|OPEN' -j 4 --early $results/3_place.odb --out build/signoff-early
+# place ran above; -o place keeps a failed flow from running again here
+step_start floorplan make -o place floorplan-checks
+step_start vt-mix make vt-mix
+step_start scan-shift make scan-shift SCAN_SHIFT_DB=$results/3_place.odb
+step_start bad-inputs bash -c "tests/bad/four_state_rresp_unreset.sh && tests/bad/vt_mix_slvt_heavy.sh && SCAN_SHIFT_DB=$results/3_place.odb tests/bad/scan_shift_inputs.sh"
+step_wait early floorplan vt-mix scan-shift bad-inputs
 
 steps_end

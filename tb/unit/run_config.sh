@@ -40,16 +40,24 @@ run_bench() {
   grep -q "^CONFIG_TB PASS" "$dir/log" 2> /dev/null && ! grep -q "^ERROR" "$dir/log"
 }
 
-status=0
-
-for simulator in verilator icarus; do
-  if run_bench good "$root" "$simulator"; then
-    echo "good $simulator: pass"
+# good_bench SIMULATOR returns 0 only on a pass
+good_bench() {
+  if run_bench good "$root" "$1"; then
+    echo "good $1: pass"
   else
-    echo "good $simulator: FAIL (log in $work/good-$simulator/log)"
-    status=1
+    echo "good $1: FAIL (log in $work/good-$1/log)"
+    return 1
   fi
-done
+}
+
+status=0
+mkdir -p "$work"
+
+# the verilator build takes about a minute on one core, so the icarus runs go
+# on beside it; their lines are held back and printed after its own.
+good_bench verilator > "$work/good-verilator.out" &
+verilator_bench=$!
+good_bench icarus > "$work/icarus.out" || status=1
 
 variants=0
 
@@ -75,7 +83,10 @@ for variant in "$root"/tests/bad/config_*.patch; do
     echo "$name: FAIL (bench did not finish)"
     status=1
   fi
-done
+done >> "$work/icarus.out"
+
+wait $verilator_bench || status=1
+cat "$work/good-verilator.out" "$work/icarus.out"
 
 if [ "$variants" -eq 0 ]; then
   echo "FAIL: no known-bad variants in tests/bad"
