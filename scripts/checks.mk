@@ -43,9 +43,28 @@ checks-bad:
 	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_cut_link.sh
 	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_swapped_si.sh
 	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_inputs.sh
+	SIGNOFF_DIR=$(SIGNOFF_DIR) tests/bad/power_corners_bad_spef.sh
 
 # the committed feed points must be those of the floorplan that was built
 power-sources:
 	@mkdir -p $(CHECK_WORK)
 	openroad -python scripts/power_sources.py $(CHECK_RESULTS)/2_floorplan.odb $(CHECK_WORK)/power.toml
 	diff signoff/cdeq_engine.power.toml $(CHECK_WORK)/power.toml
+
+SIGNOFF_DIR ?= build/signoff/cdeq_engine
+POWER_CORNERS_WORK ?= $(CHECK_WORK)/power-corners
+
+.PHONY: power-corners
+
+# one openroad session for each corner, on the layout, parasitics and activity of a sign-off run
+power-corners:
+	@mkdir -p $(POWER_CORNERS_WORK)
+	@status=0; \
+	for corner in SS TT FF; do \
+	  log=$(POWER_CORNERS_WORK)/$$corner.log; \
+	  POWER_SIGNOFF_DIR=$(SIGNOFF_DIR) POWER_CORNER=$$corner POWER_WORK=$(POWER_CORNERS_WORK)/$$corner \
+	    openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/power_corners.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(MISS|power-corners)' $$log || status=1; \
+	  grep -q "^power-corners $$corner: engine" $$log || status=1; \
+	done; \
+	exit $$status

@@ -12,13 +12,20 @@ results=build/flow/results/asap7/cdeq_engine/base
 
 step flow make views
 step power-sources make power-sources
+
+# sign-off on 8 cores, and beside it the own checks that need only the layout
 # shellcheck disable=SC2086
-step signoff signoff_step signoff 'PASS|OPEN' ${SIGNOFF_ARGS:-}
-step four-state make four-state FOUR_STATE_NETLIST=$results/6_final.v
-step scan-shift make scan-shift
-step vt-mix make vt-mix VT_MIX_DB=$results/6_final.odb
-step clock-skew make clock-skew CLOCK_SKEW_DB=$results/6_final.odb CLOCK_SKEW_SPEF=$results/6_final.spef
-step floorplan make check-floorplan
-step bad-inputs make checks-bad CLOCK_SKEW_DB=$results/6_final.odb
+step_start signoff signoff_step signoff 'PASS|OPEN' -j 8 ${SIGNOFF_ARGS:-}
+step_start four-state make four-state FOUR_STATE_NETLIST=$results/6_final.v
+step_start scan-shift make scan-shift
+step_start vt-mix make vt-mix VT_MIX_DB=$results/6_final.odb
+step_start clock-skew make clock-skew CLOCK_SKEW_DB=$results/6_final.odb CLOCK_SKEW_SPEF=$results/6_final.spef
+step_start floorplan make check-floorplan
+step_wait four-state scan-shift vt-mix clock-skew floorplan signoff
+
+# checks that read the sign-off run's files
+step_start power-corners make power-corners
+step_start bad-inputs make checks-bad CLOCK_SKEW_DB=$results/6_final.odb
+step_wait power-corners bad-inputs
 
 steps_end
