@@ -3,7 +3,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/cdeq_engine.toml
 
-.PHONY: all rtl model cases bench unit proof lock early floorplan-checks ci signoff
+.PHONY: all rtl model cases bench unit proof gap-proof gate-checks lock early floorplan-checks ci signoff
 
 all: place
 
@@ -21,6 +21,17 @@ cases:
 
 proof:
 	$(PYTHON) scripts/bank_proof.py
+
+# equivalence of the one pass_sequencer mutant that no run can show; about
+# half an hour of model checking, so make signoff runs it and CI does not
+gap-proof:
+	scripts/gap_pass_proof.sh
+	tests/bad/gap_pass_proof_bad.sh
+
+# the bench with the clock-gate checks, which watch cells inside the design
+gate-checks:
+	BENCH_GATE_CHECKS=1 BENCH_WORK=$(CURDIR)/build/gate-checks tb/run_bench.sh
+	BENCH_BAD_WORK=$(CURDIR)/build/gate-checks-bad tests/bad/clock_gate_valid_reset.sh
 
 bench:
 	tb/run_bench.sh

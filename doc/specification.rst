@@ -392,13 +392,80 @@ accesses by a four-phase handshake, so the logic never depends on which
 ``clk`` edge a ``cfg_clk`` edge falls on. The two clock trees are balanced to
 each other at the ``cfg_bridge`` registers.
 
+Clock gates
+-----------
+
+A gate passes the edge that ends a cycle to its registers when it is open in
+that cycle. ``scan_en`` opens every gate. Every gate except
+``cfg_bridge.request_gate`` is also open in every cycle in which its domain's
+reset acts. That gate stays closed while ``cfg_rst_n`` acts, because the
+``clk`` side completes a write that it has taken and reads the request
+registers until then.
+
+The cycles of an operation are numbered as in the table of the Pipeline
+section, so that cycle n ends n edges after the edge at which the bank
+samples the operation's read address. A drain beat's cycles are numbered in
+the same way from the edge at which the banks sample its read. A pass gives
+each of the B butterflies, ``lane[0]`` to ``lane[B-1]``, one operation in
+every cycle in which it reads the banks. An operation, beat or access in
+flight is dropped when the core reset acts.
+
+==========================================  ==========================  ========================================
+instance                                    registers                   open in
+==========================================  ==========================  ========================================
+``bank_i.read_gate``                        read data of bank i,        cycle 1 of every read of bank i, by an
+                                            i = 0 to 7                  operation or a drain beat
+``read_xbar.operand_gate``                  operands of all             cycle 2 of every operation
+                                            butterflies
+``lane[j].factor_stage.factor_gate``        twiddle factor and factor   cycle 1 of every forward and inverse
+                                            of butterfly j              operation, cycle 2 of every operation
+``lane[j].butterfly.pipeline_gate``         register stages and         cycles 3 to 7 of every operation
+                                            results of butterfly j,
+                                            partner flag at even j
+``lane[j].butterfly.partner.partner_gate``  partner product of          cycle 6 of every separation operation
+                                            butterfly j, at even j
+``write_xbar.port[m].data_gate``            row, data and mask of       cycle 8 of every operation that writes
+                                            bank port m                 bank m of the computing half
+``coef_store.coef[i].word_gate``            word fetched from           the cycle after every edge at which
+                                            ``coef[i]``                 ``coef[i]`` samples a read
+``coef_store.hop_gate``                     coefficient words to the    cycle 1 of the first operation of every
+                                            butterflies                 separation pair
+``cfg_bridge.read_gate``                    read word of a window       the second cycle after the edge at
+                                            read                        which a coefficient macro samples the
+                                                                        read of a window read
+``cfg_bridge.copy_gate``                    ``clk`` copies of CONTROL,  the cycle of every half swap, which
+                                            SCHEDULE_FWD and            ends one edge before the bank samples
+                                            SCHEDULE_INV                the first read of the block it starts
+``in_packer.first_gate``                    first packing stage         the cycle after the transfer of every
+                                                                        input beat that the packer keeps
+``in_packer.second_gate``                   second packing stage        the second cycle after that transfer
+``out_stage.hop_gate``                      drained samples             cycle 2 of every drain beat
+``out_stage.entry[e].entry_gate``           output buffer entry e,      cycle 3 of drain beat n where n mod 6
+                                            e = 0 to 5                  = e, counting beats from 0 after the
+                                                                        core reset
+``axi_regs.register_gate``                  CONTROL, SCHEDULE_FWD,      every ``cfg_clk`` cycle that ends with
+                                            SCHEDULE_INV and their      the acceptance of a write to an address
+                                            write records               of the register map
+``axi_regs.read_gate``                      ``s_axi_rdata`` and         every ``cfg_clk`` cycle at whose end a
+                                            ``s_axi_rresp``             read response is loaded and
+                                                                        ``s_axi_rvalid`` rises
+``cfg_bridge.request_gate``                 write flag, bin, lane,      every ``cfg_clk`` cycle that ends with
+                                            data and strobe of a        the acceptance of a window access
+                                            window access
+==========================================  ==========================  ========================================
+
+The packer keeps every beat but those that it drops while it waits for
+``in_first``. The last three gates are on ``cfg_clk``, all others on
+``clk``.
+
 Resets
 ------
 
 Both resets are synchronous and active low. Each is registered next to its
 pin and distributed from there, so a reset acts one cycle after the pin is
 sampled low. Clock gates are held open while their domain's reset is
-asserted.
+asserted, except ``cfg_bridge.request_gate``, whose registers need no reset
+value (see Clock gates).
 
 ==========  =======  ==========================  ===============================
 reset       clock    minimum length              clears
@@ -467,7 +534,10 @@ die area                               28,226.9 um2
 =====================================  ==================
 
 Scan, the clock trees and repair add 8 to 24% of cell area on ASAP7, so
-routing starts near 55%. ``flow/outline.tcl`` still sizes a core at 46%
+routing starts near 55%. The separation pass was redesigned after RTL
+freeze and added 5% of cells (52,156 synthesized in run 9), so the frozen
+outline now starts at 47.08%. The outline stays as frozen, and the starting
+utilization is an open item. ``flow/outline.tcl`` still sizes a core at 46%
 from each run's netlist and reports it in ``2_outline.txt``, but the die and
 core are taken from ``flow/cdeq_engine.outline``.
 

@@ -95,18 +95,40 @@ which is enough at B = 4 only; at B = 2 the check would have to grow with B.
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants. The last run caught 29 of 30 over all modules
-and 18 of 20 in control logic. Three survive, and no test at the ports can
-catch them:
+``signoff`` draws the mutants. On the current RTL, ``signoff run --only
+mutants`` caught 28 of 30 over all modules and 18 of 20 in control logic
+before the clock gate checks below, and 29 of 30 and 19 of 20 with them.
+These are runs of the mutants check alone, not of a whole sign-off. The
+former survivors fare as follows:
 
-- ``factor_stage`` operation valid reset to 1, and ``butterfly`` stage-1 valid
-  stuck at 1 under reset. The butterflies' valid chain drives only their clock
-  gates and ``y_valid``, which feeds an assertion alone; the write crossbar
-  takes its enables from the sequencer. The mutants change only clock-gate
-  activity.
+- ``factor_stage`` operation valid reset to 1, and ``butterfly`` stage-1
+  valid stuck at 1 under reset, change only clock gate activity. The
+  testbench compares the enable of every clock gate with the table of the
+  specification's Clock gates section in every cycle of every run, and both
+  mutants now fail ``rst_transfer``. The enables and the macro pins are read
+  through ``bind`` on the cells, which reads the same in the RTL and in the
+  flattened netlist of a mutant. A gate-level netlist has no clock gate cell,
+  and its runs say that the checks are not judged.
+  ``tests/bad/clock_gate_valid_reset.sh`` shows the ``smoke`` run failing on
+  the first of the two.
 - ``pass_sequencer`` pass bit 1 inverted on the hold input of the gap-end
-  multiplexer. The register is wrong only on odd gap counts, when nothing
-  reads it, and is right again when the pass change is decided.
+  multiplexer still survives ``signoff``, whose own proof stays undecided.
+  ``scripts/gap_pass_proof.sh``, part of ``make proof``, proves it
+  equivalent. A miter of the two sequencers shows that their outputs differ
+  only in the controls and the exponent of a slot that carries no operation.
+  An X-propagation proof of the sequencer with each butterfly pair and its
+  factor stages shows that such controls, taken as unknown, never reach a
+  result in a cycle in which the write crossbar takes it. Both proofs start
+  from zeros and take any inputs. The three run side by side, the sequencer's
+  in 14 to 30 minutes and each pair's in about 10.
+  ``tests/bad/gap_pass_proof_bad.sh`` shows both steps failing on a faulty
+  input.
+- ``prefix_adder`` generate term stuck at 0 at bit 19 of level 0, in the
+  imaginary y0 adder of butterfly 3, is new with the reworked butterflies. It
+  drops the carry into bit 20 of some large positive forward sums, which
+  then saturate negative. No case gives butterfly 3 such a sum, although the
+  ``schedule`` run catches the same fault in all four butterflies. It needs
+  a new case from ``model/make_cases.py``.
 
 Line and branch coverage of all runs together was 99.8% and 99.3% in the
 sign-off run of run 8, against bars of 90%. Two points in constant functions

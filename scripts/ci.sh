@@ -12,6 +12,7 @@ results=build/flow/results/asap7/cdeq_engine/base
 # layout take the other 7 cores, one step at a time. The checks on the placed
 # database then run side by side on 8 threads between them.
 step_start place make place FLOW_THREADS=8
+step_start gate-checks make gate-checks
 
 step lock signoff lock
 step lint make rtl
@@ -21,7 +22,7 @@ step unit make unit
 step four-state make four-state
 step signoff-function signoff_step signoff-function 'PASS|PARTIAL|OPEN' -j 7 --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-step_wait place
+step_wait place gate-checks
 
 # placed database
 step_start early signoff_step early 'PASS|PARTIAL|OPEN' -j 4 --early $results/3_place.odb --out build/signoff-early

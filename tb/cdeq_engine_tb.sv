@@ -472,6 +472,445 @@ module cdeq_engine_tb;
     end
   end
 
+`ifdef CLOCK_GATE_CHECKS
+  // clock gates against the specification's table, every cycle
+  localparam int BANK_READ = 0;
+  localparam int OPERAND = 1;
+  localparam int FACTOR = 2;
+  localparam int PIPELINE = 3;
+  localparam int PARTNER = 4;
+  localparam int WRITE_DATA = 5;
+  localparam int DRAIN_HOP = 6;
+  localparam int OUTPUT_ENTRY = 7;
+  localparam int PACKER_FIRST = 8;
+  localparam int PACKER_SECOND = 9;
+  localparam int COEFFICIENT_WORD = 10;
+  localparam int COEFFICIENT_HOP = 11;
+  localparam int WINDOW_READ = 12;
+  localparam int SETTINGS_COPY = 13;
+  localparam int REGISTER_WRITE = 14;
+  localparam int RESPONSE_READ = 15;
+  localparam int WINDOW_REQUEST = 16;
+  localparam int HISTORY = 10;
+  localparam int OUTPUT_ENTRIES = 6;
+
+  string table_name [$];
+  int table_kind [$];
+  int table_unit [$];
+  int gate_kind [gate_watch::GATES];
+  int gate_unit [gate_watch::GATES];
+  string gate_name [gate_watch::GATES];
+  int bank_macro [8];
+  int coefficient_macro [2];
+  bit gates_mapped = 0;
+  bit gates_absent = 0;
+  int pair_cycles = 2;
+
+  // pins sampled at the edges, bit n from n edges back
+  logic [2:0] core_pins = '0;
+  int core_pins_seen = 0;
+  logic [2:0] cfg_pins = '0;
+  int cfg_pins_seen = 0;
+  logic sampled_in_valid = 0;
+  logic sampled_in_ready = 0;
+  logic sampled_in_first = 0;
+  logic sampled_scan_en = 0;
+  logic sampled_awready = 0;
+  logic [13:0] sampled_awaddr = '0;
+  logic sampled_arready = 0;
+  logic [13:0] sampled_araddr = '0;
+  logic sampled_rvalid = 0;
+
+  // events by age, bit n at the edge n edges back
+  bit [HISTORY-1:0] computing_read = '0;
+  bit [HISTORY-1:0] computing_half = '0;
+  bit [HISTORY-1:0] separation_read = '0;
+  bit [HISTORY-1:0] pair_read = '0;
+  bit [HISTORY-1:0] drain_read = '0;
+  bit [HISTORY-1:0] kept_beat = '0;
+  bit [HISTORY-1:0] kept_first = '0;
+  bit [HISTORY-1:0] window_fetch = '0;
+  bit [HISTORY-1:0][1:0] coefficient_read = '0;
+  bit [HISTORY-1:0][7:0] bank_read = '0;
+
+  bit packer_in_block = 0;
+  int packer_count = 0;
+  int output_entry = 0;
+  bit block_half_known = 0;
+  bit block_half = 0;
+  bit window_write_taken = 0;
+  bit late_ready = 0;
+  bit reset_before = 0;
+  logic [3:0] write_enable_before = '0;
+  logic copy_enable_before = 0;
+
+  function automatic string unit_path(input string path, input string tail);
+    int start;
+    int stop;
+    start = -1;
+    stop = -1;
+    for (int i = 0; i + 4 <= path.len(); i++) begin
+      if (start < 0 && path.substr(i, i + 3) == "dut.") begin
+        start = i + 4;
+      end
+    end
+    for (int i = 0; i + tail.len() <= path.len(); i++) begin
+      if (path.substr(i, i + tail.len() - 1) == tail) begin
+        stop = i;
+      end
+    end
+    if (start < 0 || stop <= start) begin
+      return path;
+    end
+    return path.substr(start, stop - 1);
+  endfunction
+
+  function automatic void table_add(input string name, input int kind, input int unit);
+    table_name.push_back(name);
+    table_kind.push_back(kind);
+    table_unit.push_back(unit);
+  endfunction
+
+  function automatic void table_fill(input int count);
+    for (int i = 0; i < 8; i++) begin
+      table_add($sformatf("bank_%0d.read_gate", i), BANK_READ, i);
+    end
+    table_add("read_xbar.operand_gate", OPERAND, 0);
+    for (int j = 0; j < count; j++) begin
+      table_add($sformatf("lane[%0d].factor_stage.factor_gate", j), FACTOR, j);
+      table_add($sformatf("lane[%0d].butterfly.pipeline_gate", j), PIPELINE, j);
+      if (j % 2 == 0) begin
+        table_add($sformatf("lane[%0d].butterfly.partner.partner_gate", j), PARTNER, j);
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      table_add($sformatf("write_xbar.port[%0d].data_gate", m), WRITE_DATA, m);
+    end
+    table_add("out_stage.hop_gate", DRAIN_HOP, 0);
+    for (int e = 0; e < OUTPUT_ENTRIES; e++) begin
+      table_add($sformatf("out_stage.entry[%0d].entry_gate", e), OUTPUT_ENTRY, e);
+    end
+    table_add("in_packer.first_gate", PACKER_FIRST, 0);
+    table_add("in_packer.second_gate", PACKER_SECOND, 0);
+    for (int i = 0; i < 2; i++) begin
+      table_add($sformatf("coef_store.coef[%0d].word_gate", i), COEFFICIENT_WORD, i);
+    end
+    table_add("coef_store.hop_gate", COEFFICIENT_HOP, 0);
+    table_add("cfg_bridge.read_gate", WINDOW_READ, 0);
+    table_add("cfg_bridge.copy_gate", SETTINGS_COPY, 0);
+    table_add("axi_regs.register_gate", REGISTER_WRITE, 0);
+    table_add("axi_regs.read_gate", RESPONSE_READ, 0);
+    table_add("cfg_bridge.request_gate", WINDOW_REQUEST, 0);
+  endfunction
+
+  // every cell of the table found once, and no other
+  task automatic map_gates();
+    int count;
+    int found;
+    bit [63:0] seen;
+    string name;
+    if (gate_watch::gate_count == 0) begin
+      gates_absent = 1;
+      $display("clock gate checks not judged: the design holds no clock gate cell");
+      return;
+    end
+    if (gate_watch::gate_count > gate_watch::GATES || gate_watch::macro_count > gate_watch::MACROS) begin
+      fail($sformatf("%0d clock gate cells and %0d macros, more than the bench watches",
+                     gate_watch::gate_count, gate_watch::macro_count));
+      return;
+    end
+    count = 0;
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < gate_watch::gate_count; i++) begin
+        if (unit_path(gate_watch::gate_path[i], ".latch_gate") == $sformatf("lane[%0d].butterfly.pipeline_gate", j)) begin
+          count = j + 1;
+        end
+      end
+    end
+    if (count != 2 && count != 4) begin
+      fail($sformatf("clock gates of %0d butterflies", count));
+      return;
+    end
+    pair_cycles = 8 / count;
+    table_fill(count);
+    seen = '0;
+    for (int i = 0; i < gate_watch::gate_count; i++) begin
+      name = unit_path(gate_watch::gate_path[i], ".latch_gate");
+      found = -1;
+      foreach (table_name[t]) begin
+        if (table_name[t] == name) begin
+          found = t;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("clock gate %s is not in the specification's table", gate_watch::gate_path[i]));
+      end else if (seen[found]) begin
+        fail($sformatf("clock gate %s found twice", name));
+      end else begin
+        seen[found] = 1;
+        gate_name[i] = name;
+        gate_kind[i] = table_kind[found];
+        gate_unit[i] = table_unit[found];
+      end
+    end
+    foreach (table_name[t]) begin
+      if (!seen[t]) begin
+        fail($sformatf("clock gate %s not found", table_name[t]));
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      bank_macro[i] = -1;
+    end
+    coefficient_macro = '{-1, -1};
+    for (int i = 0; i < gate_watch::macro_count; i++) begin
+      name = unit_path(gate_watch::macro_path[i], ".watch");
+      for (int b = 0; b < 8; b++) begin
+        if (name == $sformatf("bank_%0d.regfile", b)) begin
+          bank_macro[b] = i;
+        end
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (name == $sformatf("coef_store.coef[%0d].ram.macro", c)) begin
+          coefficient_macro[c] = i;
+        end
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      if (bank_macro[b] < 0) begin
+        fail($sformatf("macro of bank %0d not found", b));
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (coefficient_macro[c] < 0) begin
+        fail($sformatf("coefficient macro %0d not found", c));
+      end
+    end
+    $display("clock gate checks on %0d cells, %0d butterflies", gate_watch::gate_count, count);
+    gates_mapped = 1;
+  endtask
+
+  function automatic bit register_address(input logic [13:0] address);
+    return address[13:2] <= 12'd6;
+  endfunction
+
+  function automatic string gate_state(input logic enable);
+    if (enable) begin
+      return "open";
+    end
+    return "closed";
+  endfunction
+
+  task automatic judge_enable(input int index, input logic enable, input bit want);
+    if (enable !== want) begin
+      fail($sformatf("clock gate %s %s, the specification has it %s", gate_name[index],
+                     gate_state(enable), gate_state(want)));
+    end
+  endtask
+
+  task automatic judge_test(input int index);
+    if (gate_watch::gate_test[index] !== sampled_scan_en) begin
+      fail($sformatf("clock gate %s test enable %b with scan_en %b", gate_name[index],
+                     gate_watch::gate_test[index], sampled_scan_en));
+    end
+  endtask
+
+  task automatic judge_gate(input int index, input bit want);
+    judge_enable(index, gate_watch::gate_enable[index], want);
+    judge_test(index);
+  endtask
+
+  always @(posedge clk) begin
+    core_pins <= {core_pins[1:0], rst_n};
+    core_pins_seen <= core_pins_seen < 3 ? core_pins_seen + 1 : 3;
+    sampled_in_valid <= in_valid;
+    sampled_in_ready <= in_ready;
+    sampled_in_first <= in_first;
+    sampled_scan_en <= scan_en;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_pins <= {cfg_pins[1:0], cfg_rst_n};
+    cfg_pins_seen <= cfg_pins_seen < 3 ? cfg_pins_seen + 1 : 3;
+    sampled_awready <= s_axi_awready;
+    sampled_awaddr <= s_axi_awaddr;
+    sampled_arready <= s_axi_arready;
+    sampled_araddr <= s_axi_araddr;
+    sampled_rvalid <= s_axi_rvalid;
+  end
+
+  // clk gates, for the cycle that ended at the last edge; the write crossbar
+  // and the settings copy a cycle later, once the edge that shows them is seen
+  task automatic judge_core_gates();
+    bit reset_now;
+    bit drain_now;
+    bit computing_now;
+    bit half_now;
+    bit pair_now;
+    bit fetch_now;
+    bit kept_now;
+    bit block_start;
+    bit written;
+    bit [7:0] reads;
+    bit [7:0] writes;
+    bit [1:0] coefficient_reads;
+    int beat;
+
+    reset_now = !core_pins[2];
+
+    // events at the last edge
+    for (int b = 0; b < 8; b++) begin
+      reads[b] = gate_watch::macro_read[bank_macro[b]];
+      writes[b] = gate_watch::macro_write[bank_macro[b]];
+    end
+    for (int c = 0; c < 2; c++) begin
+      coefficient_reads[c] = gate_watch::macro_read[coefficient_macro[c]];
+    end
+    // A drain beat reads all four banks of its half on one row, which no
+    // cycle of a pass does.
+    drain_now = 0;
+    computing_now = 0;
+    half_now = 0;
+    for (int h = 0; h < 2; h++) begin
+      bit same_row;
+      same_row = 1;
+      for (int m = 1; m < 4; m++) begin
+        same_row &= gate_watch::macro_read_row[bank_macro[4 * h + m]] == gate_watch::macro_read_row[bank_macro[4 * h]];
+      end
+      if (reads[4 * h +: 4] == 4'hF && same_row) begin
+        drain_now = 1;
+      end else if (reads[4 * h +: 4] != 4'h0) begin
+        computing_now = 1;
+        half_now = h[0];
+      end
+    end
+    pair_now = coefficient_reads == 2'b11;
+    fetch_now = (coefficient_reads == 2'b01 || coefficient_reads == 2'b10) && !window_write_taken;
+
+    // packer write of the cycle that ended, then the beat taken at the last edge
+    if (kept_beat[0] && !reset_now) begin
+      beat = kept_first[0] ? 0 : packer_count;
+      packer_in_block = beat != IN_BEATS - 1;
+      packer_count = beat + 1;
+    end
+    kept_now = sampled_in_valid && sampled_in_ready && !reset_now && (sampled_in_first || packer_in_block);
+
+    computing_read = {computing_read[HISTORY-2:0], computing_now};
+    computing_half = {computing_half[HISTORY-2:0], half_now};
+    pair_read = {pair_read[HISTORY-2:0], pair_now};
+
+    // a separation pair's reads follow its coefficient read within 8 / B edges
+    separation_read = {separation_read[HISTORY-2:0], computing_now && (pair_read & ((HISTORY'(1) << (pair_cycles + 1)) - 2)) != '0};
+    drain_read = {drain_read[HISTORY-2:0], drain_now};
+    kept_beat = {kept_beat[HISTORY-2:0], kept_now};
+    kept_first = {kept_first[HISTORY-2:0], sampled_in_first};
+    window_fetch = {window_fetch[HISTORY-2:0], fetch_now};
+    coefficient_read = {coefficient_read[HISTORY-2:0], coefficient_reads};
+    bank_read = {bank_read[HISTORY-2:0], reads};
+
+    for (int i = 0; i < gate_watch::gate_count; i++) begin
+      case (gate_kind[i])
+        BANK_READ: judge_gate(i, reset_now || bank_read[1][gate_unit[i]]);
+        OPERAND: judge_gate(i, reset_now || computing_read[2]);
+        FACTOR: judge_gate(i, reset_now || (computing_read[1] && !separation_read[1]) || computing_read[2]);
+        PIPELINE: judge_gate(i, reset_now || computing_read[7:3] != '0);
+        PARTNER: judge_gate(i, reset_now || (computing_read[6] && separation_read[6]));
+        DRAIN_HOP: judge_gate(i, reset_now || drain_read[2]);
+        OUTPUT_ENTRY: judge_gate(i, reset_now || (drain_read[3] && output_entry == gate_unit[i]));
+        PACKER_FIRST: judge_gate(i, reset_now || kept_beat[1]);
+        PACKER_SECOND: judge_gate(i, reset_now || kept_beat[2]);
+        COEFFICIENT_WORD: judge_gate(i, reset_now || coefficient_read[1][gate_unit[i]]);
+        COEFFICIENT_HOP: judge_gate(i, reset_now || pair_read[2]);
+        WINDOW_READ: judge_gate(i, reset_now || window_fetch[2]);
+        default: begin
+        end
+      endcase
+    end
+
+    // A bank write or a block's first read in a cycle in which the core reset
+    // acts is held off, so the cycle before it is not judged.
+    block_start = computing_now && (!block_half_known || half_now != block_half);
+    for (int i = 0; i < gate_watch::gate_count; i++) begin
+      if (gate_kind[i] == WRITE_DATA) begin
+        written = writes[gate_unit[i] + 4 * computing_half[9]];
+        if (late_ready && (reset_before || !reset_now)) begin
+          judge_enable(i, write_enable_before[gate_unit[i]], reset_before || (computing_read[9] && written));
+        end
+        write_enable_before[gate_unit[i]] = gate_watch::gate_enable[i];
+        judge_test(i);
+      end
+      if (gate_kind[i] == SETTINGS_COPY) begin
+        if (late_ready && (reset_before || !reset_now)) begin
+          judge_enable(i, copy_enable_before, reset_before || block_start);
+        end
+        copy_enable_before = gate_watch::gate_enable[i];
+        judge_test(i);
+      end
+    end
+    late_ready = 1;
+    reset_before = reset_now;
+
+    if (computing_now) begin
+      block_half_known = 1;
+      block_half = half_now;
+    end
+    if (drain_read[3]) begin
+      output_entry = (output_entry + 1) % OUTPUT_ENTRIES;
+    end
+
+    // the core reset drops whatever is in flight
+    if (reset_now) begin
+      computing_read = '0;
+      separation_read = '0;
+      pair_read = '0;
+      drain_read = '0;
+      kept_beat = '0;
+      window_fetch = '0;
+      coefficient_read = '0;
+      bank_read = '0;
+      packer_in_block = 0;
+      packer_count = 0;
+      output_entry = 0;
+      block_half_known = 0;
+    end
+  endtask
+
+  // cfg_clk gates, just after each cfg_clk edge
+  task automatic judge_cfg_gates();
+    bit reset_now;
+    bit register_taken;
+    bit window_taken;
+    reset_now = !cfg_pins[2];
+    register_taken = sampled_awready && register_address(sampled_awaddr);
+    window_taken = (sampled_awready && window_address(sampled_awaddr)) || (sampled_arready && window_address(sampled_araddr));
+    for (int i = 0; i < gate_watch::gate_count; i++) begin
+      case (gate_kind[i])
+        REGISTER_WRITE: judge_gate(i, reset_now || register_taken);
+        RESPONSE_READ: judge_gate(i, reset_now || (s_axi_rvalid && !sampled_rvalid));
+        WINDOW_REQUEST: judge_gate(i, !reset_now && window_taken);
+        default: begin
+        end
+      endcase
+    end
+    if (!reset_now && sampled_awready && window_address(sampled_awaddr)) begin
+      window_write_taken = 1;
+    end else if (!reset_now && sampled_arready && window_address(sampled_araddr)) begin
+      window_write_taken = 0;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (!gates_mapped && !gates_absent) begin
+      map_gates();
+    end
+    if (gates_mapped && core_pins_seen == 3) begin
+      judge_core_gates();
+    end
+    if (gates_mapped && cfg_clk && cfg_pins_seen == 3) begin
+      judge_cfg_gates();
+    end
+  end
+`endif
+
   function automatic bit window_address(input logic [13:0] address);
     return address >= COEF_BASE;
   endfunction

@@ -39,11 +39,20 @@ sources=()
 for file in "${rtl[@]}"; do
   grep -q "^module ICGx1_ASAP7_75t_R" "$file" || sources+=("$file")
 done
-sources+=("$cells" tb/cdeq_engine_tb.sv)
+sources+=("$cells")
+
+# the clock-gate checks watch cells inside the design through bind, which
+# sign-off's bench may not do, so they run only in this script's own runs
+defines=()
+if [ "${BENCH_GATE_CHECKS:-0}" = 1 ]; then
+  sources+=(tb/clock_gate_watch.sv)
+  defines+=(+define+CLOCK_GATE_CHECKS)
+fi
+sources+=(tb/cdeq_engine_tb.sv)
 
 start=$(date +%s.%N)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-  --top-module cdeq_engine_tb --Mdir "$work/obj" -o cdeq_engine_tb \
+  --top-module cdeq_engine_tb --Mdir "$work/obj" -o cdeq_engine_tb "${defines[@]}" \
   "${sources[@]}" > "$work/build.log" 2>&1
 status=$?
 printf 'build %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
