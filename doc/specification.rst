@@ -464,8 +464,7 @@ Resets
 Both resets are synchronous and active low. Each is registered next to its
 pin and distributed from there, so a reset acts one cycle after the pin is
 sampled low. Clock gates are held open while their domain's reset is
-asserted, except ``cfg_bridge.request_gate``, whose registers need no reset
-value (see Clock gates).
+asserted, except ``cfg_bridge.request_gate`` (see Clock gates).
 
 ==========  =======  ==========================  ===============================
 reset       clock    minimum length              clears
