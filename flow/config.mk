@@ -78,3 +78,6 @@ export FLOW_SDC_FILE = $(BLOCK_FLOW_DIR)/cdeq_engine.flow.sdc
 export ECO_HOLD_MARGIN_PS = 3
 export ECO_SETUP_GUARD_PS = 40
 export ECO_MAX_SWAPS = 200
+# the specification's skew limits between the two trees at cfg_bridge
+export ECO_TREE_SKEW_SLOW_PS = 30
+export ECO_TREE_SKEW_FAST_PS = 15

@@ -40,10 +40,84 @@ proc misses {label} {
   return [expr {$setup < 0 || $hold < $hold_margin || $slew > 0 || $capacitance > 0}]
 }
 
+# The extraction drops the router's patches from the database in memory, so
+# this session never writes it. It lists its swaps, and flow/eco_apply.py
+# makes them on the routed database as it was read.
+set swap_list [open $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).swaps w]
+proc swap {cell master} {
+  global report swap_list
+  set name [get_full_name $cell]
+  set line "$name [get_property $cell ref_name] -> $master"
+  puts $line
+  puts $report $line
+  set inst [[ord::get_db_block] findInst $name]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $name $master
+  $inst setDoNotTouch $held
+  puts $swap_list "$name $master"
+}
+
+# the two trees at the cfg_bridge registers, cfg_clk less clk (ps), late
+# arrivals for the slow corner and early ones for the fast corner
+proc bridge_difference {} {
+  set result {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set mean {}
+    foreach clock {clk cfg_clk} {
+      set pins [get_pins -of_objects [all_registers -clock $clock -cells] -filter "is_clock"]
+      set times {}
+      foreach pin $pins {
+        if {[string match cfg_bridge.*/CLK [get_full_name $pin]]} {
+          lappend times [get_property $pin $property]
+        }
+      }
+      lappend mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    lappend result [expr {[lindex $mean 1] - [lindex $mean 0]}]
+  }
+  return $result
+}
+
+# cfg_clk's root pads against the skew limits between the trees, in func:
+# pads go to SLVT one at a time while that brings the worse corner closer
+proc balance_trees {} {
+  global report
+  set limits [list $::env(ECO_TREE_SKEW_SLOW_PS) $::env(ECO_TREE_SKEW_FAST_PS)]
+  set score {{difference limits} {
+    expr {max(abs([lindex $difference 0]) / [lindex $limits 0], abs([lindex $difference 1]) / [lindex $limits 1])}
+  }}
+  set difference [bridge_difference]
+  puts $report [format "trees at cfg_bridge: %.1f ps slow, %.1f ps fast" {*}$difference]
+  if {[apply $score $difference $limits] <= 1.0} {
+    return
+  }
+  foreach pad [lsort [lmap cell [get_cells cfg_clk_pad_*] {get_full_name $cell}]] {
+    set cell [get_cells $pad]
+    set master [get_property $cell ref_name]
+    if {![string match *_L $master]} continue
+    set faster [string range $master 0 end-1]SL
+    set before [apply $score $difference $limits]
+    swap $cell $faster
+    set trial [bridge_difference]
+    if {[apply $score $trial $limits] >= $before} {
+      swap $cell $master
+      break
+    }
+    set difference $trial
+    puts $report [format "trees at cfg_bridge: %.1f ps slow, %.1f ps fast" {*}$difference]
+    if {[apply $score $difference $limits] <= 1.0} break
+  }
+}
+
+if {$mode eq "func"} {
+  balance_trees
+}
+
 if {![misses "$mode, routed"]} {
   puts $report "nothing to mend"
   close $report
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  close $swap_list
   exit
 }
 report_checks -path_delay min_max -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_4_eco_${mode}_before.rpt
@@ -133,10 +207,7 @@ foreach {kind direction goal} [list min slower $hold_margin max faster 0] {
       puts $report [format "no cell to swap on the worst %s path, slack %.1f ps" $kind $slack]
       break
     }
-    set line "[get_full_name $cell] [get_property $cell ref_name] -> $swap"
-    puts $line
-    puts $report $line
-    replace_cell [get_full_name $cell] $swap
+    swap $cell $swap
     incr swaps
   }
 }
@@ -145,7 +216,7 @@ puts $report "$swaps cells swapped"
 set left [misses "$mode, after the eco"]
 report_checks -path_delay min_max -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_4_eco_${mode}_after.rpt
 close $report
+close $swap_list
 if {$left} {
   error "eco: misses remain in $mode, see 5_4_eco_$mode.rpt"
 }
-write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

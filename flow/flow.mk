@@ -64,7 +64,7 @@ route: cts
 # 5_4_routed.odb, mends shift and then func, and writes 5_route.odb for the
 # finish stage.
 eco: route
-	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS ECO_SETUP_GUARD_PS ECO_MAX_SWAPS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
+	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS ECO_SETUP_GUARD_PS ECO_MAX_SWAPS ECO_TREE_SKEW_SLOW_PS ECO_TREE_SKEW_FAST_PS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.py $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
 	if [ -f $(FLOW_WORK)/eco.key ] && [ "$$(cat $(FLOW_WORK)/eco.key)" = "$$key" ] && [ -f $(FLOW_RESULTS)/5_4_routed.odb ]; then \
 	  echo "eco: inputs unchanged, 5_route.odb kept"; \
 	else \
@@ -73,7 +73,9 @@ eco: route
 	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_routed.odb && cp $(FLOW_WORK)/route.key $(FLOW_WORK)/routed.key || exit 1; \
 	  fi; \
 	  $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_routed.odb ECO_OUTPUT=5_4_eco_shift.odb && \
+	  openroad -python -exit $(FLOW_DIR)/eco_apply.py $(FLOW_RESULTS)/5_4_routed.odb $(FLOW_RESULTS)/5_4_eco_shift.odb $(FLOW_RESULTS)/5_4_eco_shift.odb.swaps && \
 	  $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_route.odb && \
+	  openroad -python -exit $(FLOW_DIR)/eco_apply.py $(FLOW_RESULTS)/5_4_eco_shift.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.odb.swaps && \
 	  echo $$key > $(FLOW_WORK)/eco.key; \
 	fi
 
