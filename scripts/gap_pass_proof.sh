@@ -24,6 +24,9 @@ fi
 
 rm -rf "$work"
 mkdir -p "$work"
+
+# patch writes through no symbolic link, and build/ usually is one
+work=$(realpath "$work")
 cp rtl/cdeq_pkg.sv rtl/bin_table.sv rtl/pass_sequencer.sv rtl/twiddle_rom.sv rtl/factor_stage.sv \
    rtl/booth_encoder.sv rtl/booth_rows.sv rtl/carry_save_adder.sv rtl/prefix_adder.sv \
    rtl/partial_product_tree.sv rtl/product_compressor.sv rtl/product_adder.sv rtl/shift_saturate.sv \
