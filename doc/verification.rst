@@ -95,17 +95,20 @@ which is enough at B = 4 only; at B = 2 the check would have to grow with B.
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants. On the current RTL, ``signoff run --only
-mutants`` caught 28 of 30 over all modules and 18 of 20 in control logic
-before the clock gate checks below, and 29 of 30 and 19 of 20 with them.
-These are runs of the mutants check alone, not of a whole sign-off. The
-former survivors fare as follows:
+``signoff`` draws the mutants. The whole sign-off of run 9b caught 28 of 30
+over all modules and 18 of 20 in control logic, against bars of 26 and 14.
+Its bench is ``tb/cdeq_engine_tb.sv`` without the clock gate checks below,
+because sign-off's bench may not reach inside the design; with them
+(``make gate-checks``, in CI), a run of the mutants check alone caught 29 of
+30 and 19 of 20. The former survivors fare as follows:
 
 - ``factor_stage`` operation valid reset to 1, and ``butterfly`` stage-1
   valid stuck at 1 under reset, change only clock gate activity. The
-  testbench compares the enable of every clock gate with the table of the
-  specification's Clock gates section in every cycle of every run, and both
-  mutants now fail ``rst_transfer``. The enables and the macro pins are read
+  testbench, built with ``tb/clock_gate_watch.sv`` and ``CLOCK_GATE_CHECKS``
+  by ``make gate-checks``, compares the enable of every clock gate with the
+  table of the specification's Clock gates section in every cycle of every
+  run, and both mutants then fail ``rst_transfer``. In sign-off's own mutant
+  runs they still survive. The enables and the macro pins are read
   through ``bind`` on the cells, which reads the same in the RTL and in the
   flattened netlist of a mutant. A gate-level netlist has no clock gate cell,
   and its runs say that the checks are not judged.
@@ -113,8 +116,9 @@ former survivors fare as follows:
   the first of the two.
 - ``pass_sequencer`` pass bit 1 inverted on the hold input of the gap-end
   multiplexer still survives ``signoff``, whose own proof stays undecided.
-  ``scripts/gap_pass_proof.sh``, part of ``make proof``, proves it
-  equivalent. A miter of the two sequencers shows that their outputs differ
+  ``scripts/gap_pass_proof.sh`` (``make gap-proof``, run by ``make
+  signoff`` and not by CI) proves it equivalent; on run 9's build it passed
+  in 1,517 s for the sequencer and about 660 s for each pair. A miter of the two sequencers shows that their outputs differ
   only in the controls and the exponent of a slot that carries no operation.
   An X-propagation proof of the sequencer with each butterfly pair and its
   factor stages shows that such controls, taken as unknown, never reach a
@@ -128,16 +132,17 @@ former survivors fare as follows:
   drops the carry into bit 20 of some large positive forward sums, which
   then saturate negative. No case gives butterfly 3 such a sum, although the
   ``schedule`` run catches the same fault in all four butterflies. It needs
-  a new case from ``model/make_cases.py``.
+  a new case from ``model/make_cases.py``, and stays a listed weakness.
 
 Line and branch coverage of all runs together was 99.8% and 99.3% in the
-sign-off run of run 8, against bars of 90%. Two points in constant functions
+sign-off of run 9b, against bars of 90%. Five points in constant functions
 are not counted.
 
 Gate-level runs of sign-off start from three random states and from all
-ones. Run 8's random starts pass; every run from all ones stops at the
-first edge, where a bank sees a read and a write of one row before the core
-reset has reached its port registers (listed in ``signoff/pending``).
+ones. All 96 passed in run 9b. In run 8 every run from all ones stopped at
+the first edge, where a bank saw a read and a write of one row before the
+core reset reached its port registers; ``bank_ram`` now holds the macro
+enables low while reset is asserted.
 
 Unit tests
 ----------

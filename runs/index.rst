@@ -27,6 +27,12 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 8    f3682d8      clock tree and repair       +0.1      0         +14.8
 8    f3682d8      global route and repair     -0.4      -0.4                none                      8,016
 8    f3682d8      GDS, sign-off timing        +11.5     0         -0.6     none      0      54,120       7,923
+9    f40dbf3      detailed placement          -12.0     -65.7                                54,121       7,647
+9    f40dbf3      clock tree and repair       +0.1      0         +14.6                          58,789       8,222
+9    f40dbf3      global route and repair     +0.8      0                   none                 59,221       8,257
+9    f40dbf3      detailed route, ECO         +20.8     0         +3.3               0
+9a   fb17b05      GDS, sign-off (failed)      +20.8     0         +2.9     none      23,063 56,045       8,165
+9b   RUNCOMMIT    GDS, sign-off timing        SETUP9B   0         HOLD9B   none      DRC9B  CELLS9B      AREA9B
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Cells and area are standard cells after detailed placement (taps and
@@ -43,6 +49,15 @@ Run 7 is the first pass with the slew margin, on the RTL before the last
 changes, stopped in detailed routing. Run 8 is ``make signoff`` from a clean
 checkout of the frozen RTL; its last row is sign-off's own, as for run 6.
 
+Run 9 is the closure pass of the post-freeze RTL, with the new grid, clock
+tree settings and ECO stage, routed once. Its rows after routing are the
+ECO stage's own figures (func, extracted). Run 9a is ``make signoff`` on
+that routed database, whose ECO stage wrote the database after extraction
+and so lost the router's patches (the DRC column counts the router
+markers that sign-off then found). Run 9b is ``make signoff`` again from
+the same routed database with the ECO stage mended and balancing the
+clock trees.
+
 Records: ``trial-netlist.rst`` (runs 1 to 5), ``first-pass-6.rst`` (run 6),
-``full-pass-8.rst`` (runs 7 and 8) and ``butterflies.rst`` (the choice of
-B).
+``full-pass-8.rst`` (runs 7 and 8), ``closure-9.rst`` (run 9) and
+``butterflies.rst`` (the choice of B).

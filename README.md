@@ -10,57 +10,65 @@ out 384 new samples per polarization. It is one flat block in ASAP7 at
 256x128 coefficient macros, an AXI4-Lite port on a half-rate configuration
 clock, and every pin on the north edge.
 
-The design is **not signed off**. The RTL is frozen (commit c546c60) with
-the outline (237.60 x 118.80 um die, 28,226.9 um2). Run 8, `make signoff`
-from a clean checkout, reached GDS, the hand-off views and a whole sign-off
-run in both modes at all corners: 20 checks pass, and four items stay open
-in `signoff/pending` (a hold miss of 0.6 ps and a clock slew of 61.4 ps on
-one flip-flop, gate-level runs from an all-ones start, and the record).
+The design is **not yet signed off**. Run 9b, `make signoff` on the final
+layout, passed every item of every sign-off check in both modes at SS, TT
+and FF and all of the project's own checks, but its verdict was SIGNOFF FAIL
+because five rows of `signoff/pending` (gatesim, ir, slack, clocks, record)
+had nothing left under them; those rows are removed. A whole run on the same
+build with the rows removed (run 9c) had not finished when this was
+written. The RTL was frozen at commit c546c60 and changed
+twice after it, each for a reason named in its commit: the bank enables are
+held low in reset, and the separation pass now keeps the nine-cycle bound.
+The outline stays frozen (237.60 x 118.80 um, 28,226.9 um2), so the
+floorplan now starts at 47.08% against the 46% target, the one item left
+in `signoff/pending`. The release run (`signoff run signoff/cdeq_engine.toml --release`) had not
+finished either, so release 1.0 is not yet made.
 
-![layout of run 8](runs/layout-8.png)
+![layout of run 9b](runs/layout-9.png)
 
 ## Targets
 
-Figures from run 8 (commit f3682d8, sign-off at commit f6c261a with the
-faster-building testbench of a8e0eee; see `runs/full-pass-8.rst`).
+Figures from run 9b (`make signoff` at commit 7518968, flow stages to
+routing kept from commit f40dbf3 with unchanged inputs; see
+`runs/closure-9.rst`).
 
 | target (requirements) | measured | source |
 |---|---|---|
-| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +11.5 ps at sign-off | run 8 |
-| hold met at FF, 8 ps uncertainty | -0.6 ps on one endpoint of 38,415 (open) | run 8 |
+| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +20.8 ps at sign-off | run 9b |
+| hold met at FF, 8 ps uncertainty | hold slack +2.9 ps at FF | run 9b |
 | one block in 11,264/B + 256 cycles (3,072 at B = 4) | 2,844 cycles | testbench workload run, `FIGURE block_cycles` |
-| about 50,000 cells | 49,485 after synthesis, B = 4 | run 8 |
+| about 50,000 cells | 52,146 after synthesis, B = 4 | run 9b |
 | bank read to write at most 9 cycles | 9 in every pass at B = 2 and B = 4 | `scripts/bank_proof.py` |
-| starting utilization 46%, 2:1 outline | 45.88%, 237.60 x 118.80 um die | run 8 |
-| all pins north in the spine's order | met | `scripts/check_floorplan.py` |
-| static IR drop 3% per rail | 2.62% (over the block's own 1.5% share, open) | run 8 |
-| SLVT at most 35% of cells | 5.3% of 54,120 | run 8, `scripts/vt_mix.py` |
-| 16 scan chains, full scan | 7,035 scan flip-flops in 16 chains, `cfg_clk` on its own; all shift in simulation | run 8, `scripts/scan_shift.py` |
-| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 8 |
-| port registers within 30 ps of the mean arrival | 29.6 ps | run 8 |
-| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 21.1 ps and 8.8 ps | run 8, `scripts/clock_skew.tcl` |
+| starting utilization 46%, 2:1 outline | 47.08% in the frozen 237.60 x 118.80 um outline (open) | run 9, `scripts/check_floorplan.py` |
+| all pins north in the spine's order | met in the layout and the LEF view | `scripts/check_floorplan.py` |
+| static IR drop 3% per rail (1.5% the block's share) | 0.79% worst rail (5.5 mV, VSS), 0.76% VDD | run 9b |
+| SLVT at most 35% of cells | 7.3% of 56,045 | run 9b, `scripts/vt_mix.py` |
+| 16 scan chains, full scan | 7,223 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 9b, `scripts/scan_shift.py` |
+| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 9b |
+| port registers within 30 ps of the mean arrival | 29.3 ps | run 9b |
+| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 27.4 ps and 10.7 ps | run 9b, `scripts/clock_skew.tcl` |
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `doc/` | engine specification, interface specification, integration notes, design review |
+| `doc/` | engine specification, interface specification, integration notes, verification notes, design review |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds simulation models of the macros and the clock-gate cell |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
-| `tb/` | top-level testbench; `tb/unit/` unit tests of the butterfly, the configuration side and the core |
-| `flow/` | constraints by mode, OpenROAD-flow-scripts configuration and the project's hooks |
-| `scripts/` | bank-mapping proof, floorplan check, IR feed points, CI |
+| `tb/` | top-level testbench and its clock-gate checks; `tb/unit/` unit tests of the butterfly pair, the configuration side and the core |
+| `flow/` | constraints by mode, OpenROAD-flow-scripts configuration, the project's hooks and the ECO stage |
+| `scripts/` | bank-mapping and gap-end proofs, floorplan, scan shift, skew, power and IR feed-point scripts, CI |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items (`signoff/pending`) |
-| `runs/` | table of runs and their records |
+| `runs/` | table of runs, their records and `runs/signoff.csv` |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off;
 only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
-platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator,
-Icarus Verilog, KLayout and Python 3 with NumPy. `scripts/install.sh`
-installs the Debian packages that the build calls directly and checks that
-the tools are on the path.
+platform in `$FLOW_HOME`, Yosys with `read_slang`, SymbiYosys, OpenROAD,
+Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+`scripts/install.sh` installs the Debian packages that the build calls
+directly and checks that the tools are on the path.
 
 ## Test
 
@@ -68,33 +76,47 @@ The test command is
 
     make ci
 
-which runs `signoff run signoff/cdeq_engine.toml --only lock,design,bench,coverage,mutants`,
-RTL lint, the model's checks, the bank-mapping proof, the unit tests, the
-four-state reset check, the flow through detailed placement, `signoff run
---early` on the placed database, the floorplan check, the Vt mix, the scan
-shift simulation on the placed netlist and the checks' bad inputs. `.ci/run`
-installs what is needed and calls it.
+It runs the flow to the placed database in the background at 8 threads
+while the checks that need no layout run beside it: the lock, RTL lint,
+the model's checks, the bank-mapping proof, the unit tests, the four-state
+reset check, the testbench with its clock-gate checks, and `signoff run
+signoff/cdeq_engine.toml --only lock,design,bench,coverage,mutants`. On the
+placed database it then runs `signoff run --early`, the floorplan check,
+the Vt mix, the scan shift simulation and the checks' bad inputs side by
+side. Every step writes `build/ci/STEP.log` and runs even after another
+fails, and CI fails at the end if any did. It takes about 36 minutes on an
+idle 15-core machine, 30 of them for the flow to placement, so it does not
+reach the 20 minutes that the requirements aim at. `.ci/run` installs what
+is needed and calls it.
 
-Other targets: `make model`, `make proof`, `make unit`, `make synth`,
-`make floorplan`, `make place`, `make cts`, `make route`, `make finish`
-(each stage is redone only when the content of its inputs changes),
-`make views` for the hand-off views, and `make signoff`, which builds to GDS
-and the views, runs `signoff run signoff/cdeq_engine.toml` whole and then
-the project's own checks on the final layout (four-state, scan shift, Vt
-mix, clock-tree skew, floorplan, and the bad inputs of each).
+Other targets: `make model`, `make proof`, `make gap-proof` (about half an
+hour of model checking), `make gate-checks`, `make unit`, `make synth`,
+`make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
+`make finish` (each stage is redone only when the content of its inputs
+changes), `make views` for the hand-off views, and `make signoff`, which
+builds to GDS and the views, runs `signoff run signoff/cdeq_engine.toml`
+whole with the project's own checks beside it (four-state, scan shift, Vt
+mix, inter-tree skew, floorplan with the LEF view, the gap-end proof, power
+at every corner, and the bad inputs of each).
 
 ## Status
 
 Closed: the specification, model, RTL and testbench (twelve runs, 99.8% of
-lines and 99.3% of branches covered); the bank-mapping proof; RTL freeze
-and the outline; a pass from a clean checkout to GDS, the hand-off views and
-a whole sign-off run; the project's own checks on the final layout (scan
-shift, four-state, Vt mix, inter-tree skew, floorplan), each seen failing on
-a bad input.
+lines and 99.3% of branches covered, every clock gate checked against the
+specification in `make gate-checks`); the bank-mapping proof at nine cycles
+in every pass; the gap-end mutant proven equivalent (`make gap-proof`);
+setup and hold at SS, TT and FF in both modes; clock slew; static IR drop
+within the block's 1.5% share; DRC, LVS and routing clean; gate-level runs
+from random and all-ones starts; the hand-off views (GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF, SDCs, pin-order file) and the integration
+notes; the project's own checks on the final layout, each seen failing on a
+bad input; `runs/signoff.csv`.
 
-Open (`signoff/pending`): the all-ones gate-level start, which needs the
-bank enables held low in reset (an RTL change); the hold miss and the clock
-slew on one long clock leaf, for an ECO on the routed database; the IR share;
-the separation pass's ten-cycle z1 path; the record, written once these are
-mended; and three mutants that no port-level test can catch (listed in
-`doc/verification.rst`).
+Open: the starting utilization (47.08% in the frozen outline,
+`signoff/pending`); CI takes about 36 minutes, not 20, because the flow to
+placement alone takes 30; the two clock-gate mutants are caught by the
+project's gate checks but not in sign-off's own mutant runs, whose bench
+may not reach inside the design; a `prefix_adder` mutant in one butterfly
+survives, since no case drives that carry of butterfly 3 alone; the
+one-cycle bound on a window access's wait is stated but not measured; the
+scan shift check has no timing and does not exercise capture.
