@@ -32,7 +32,7 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 9    f40dbf3      global route and repair     +0.8      0                   none                 59,221       8,257
 9    f40dbf3      detailed route, ECO         +20.8     0         +3.3               0
 9a   fb17b05      GDS, sign-off (failed)      +20.8     0         +2.9     none      23,063 56,045       8,165
-9b   RUNCOMMIT    GDS, sign-off timing        SETUP9B   0         HOLD9B   none      DRC9B  CELLS9B      AREA9B
+9b   7518968      GDS, sign-off timing        +20.8     0         +2.9     none      0      56,045       8,165
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Cells and area are standard cells after detailed placement (taps and
