@@ -11,7 +11,7 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 1    before       macro placement, failed
 2    before       floorplan repair, stopped   -504
-3    before       detailed placement          -0.3      -0.3                                 about 47,000  about 7,000
+3    before       detailed placement          -0.3      -0.3                                47,000       7,000
 4    before       detailed placement          +33.7     0         -0.8                       47,974       7,026
 4g   before       global route (trial)        -9.9      -97.3               none
 5    44a9bbb      detailed placement          -37.2     -203.5    -1.1                       52,296       7,363
@@ -27,15 +27,15 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 8    f3682d8      clock tree and repair       +0.1      0         +14.8
 8    f3682d8      global route and repair     -0.4      -0.4                none                      8,016
 8    f3682d8      GDS, sign-off timing        +11.5     0         -0.6     none      0      54,120       7,923
-9    f40dbf3      detailed placement          -12.0     -65.7                                54,121       7,647
-9    f40dbf3      clock tree and repair       +0.1      0         +14.6                          58,789       8,222
-9    f40dbf3      global route and repair     +0.8      0                   none                 59,221       8,257
+9    f40dbf3      detailed placement          -12.0     -65.7                               54,121       7,647
+9    f40dbf3      clock tree and repair       +0.1      0         +14.6                     58,789       8,222
+9    f40dbf3      global route and repair     +0.8      0                  none             59,221       8,257
 9    f40dbf3      detailed route, ECO         +20.8     0         +3.3               0
-9a   fb17b05      GDS, sign-off (failed)      +20.8     0         +2.9     none      23,063 56,045       8,165
+9a   fb17b05      GDS, sign-off (failed)      +20.8     0         +2.9     none      23063  56,045       8,165
 9b   7518968      GDS, sign-off timing        +20.8     0         +2.9     none      0      56,045       8,165
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
-Cells and area are standard cells after detailed placement (taps and
+Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and
 buffers included), without the ten macros (5,056 um2). Hold is the flow's
 fast-corner figure with ideal clocks. Run 4g is a global route of run 4's
 placement in a scratch folder, without repair. The last row of run 6 is
