@@ -21,11 +21,11 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 6    see record   GDS, sign-off timing        +16.0     0         +2.3     none      0      53,781       7,890
 7    5b9f56f      detailed placement          +3.7      0                                                 7,343
 7    5b9f56f      clock tree and repair       +1.2      0         +14.8
-7    5b9f56f      global route and repair     -0.7      -0.7                none                      7,997
-7    5b9f56f      detailed route, stopped                                             1,700
+7    5b9f56f      global route and repair     -0.7      -0.7               none                          7,997
+7    5b9f56f      detailed route, stopped                                            1,700
 8    f3682d8      detailed placement          -23.4     -260.2                                            7,348
 8    f3682d8      clock tree and repair       +0.1      0         +14.8
-8    f3682d8      global route and repair     -0.4      -0.4                none                      8,016
+8    f3682d8      global route and repair     -0.4      -0.4               none                          8,016
 8    f3682d8      GDS, sign-off timing        +11.5     0         -0.6     none      0      54,120       7,923
 9    f40dbf3      detailed placement          -12.0     -65.7                               54,121       7,647
 9    f40dbf3      clock tree and repair       +0.1      0         +14.6                     58,789       8,222
