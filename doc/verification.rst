@@ -28,7 +28,8 @@ smoke       2       random full-range input, dispersion-like coefficients
 workload    8       the same kind, for the sustained run
 bypass      2       CONTROL.BYPASS set
 tones       4       DC, single bins and Nyquist on different lanes
-saturation  4       full-scale input, schedules that saturate every stage
+saturation  5       full-scale input, schedules that saturate every stage, and
+                    a tone on the odd residues 17 to 31 of 32 without shifts
 schedule    4       a different schedule for each block
 ==========  ======  ============================================================
 
@@ -128,11 +129,20 @@ because sign-off's bench may not reach inside the design; with them
   ``tests/bad/gap_pass_proof_bad.sh`` shows both steps failing on a faulty
   input.
 - ``prefix_adder`` generate term stuck at 0 at bit 19 of level 0, in the
-  imaginary y0 adder of butterfly 3, is new with the reworked butterflies. It
-  drops the carry into bit 20 of some large positive forward sums, which
-  then saturate negative. No case gives butterfly 3 such a sum, although the
-  ``schedule`` run catches the same fault in all four butterflies. It needs
-  a new case from ``model/make_cases.py``, and stays a listed weakness.
+  imaginary y0 adder of butterfly 3, came with the reworked butterflies.
+  When both operands of the final adder have bit 18 set and exactly one of
+  them has bit 19 set, it drops the carry into bit 20, and the forward sum
+  changes sign and saturates. Butterfly 3 takes butterfly B of the odd-rank
+  quads, and none of the first four ``saturation`` blocks or the other cases
+  gives it such a sum. Block 4 of ``saturation`` is made for it. Its tone
+  lies on the odd residues 17 to 31 of 32 alone and no stage shifts, so
+  stage 4 leaves bin 15 of those residues' sub-transforms clamped at
+  -32768 - j32768. In stage 5 butterfly 3 adds each of them, as O.high, to
+  a zero E.high at twiddle 240, eight times in each sequence. With the
+  mutant on, sign-off's mutated netlist fails the ``schedule`` run at beat 0
+  of that block, and it passes the other eleven runs. The clean design
+  passes all twelve. The figures above predate the block, so the survivor
+  stays listed until sign-off's mutants check is run again.
 
 Line and branch coverage of all runs together was 99.8% and 99.3% in the
 sign-off of run 9b, against bars of 90%. Five points in constant functions

@@ -77,6 +77,19 @@ def case_tones():
     ]
 
 
+# Stage 5 pairs residues r and r + 16 of 32, and for odd r butterfly B is
+# butterfly 3 at B = 4. With the tone on residues 17 to 31 alone and no
+# shifts, it adds a zero E.high to an O.high clamped in the third quadrant at
+# twiddle 240, a sum that carries from bit 18 through bit 19 of its imaginary
+# y0 adder.
+def residue_tone():
+    phase = -2 * math.pi / 3
+    real = tone(511, 127, phase)
+    imaginary = tone(511, 127, phase - math.pi / 2)
+    return [[value if n % 32 in range(17, 32, 2) else 0 for n, value in enumerate(lane)]
+            for lane in (real, real, imaginary, imaginary)]
+
+
 def case_saturation(rng):
     alternating = [127 if n % 2 else -128 for n in range(512)]
     return [
@@ -84,6 +97,7 @@ def case_saturation(rng):
         [constant(127), alternating, [rng.choice((-128, 127)) for _ in range(512)], tone(1, 127)],
         [tone(5, 127), tone(5, 127, math.pi / 2), tone(200, 127), tone(256, 127)],
         [[rng.randint(-128, 127) for _ in range(512)] for _ in range(4)],
+        residue_tone(),
     ]
 
 
@@ -92,7 +106,7 @@ CASES = {
     "workload": "eight random blocks for the sustained run",
     "bypass": "two random blocks with CONTROL.BYPASS set",
     "tones": "DC, Nyquist and single bins on different lanes",
-    "saturation": "full-scale blocks, zero shifts on some stages",
+    "saturation": "full-scale blocks, zero shifts on some stages, a tone on odd residues",
     "schedule": "moderate blocks, a different schedule per block",
 }
 
@@ -114,6 +128,7 @@ def build_case(name):
             (0, SCHEDULE_FORWARD_RESET, SCHEDULE_INVERSE_RESET),
             (1, 0x0000_0004, 0x0003_0000),
             (0, 0x0001_1115, 0x0000_0000),
+            (0, 0x0000_0000, 0x0000_0000),
         ]
         return case_saturation(rng), settings, True
     if name == "schedule":
