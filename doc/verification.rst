@@ -96,12 +96,14 @@ which is enough at B = 4 only; at B = 2 the check would have to grow with B.
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants. The whole sign-off of run 9b caught 28 of 30
-over all modules and 18 of 20 in control logic, against bars of 26 and 14.
+``signoff`` draws the mutants. The whole sign-off of run 9e caught 29 of 30
+over all modules and 18 of 20 in control logic, against bars of 26 and 14
+(run 9b, before block 4 of the ``saturation`` case, caught 28 and 18).
 Its bench is ``tb/cdeq_engine_tb.sv`` without the clock gate checks below,
-because sign-off's bench may not reach inside the design; with them
+because sign-off's bench may not reach inside the design. With them
 (``make gate-checks``, in CI), a run of the mutants check alone caught 29 of
-30 and 19 of 20. The former survivors fare as follows:
+30 and 19 of 20 before block 4 was added; that run has not been repeated
+since. The survivors of run 9b fare as follows:
 
 - ``factor_stage`` operation valid reset to 1, and ``butterfly`` stage-1
   valid stuck at 1 under reset, change only clock gate activity. The
@@ -141,15 +143,14 @@ because sign-off's bench may not reach inside the design; with them
   a zero E.high at twiddle 240, eight times in each sequence. With the
   mutant on, sign-off's mutated netlist fails the ``schedule`` run at beat 0
   of that block, and it passes the other eleven runs. The clean design
-  passes all twelve. The figures above predate the block, so the survivor
-  stays listed until sign-off's mutants check is run again.
+  passes all twelve. In the whole sign-off of run 9e the mutant is caught.
 
 Line and branch coverage of all runs together was 99.8% and 99.3% in the
-sign-off of run 9b, against bars of 90%. Five points in constant functions
+sign-off of run 9e, against bars of 90%. Five points in constant functions
 are not counted.
 
 Gate-level runs of sign-off start from three random states and from all
-ones. All 96 passed in run 9b. In run 8 every run from all ones stopped at
+ones. All 96 passed in runs 9b and 9e. In run 8 every run from all ones stopped at
 the first edge, where a bank saw a read and a write of one row before the
 core reset reached its port registers; ``bank_ram`` now holds the macro
 enables low while reset is asserted.

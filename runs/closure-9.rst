@@ -183,8 +183,8 @@ anew. Sign-off::
 
 Every item of those five checks passed as well; each failed only on its
 ``signoff/pending`` row, which the clone still held, with nothing left
-under it. The rows are removed (commit 98337f6), and a whole run with
-``--record`` on the same build (run 9c) wrote ``runs/signoff.csv``.
+under it. The rows are removed (commit 98337f6). Its ``--record`` wrote
+``runs/signoff.csv``, which runs 9c to 9f matched.
 
 =================================  ====================  ====================
 figure                             run 8                 run 9b
@@ -229,5 +229,54 @@ through no symbolic link and the build folder is one (fixed in commit
 893e95f), and was then run on its own on the same build: the mutant is equivalent
 (sequencer miter 1,517 s, each butterfly pair about 660 s), and both faulty
 inputs fail it.
+
+Sign-off and release (runs 9c to 9f)
+------------------------------------
+
+The later runs use the same build, and each stage to GDS was kept because
+its inputs' content had not changed.
+
+Run 9c is ``signoff run signoff/cdeq_engine.toml --release`` at commit
+98337f6, with the pending rows removed::
+
+    SIGNOFF PASS cdeq_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 9d, ``make signoff SIGNOFF_ARGS="--release --record"`` at commit
+72dd41f, stopped at the command line, because sign-off takes the record
+and the release in separate runs::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Its own checks ran to the end, and all ten passed, the gap-end proof among
+them.
+
+Commit a952b73 adds block 4 to the ``saturation`` case, which gives
+butterfly 3 the carry that the ``prefix_adder`` survivor drops (see the
+verification notes). Run 9e is ``make signoff SIGNOFF_ARGS=--record`` at
+that commit::
+
+    PASS  mutants      2 of 2 items passed, 2535 s
+      all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+      control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+    SIGNOFF PASS cdeq_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure of ``runs/signoff.csv`` came out as in run 9b, and the file
+did not change. The own checks passed again, the floorplan check with its
+listed utilization, and the gap-end proof in 1,976 s.
+Three survivors are left. The ``factor_stage`` operation valid reset to 1
+(all) and the ``butterfly`` stage-1 valid stuck at 1 in reset (control)
+change only clock gate activity, and ``make gate-checks`` catches both. The
+``pass_sequencer`` gap-end mutant (control) is the one that ``make
+gap-proof`` proves equivalent.
+
+Run 9f is the release run at commit a952b73 on the same build, which
+compares the figures with the record of run 9b::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cdeq_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutants and their survivors are those of run 9e. Release 1.0 is that
+commit, with the floorplan's starting utilization still listed in
+``signoff/pending``.
 
 .. image:: layout-9.png

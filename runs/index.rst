@@ -33,6 +33,10 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 9    f40dbf3      detailed route, ECO         +20.8     0         +3.3               0
 9a   fb17b05      GDS, sign-off (failed)      +20.8     0         +2.9     none      23063  56,045       8,165
 9b   7518968      GDS, sign-off timing        +20.8     0         +2.9     none      0      56,045       8,165
+9c   98337f6      release run, passed         +20.8     0         +2.9     none      0      56,045       8,165
+9d   72dd41f      sign-off not started
+9e   a952b73      GDS, sign-off passed        +20.8     0         +2.9     none      0      56,045       8,165
+9f   a952b73      release run, passed         +20.8     0         +2.9     none      0      56,045       8,165
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and
@@ -56,7 +60,11 @@ that routed database, whose ECO stage wrote the database after extraction
 and so lost the router's patches (the DRC column counts the router
 markers that sign-off then found). Run 9b is ``make signoff`` again from
 the same routed database with the ECO stage mended and balancing the
-clock trees.
+clock trees. Runs 9c to 9f are sign-off runs on the same build: the
+release run once the rows were removed, a run that sign-off refused
+because it takes the record and the release in separate runs, and
+``make signoff`` with the new ``saturation`` block, which signed off.
+Run 9f is the release run of release 1.0.
 
 Records: ``trial-netlist.rst`` (runs 1 to 5), ``first-pass-6.rst`` (run 6),
 ``full-pass-8.rst`` (runs 7 and 8), ``closure-9.rst`` (run 9) and

@@ -10,43 +10,45 @@ out 384 new samples per polarization. It is one flat block in ASAP7 at
 256x128 coefficient macros, an AXI4-Lite port on a half-rate configuration
 clock, and every pin on the north edge.
 
-The design is **not yet signed off**. Run 9b, `make signoff` on the final
-layout, passed every item of every sign-off check in both modes at SS, TT
-and FF and all of the project's own checks, but its verdict was SIGNOFF FAIL
-because five rows of `signoff/pending` (gatesim, ir, slack, clocks, record)
-had nothing left under them; those rows are removed. A whole run on the same
-build with the rows removed (run 9c) had not finished when this was
-written. The RTL was frozen at commit c546c60 and changed
-twice after it, each for a reason named in its commit: the bank enables are
-held low in reset, and the separation pass now keeps the nine-cycle bound.
-The outline stays frozen (237.60 x 118.80 um, 28,226.9 um2), so the
-floorplan now starts at 47.08% against the 46% target, the one item left
-in `signoff/pending`. The release run (`signoff run signoff/cdeq_engine.toml --release`) had not
-finished either, so release 1.0 is not yet made.
+Sign-off passes. Run 9e, `make signoff` at commit a952b73, gave SIGNOFF
+PASS for `cdeq_engine` in both modes at SS, TT and FF, and the project's
+own checks passed, with one item of them open: the outline stays as frozen
+(237.60 x 118.80 um, 28,226.9 um2), so the floorplan now starts at 47.08%
+against the 46% target, because the RTL grew by 5% after its freeze at
+commit c546c60. That item stands in `signoff/pending`. The RTL changed
+twice after the freeze, each for a reason named in its commit: the bank
+enables are held low in reset, and the separation pass keeps the
+nine-cycle bound.
 
-![layout of run 9b](runs/layout-9.png)
+Release 1.0 is tagged `v1.0`, on the commit that adds these notes. Its
+design, tests, flow and sign-off files are those of commit a952b73, where
+the release run (run 9f, `signoff run signoff/cdeq_engine.toml --release`)
+gave SIGNOFF PASS under the release bars, with 29 checks passed. It goes
+out with the open items listed under Status.
+
+![layout of run 9 (final database)](runs/layout-9.png)
 
 ## Targets
 
-Figures from run 9b (`make signoff` at commit 7518968, flow stages to
+Figures from run 9e (`make signoff` at commit a952b73, flow stages to
 routing kept from commit f40dbf3 with unchanged inputs; see
-`runs/closure-9.rst`).
+`runs/closure-9.rst`). Run 9b gave the same figures from the same layout.
 
 | target (requirements) | measured | source |
 |---|---|---|
-| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +20.8 ps at sign-off | run 9b |
-| hold met at FF, 8 ps uncertainty | hold slack +2.9 ps at FF | run 9b |
+| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +20.8 ps at sign-off | run 9e |
+| hold met at FF, 8 ps uncertainty | hold slack +2.9 ps at FF | run 9e |
 | one block in 11,264/B + 256 cycles (3,072 at B = 4) | 2,844 cycles | testbench workload run, `FIGURE block_cycles` |
-| about 50,000 cells | 52,146 after synthesis, B = 4 | run 9b |
+| about 50,000 cells | 52,146 after synthesis, B = 4 | run 9e |
 | bank read to write at most 9 cycles | 9 in every pass at B = 2 and B = 4 | `scripts/bank_proof.py` |
-| starting utilization 46%, 2:1 outline | 47.08% in the frozen 237.60 x 118.80 um outline (open) | run 9, `scripts/check_floorplan.py` |
+| starting utilization 46%, 2:1 outline | 47.08% in the frozen 237.60 x 118.80 um outline (open) | run 9e, `scripts/check_floorplan.py` |
 | all pins north in the spine's order | met in the layout and the LEF view | `scripts/check_floorplan.py` |
-| static IR drop 3% per rail (1.5% the block's share) | 0.79% worst rail (5.5 mV, VSS), 0.76% VDD | run 9b |
-| SLVT at most 35% of cells | 7.3% of 56,045 | run 9b, `scripts/vt_mix.py` |
-| 16 scan chains, full scan | 7,223 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 9b, `scripts/scan_shift.py` |
-| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 9b |
-| port registers within 30 ps of the mean arrival | 29.3 ps | run 9b |
-| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 27.4 ps and 10.7 ps | run 9b, `scripts/clock_skew.tcl` |
+| static IR drop 3% per rail (1.5% the block's share) | 0.79% worst rail (5.5 mV, VSS), 0.76% VDD | run 9e |
+| SLVT at most 35% of cells | 7.3% of 56,045 | run 9e, `scripts/vt_mix.py` |
+| 16 scan chains, full scan | 7,223 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 9e, `scripts/scan_shift.py` |
+| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 9e |
+| port registers within 30 ps of the mean arrival | 29.3 ps | run 9e |
+| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 27.4 ps and 10.7 ps | run 9e, `scripts/clock_skew.tcl` |
 
 ## Layout of the repository
 
@@ -110,13 +112,13 @@ within the block's 1.5% share; DRC, LVS and routing clean; gate-level runs
 from random and all-ones starts; the hand-off views (GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF, SDCs, pin-order file) and the integration
 notes; the project's own checks on the final layout, each seen failing on a
-bad input; `runs/signoff.csv`.
+bad input; the `prefix_adder` mutant that no case reached before, caught
+by block 4 of the `saturation` case; `runs/signoff.csv`.
 
 Open: the starting utilization (47.08% in the frozen outline,
-`signoff/pending`); CI takes about 36 minutes, not 20, because the flow to
-placement alone takes 30; the two clock-gate mutants are caught by the
-project's gate checks but not in sign-off's own mutant runs, whose bench
-may not reach inside the design; a `prefix_adder` mutant in one butterfly
-survives, since no case drives that carry of butterfly 3 alone; the
-one-cycle bound on a window access's wait is stated but not measured; the
-scan shift check has no timing and does not exercise capture.
+`signoff/pending`); CI takes about 31 to 36 minutes, not 20, because the
+flow to placement alone takes about 30, 20 of them in global placement; the
+two clock-gate mutants are caught by the project's gate checks but survive
+sign-off's own mutant runs, whose bench may not reach inside the design;
+the one-cycle bound on a window access's wait is stated but not measured;
+the scan shift check has no timing and does not exercise capture.
