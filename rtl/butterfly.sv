@@ -79,13 +79,13 @@ module butterfly #(
 
   logic             round_bit;
   logic [34:0]      constant_row;
-  logic [5:0][34:0] re_rows;
-  logic [5:0][34:0] im_rows;
+  logic [3:0][34:0] re_rows;
+  logic [3:0][34:0] im_rows;
 
   logic [1:0]       s2_mode;
   logic [1:0]       s2_shift;
-  logic [5:0][34:0] s2_re_rows;
-  logic [5:0][34:0] s2_im_rows;
+  logic [3:0][34:0] s2_re_rows;
+  logic [3:0][34:0] s2_im_rows;
   logic [16:0]      s2_addend_re;
   logic [16:0]      s2_addend_im;
 
@@ -112,17 +112,18 @@ module butterfly #(
   logic [20:0] s3_im_sum_row;
   logic [20:0] s3_im_carry_row;
   logic        s3_im_low_carry;
-  logic [20:0] s3_y0_re_sum_row;
-  logic [20:0] s3_y0_re_carry_row;
-  logic        s3_y0_re_low_carry;
-  logic [20:0] s3_y0_im_sum_row;
-  logic [20:0] s3_y0_im_carry_row;
-  logic        s3_y0_im_low_carry;
   logic [17:0] s3_y0_left_re;
   logic [17:0] s3_y0_left_im;
   logic [17:0] s3_y1_left_re;
   logic [17:0] s3_y1_left_im;
 
+  logic        y0_takes_product;
+  logic [20:0] y0_re_sum_row;
+  logic [20:0] y0_re_carry_row;
+  logic        y0_re_low_carry;
+  logic [20:0] y0_im_sum_row;
+  logic [20:0] y0_im_carry_row;
+  logic        y0_im_low_carry;
   logic [20:0] y0_left_re;
   logic [20:0] y0_left_im;
   logic [20:0] y1_left_re;
@@ -274,7 +275,7 @@ module butterfly #(
     s1_imag_two <= imag_two;
   end
 
-  // stage 2: partial products and the first three compression levels
+  // stage 2: partial products and the first four compression levels
   // Every output is rounded by h bits with 2^(h-1) added ahead of the final
   // shift.  Forward y0 and P1 take it inside the product, 2^(13+h) above the
   // 2^13 of the 14-bit rounding, which is exact because it is a multiple of
@@ -404,50 +405,47 @@ module butterfly #(
     s3_y0_left_im <= y0_left_next_im;
     s3_y1_left_re <= y1_left_next_re;
     s3_y1_left_im <= y1_left_next_im;
-    s3_re_low_carry <= re_low_carry;
-    s3_im_low_carry <= im_low_carry;
-    s3_re_sum_row <= re_sum_row;
-    s3_re_carry_row <= re_carry_row;
-    s3_im_sum_row <= im_sum_row;
-    s3_im_carry_row <= im_carry_row;
   end
 
   // The second separation operation passes j P2 to its partner, so that
-  // R.re = P1.re - P2.im and R.im = P1.im + P2.re are sums of rows: its y0
-  // rows are swapped and the real one is inverted before the register.  The
-  // inverse y0 takes no product.
+  // R.re = P1.re - P2.im and R.im = P1.im + P2.re are sums of rows: its rows
+  // are swapped and the real one is inverted before the register.  The y1
+  // lane of a separation operation is not a result, so one set of rows serves
+  // both lanes.
   always_ff @(posedge gated_clk) begin
-    if (s2_mode == INVERSE) begin
-      s3_y0_re_sum_row <= '0;
-      s3_y0_re_carry_row <= '0;
-      s3_y0_re_low_carry <= 1'b0;
-      s3_y0_im_sum_row <= '0;
-      s3_y0_im_carry_row <= '0;
-      s3_y0_im_low_carry <= 1'b0;
-    end else if (s2_mode == SEPARATION_SECOND) begin
-      s3_y0_re_sum_row <= ~im_sum_row;
-      s3_y0_re_carry_row <= ~im_carry_row;
-      s3_y0_re_low_carry <= im_low_carry;
-      s3_y0_im_sum_row <= re_sum_row;
-      s3_y0_im_carry_row <= re_carry_row;
-      s3_y0_im_low_carry <= re_low_carry;
+    if (s2_mode == SEPARATION_SECOND) begin
+      s3_re_sum_row <= ~im_sum_row;
+      s3_re_carry_row <= ~im_carry_row;
+      s3_re_low_carry <= im_low_carry;
+      s3_im_sum_row <= re_sum_row;
+      s3_im_carry_row <= re_carry_row;
+      s3_im_low_carry <= re_low_carry;
     end else begin
-      s3_y0_re_sum_row <= re_sum_row;
-      s3_y0_re_carry_row <= re_carry_row;
-      s3_y0_re_low_carry <= re_low_carry;
-      s3_y0_im_sum_row <= im_sum_row;
-      s3_y0_im_carry_row <= im_carry_row;
-      s3_y0_im_low_carry <= im_low_carry;
+      s3_re_sum_row <= re_sum_row;
+      s3_re_carry_row <= re_carry_row;
+      s3_re_low_carry <= re_low_carry;
+      s3_im_sum_row <= im_sum_row;
+      s3_im_carry_row <= im_carry_row;
+      s3_im_low_carry <= im_low_carry;
     end
   end
 
   // The product leaves straight from the stage 3 registers, and the partner
   // registers it next to its own stage 4 registers.
   assign product_valid = s3_valid & (s3_mode == SEPARATION_SECOND);
-  assign product = {s3_y0_im_low_carry, s3_y0_im_carry_row, s3_y0_im_sum_row,
-                    s3_y0_re_low_carry, s3_y0_re_carry_row, s3_y0_re_sum_row};
+  assign product = {s3_im_low_carry, s3_im_carry_row, s3_im_sum_row,
+                    s3_re_low_carry, s3_re_carry_row, s3_re_sum_row};
 
   // stage 4: rounded product into the butterfly sums
+  // the inverse y0 takes no product
+  assign y0_takes_product = s3_mode != INVERSE;
+  assign y0_re_sum_row = {21{y0_takes_product}} & s3_re_sum_row;
+  assign y0_re_carry_row = {21{y0_takes_product}} & s3_re_carry_row;
+  assign y0_re_low_carry = y0_takes_product & s3_re_low_carry;
+  assign y0_im_sum_row = {21{y0_takes_product}} & s3_im_sum_row;
+  assign y0_im_carry_row = {21{y0_takes_product}} & s3_im_carry_row;
+  assign y0_im_low_carry = y0_takes_product & s3_im_low_carry;
+
   assign y0_left_re = {{3{s3_y0_left_re[17]}}, s3_y0_left_re};
   assign y0_left_im = {{3{s3_y0_left_im[17]}}, s3_y0_left_im};
   assign y1_left_re = {{3{s3_y1_left_re[17]}}, s3_y1_left_re};
@@ -458,18 +456,18 @@ module butterfly #(
   // carry-in.
   product_adder y0_re_adder (
     .left      (y0_left_re),
-    .sum_row   (s3_y0_re_sum_row),
-    .carry_row (s3_y0_re_carry_row),
-    .spare_bit (s3_y0_re_low_carry),
+    .sum_row   (y0_re_sum_row),
+    .carry_row (y0_re_carry_row),
+    .spare_bit (y0_re_low_carry),
     .carry_in  (1'b0),
     .result    (y0_re_sum)
   );
 
   product_adder y0_im_adder (
     .left      (y0_left_im),
-    .sum_row   (s3_y0_im_sum_row),
-    .carry_row (s3_y0_im_carry_row),
-    .spare_bit (s3_y0_im_low_carry),
+    .sum_row   (y0_im_sum_row),
+    .carry_row (y0_im_carry_row),
+    .spare_bit (y0_im_low_carry),
     .carry_in  (1'b0),
     .result    (y0_im_sum)
   );

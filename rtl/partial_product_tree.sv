@@ -8,7 +8,7 @@ module partial_product_tree (
   input  logic [7:0]       second_one,
   input  logic [7:0]       second_two,
   input  logic [34:0]      constant_row,
-  output logic [5:0][34:0] rows
+  output logic [3:0][34:0] rows
 );
 
   logic [7:0][34:0]  first_rows;
@@ -17,6 +17,7 @@ module partial_product_tree (
   logic [11:0][34:0] level1;
   logic [7:0][34:0]  level2;
   logic [8:0][34:0]  level2_rows;
+  logic [5:0][34:0]  level3;
 
   booth_rows first_booth (
     .multiplicand (first_multiplicand),
@@ -69,6 +70,17 @@ module partial_product_tree (
       .first  (level2_rows[3*i]),
       .second (level2_rows[3*i+1]),
       .third  (level2_rows[3*i+2]),
+      .sum    (level3[2*i]),
+      .carry  (level3[2*i+1])
+    );
+  end
+
+  // 6 rows to 4
+  for (genvar i = 0; i < 2; i++) begin : level4_adders
+    carry_save_adder #(.WIDTH(35)) adder (
+      .first  (level3[3*i]),
+      .second (level3[3*i+1]),
+      .third  (level3[3*i+2]),
       .sum    (rows[2*i]),
       .carry  (rows[2*i+1])
     );

@@ -1,36 +1,24 @@
 module product_compressor (
-  input  logic [5:0][34:0] rows,
+  input  logic [3:0][34:0] rows,
   output logic [20:0]      sum_row,
   output logic [20:0]      carry_row,
   output logic             low_carry
 );
 
-  logic [3:0][34:0] level4;
   logic [2:0][34:0] level5_rows;
   logic [1:0][34:0] level5;
   logic [1:0][34:0] level6;
 
-  // 6 rows to 4
-  for (genvar i = 0; i < 2; i++) begin : level4_adders
-    carry_save_adder #(.WIDTH(35)) adder (
-      .first  (rows[3*i]),
-      .second (rows[3*i+1]),
-      .third  (rows[3*i+2]),
-      .sum    (level4[2*i]),
-      .carry  (level4[2*i+1])
-    );
-  end
-
   // 4 rows to 3
   carry_save_adder #(.WIDTH(35)) level5_adder (
-    .first  (level4[0]),
-    .second (level4[1]),
-    .third  (level4[2]),
+    .first  (rows[0]),
+    .second (rows[1]),
+    .third  (rows[2]),
     .sum    (level5[0]),
     .carry  (level5[1])
   );
 
-  assign level5_rows = {level4[3], level5};
+  assign level5_rows = {rows[3], level5};
 
   // 3 rows to 2
   carry_save_adder #(.WIDTH(35)) level6_adder (

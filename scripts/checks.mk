@@ -68,3 +68,11 @@ power-corners:
 	  grep -q "^power-corners $$corner: engine" $$log || status=1; \
 	done; \
 	exit $$status
+
+.PHONY: butterfly-equivalence
+
+# the butterfly against release 1.0 at both TAKES_PRODUCT values, about a
+# minute of model checking each, then the same check on a faulty copy
+butterfly-equivalence:
+	scripts/butterfly_equivalence.sh
+	tests/bad/butterfly_equivalence_bad.sh

@@ -20,6 +20,7 @@ step model make model
 step proof make proof
 step unit make unit
 step four-state make four-state
+step butterfly-equivalence make butterfly-equivalence
 step signoff-function signoff_step signoff-function 'PASS|PARTIAL|OPEN' -j 7 --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 step_wait place gate-checks

@@ -22,7 +22,8 @@ step_start vt-mix make vt-mix VT_MIX_DB=$results/6_final.odb
 step_start clock-skew make clock-skew CLOCK_SKEW_DB=$results/6_final.odb CLOCK_SKEW_SPEF=$results/6_final.spef
 step_start floorplan make check-floorplan
 step_start gap-proof make gap-proof
-step_wait four-state scan-shift vt-mix clock-skew floorplan gap-proof signoff
+step_start butterfly-equivalence make butterfly-equivalence
+step_wait four-state scan-shift vt-mix clock-skew floorplan gap-proof butterfly-equivalence signoff
 
 # checks that read the sign-off run's files
 step_start power-corners make power-corners
