@@ -118,3 +118,12 @@ views: finish
 	cp $(FLOW_DIR)/cdeq_engine.func.sdc $(FLOW_DIR)/cdeq_engine.shift.sdc $(FLOW_DIR)/cdeq_engine.pins $(VIEWS_DIR)/
 	cd $(VIEWS_DIR) && for view in $(VIEW_FILES); do \
 	  test -s $$view || { echo "views: $$view missing"; exit 1; }; done
+
+# area of each unit, from a hierarchical synthesis in a folder of its own;
+# modules under the keep size (about 200 NAND2 areas) fold into their parent
+AREA_WORK ?= $(FLOW_ROOT)/build/area
+
+.PHONY: area-by-module
+area-by-module:
+	$(MAKE) --no-print-directory synth FLOW_WORK=$(AREA_WORK) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=200
+	$(PYTHON) $(FLOW_ROOT)/scripts/area_by_module.py $(AREA_WORK)/reports/asap7/cdeq_engine/base/synth_stat.txt --label $$(git -C $(FLOW_ROOT) rev-parse --short HEAD)
