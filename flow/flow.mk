@@ -46,13 +46,16 @@ synth:
 	$(call flow_stage,synth,$(SYNTH_DONT_USE),--files $(FLOW_RTL) $(FLOW_CONSTRAINTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
 
 # $(1) mode, $(2) database, $(3) log name
-FLOW_MODE_CHECK = CHECK_MODE=$(1) CHECK_DB=$(2) $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/check_mode.tcl RUN_LOG_NAME_STEM=$(3)_check_$(1) &&
+FLOW_MODE_CHECK = CHECK_MODE=$(1) CHECK_DB=$(2) $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/check_mode.tcl RUN_LOG_NAME_STEM=$(3)_check_$(1)
+
+# both modes side by side; $(1) database, $(2) log name
+FLOW_MODE_CHECKS = { $(call FLOW_MODE_CHECK,func,$(1),$(2)) & check_func=$$!; $(call FLOW_MODE_CHECK,shift,$(1),$(2)); check_shift=$$?; wait $$check_func && [ $$check_shift -eq 0 ]; } &&
 
 floorplan: synth
-	$(call flow_stage,floorplan,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/synth.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES PIN_ORDER_FILE CORE_UTILIZATION_TARGET SUPPLY_PIN_LAYER" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan,$(call FLOW_MODE_CHECK,func,2_floorplan.odb,2_5) $(call FLOW_MODE_CHECK,shift,2_floorplan.odb,2_5))
+	$(call flow_stage,floorplan,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/synth.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES PIN_ORDER_FILE CORE_UTILIZATION_TARGET SUPPLY_PIN_LAYER" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan,$(call FLOW_MODE_CHECKS,2_floorplan.odb,2_5))
 
 place: floorplan
-	$(call flow_stage,place,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/floorplan.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/3_place.odb,do-place,$(call FLOW_MODE_CHECK,func,3_place.odb,3_6) $(call FLOW_MODE_CHECK,shift,3_place.odb,3_6))
+	$(call flow_stage,place,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/floorplan.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/3_place.odb,do-place,$(call FLOW_MODE_CHECKS,3_place.odb,3_6))
 
 cts: place
 	$(call flow_stage,cts,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/place.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC_FILE" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/4_cts.odb,do-cts)
