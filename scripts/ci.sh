@@ -21,6 +21,7 @@ step proof make proof
 step unit make unit
 step four-state make four-state
 step butterfly-equivalence make butterfly-equivalence
+step bad-inputs-rtl bash -c "tests/bad/four_state_rresp_unreset.sh && tests/bad/vt_mix_slvt_heavy.sh"
 step signoff-function signoff_step signoff-function 'PASS|PARTIAL|OPEN' -j 7 --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 step_wait place gate-checks
@@ -31,7 +32,7 @@ step_start early signoff_step early 'PASS|PARTIAL|OPEN' -j 4 --early $results/3_
 step_start floorplan make -o place floorplan-checks
 step_start vt-mix make vt-mix
 step_start scan-shift make scan-shift SCAN_SHIFT_DB=$results/3_place.odb
-step_start bad-inputs bash -c "tests/bad/four_state_rresp_unreset.sh && tests/bad/vt_mix_slvt_heavy.sh && SCAN_SHIFT_DB=$results/3_place.odb tests/bad/scan_shift_inputs.sh"
+step_start bad-inputs env SCAN_SHIFT_DB=$results/3_place.odb tests/bad/scan_shift_inputs.sh
 step_wait early floorplan vt-mix scan-shift bad-inputs
 
 steps_end

@@ -8,18 +8,21 @@ cd "$(dirname "$0")/../.."
 source tests/bad/scan_shift_netlist.sh
 netlist_for scan-shift-inputs
 
-failures=0
+# each case runs in the background; the verdicts are read in order at the end
+cases=()
 expect() {
   local case=$1 pattern=$2
   shift 2
-  python3 scripts/scan_shift.py --work "$work/$case" "$@" > "$work/$case.log" 2>&1
-  local status=$?
-  if [ $status -eq 1 ] && grep -q -- "$pattern" "$work/$case.log"; then
-    echo "PASS: $case: $(grep -m1 -- "$pattern" "$work/$case.log")"
-  else
-    echo "FAIL: $case: scan_shift.py exited $status without a line like '$pattern', see $work/$case.log"
-    failures=$((failures + 1))
-  fi
+  cases+=("$case")
+  (
+    python3 scripts/scan_shift.py --work "$work/$case" "$@" > "$work/$case.log" 2>&1
+    status=$?
+    if [ $status -eq 1 ] && grep -q -- "$pattern" "$work/$case.log"; then
+      echo "PASS: $case: $(grep -m1 -- "$pattern" "$work/$case.log")"
+    else
+      echo "FAIL: $case: scan_shift.py exited $status without a line like '$pattern', see $work/$case.log"
+    fi
+  ) > "$work/$case.verdict" &
 }
 
 # listing with one flop line short of its inversion
@@ -39,12 +42,28 @@ expect simulator-error '^MISS: iverilog exited with' --netlist "$work/netlist_sy
 expect time-out '^MISS: \(iverilog\|vvp\) timed out after 30 s' --netlist "$work/netlist.v" --chains "$chains" --timeout 30
 
 # a whole shift of its own, with its own work folder
-if tests/bad/scan_shift_cfg_flop_on_clk_chain.sh > "$work/cfg-flop-on-clk-chain.log" 2>&1; then
-  echo "PASS: cfg-flop-on-clk-chain: $(grep -m1 '^MISS: chain 3 mixes' "$work/cfg-flop-on-clk-chain.log")"
-else
-  echo "FAIL: cfg-flop-on-clk-chain: see $work/cfg-flop-on-clk-chain.log"
-  failures=$((failures + 1))
-fi
+cases+=(cfg-flop-on-clk-chain)
+(
+  if tests/bad/scan_shift_cfg_flop_on_clk_chain.sh > "$work/cfg-flop-on-clk-chain.log" 2>&1; then
+    echo "PASS: cfg-flop-on-clk-chain: $(grep -m1 '^MISS: chain 3 mixes' "$work/cfg-flop-on-clk-chain.log")"
+  else
+    echo "FAIL: cfg-flop-on-clk-chain: see $work/cfg-flop-on-clk-chain.log"
+  fi
+) > "$work/cfg-flop-on-clk-chain.verdict" &
+
+wait
+failures=0
+for case in "${cases[@]}"; do
+  if [ ! -s "$work/$case.verdict" ]; then
+    echo "FAIL: $case: no verdict"
+    failures=$((failures + 1))
+    continue
+  fi
+  cat "$work/$case.verdict"
+  if grep -q "^FAIL" "$work/$case.verdict"; then
+    failures=$((failures + 1))
+  fi
+done
 
 if [ $failures -gt 0 ]; then
   echo "FAIL: scan_shift.py took $failures bad inputs"
