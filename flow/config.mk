@@ -50,12 +50,15 @@ export SUPPLY_PIN_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
-# The placer's default estimate (RUDY) counts the banks' M2 to M4 obstruction
-# and the layer adjustment as used tracks and piles the fixed bank-pin nets
-# into the gcells beside each pin edge, where no cell can move: it read 1.19
-# in every routability iteration and reverted each time (run 9), while global
-# route found no overflow there. FastRoute's own estimate sees the channels.
-export GLOBAL_PLACEMENT_ARGS = -routability_use_grt
+# Routability mode is off. The placer's default estimate (RUDY) counts the
+# banks' M2 to M4 obstruction and the layer adjustment as used tracks and
+# piles the fixed bank-pin nets into the gcells beside each pin edge, where
+# no cell can move: it read 1.19 in every routability iteration and reverted
+# each time (run 9), while global route found no overflow there. FastRoute's
+# estimate (-routability_use_grt) met the target, but repair_design then
+# stopped the timing-driven placement with a floating-point exception (run
+# 10a). Global route is the check.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/detail_place_checks.tcl
 
