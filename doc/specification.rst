@@ -535,10 +535,12 @@ die area                               28,226.9 um2
 Scan, the clock trees and repair add 8 to 24% of cell area on ASAP7, so
 routing starts near 55%. The separation pass was redesigned after RTL
 freeze and added 5% of cells (52,156 synthesized in run 9), so the frozen
-outline now starts at 47.08%. The outline stays as frozen, and the starting
-utilization is an open item. ``flow/outline.tcl`` still sizes a core at 46%
-from each run's netlist and reports it in ``2_outline.txt``, but the die and
-core are taken from ``flow/cdeq_engine.outline``.
+outline started at 47.08%. The butterfly then gave up 686 flip-flops
+(commit 30b4aba): stage 3 keeps one set of product rows for both lanes, and
+stage 2 takes one more carry-save level. The frozen outline now starts at
+45.35% (6,832 um2 of cells, run 10). ``flow/outline.tcl`` still sizes a core
+at 46% from each run's netlist and reports it in ``2_outline.txt``, but the
+die and core are taken from ``flow/cdeq_engine.outline``.
 
 RTL freeze
 ----------

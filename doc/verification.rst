@@ -155,6 +155,26 @@ the first edge, where a bank saw a read and a write of one row before the
 core reset reached its port registers; ``bank_ram`` now holds the macro
 enables low while reset is asserted.
 
+Butterfly equivalence
+---------------------
+
+The butterfly was changed after release 1.0 to save registers: stage 2
+registers four carry-save rows instead of six, and stage 3 keeps one set of
+product rows for both lanes. Its ports keep their cycle behaviour, so
+``scripts/butterfly_equivalence.sh`` (``make butterfly-equivalence``, in CI
+and ``make signoff``) proves the butterfly equal to its version at commit
+a952b73 (release 1.0). Both copies stand in one miter with the same inputs,
+``reset``, ``scan_en`` and the partner inputs included, for
+``TAKES_PRODUCT`` = 1 and 0. The clock gates stay in the model and become
+load enables of the flip-flops behind them. Because the data registers
+have no reset, both copies start from zeros. SymbiYosys with ``abc pdr``
+proves that ``y_valid``, ``y0``, ``y1`` and ``product_valid`` are equal in
+every cycle, and ``product`` in every cycle in which ``product_valid`` is
+high. The partner adds the product only in those cycles, and after an
+inverse operation the new ``product`` is not cleared as it was. Each proof
+takes about a minute. ``tests/bad/butterfly_equivalence_bad.sh`` shows both
+proofs failing at ``y0`` when the inverse lane adds a product row.
+
 Unit tests
 ----------
 

@@ -81,25 +81,33 @@ The test command is
 It runs the flow to the placed database in the background at 8 threads
 while the checks that need no layout run beside it: the lock, RTL lint,
 the model's checks, the bank-mapping proof, the unit tests, the four-state
-reset check, the testbench with its clock-gate checks, and `signoff run
-signoff/cdeq_engine.toml --only lock,design,bench,coverage,mutants`. On the
-placed database it then runs `signoff run --early`, the floorplan check,
-the Vt mix, the scan shift simulation and the checks' bad inputs side by
-side. Every step writes `build/ci/STEP.log` and runs even after another
-fails, and CI fails at the end if any did. It takes about 36 minutes on an
-idle 15-core machine, 30 of them for the flow to placement, so it does not
-reach the 20 minutes that the requirements aim at. `.ci/run` installs what
-is needed and calls it.
+reset check, the butterfly's equivalence with release 1.0, the testbench
+with its clock-gate checks, and `signoff run signoff/cdeq_engine.toml
+--only lock,design,bench,coverage,mutants`. On the placed database it then
+runs `signoff run --early`, the floorplan check, the Vt mix, the scan shift
+simulation and the checks' bad inputs side by side. Every step writes
+`build/ci/STEP.log` and runs even after another fails, and CI fails at the
+end if any did. `.ci/run` installs what is needed and calls it.
+
+By run 10's step times, CI takes about 34 minutes, not the 20 that the
+requirements aim at. The
+flow to placement took 30 minutes at 8 threads in run 10: synthesis 3.7,
+floorplan 3.6 and placement 22.9, of which global placement is 14.3. Nearly
+all of global placement is its two timing-driven iterations, whose
+repair_design runs on one thread; without them (run 10q) the repair after
+placement takes 19.5 minutes instead and timing is lost. The step times of
+the last CI run and of run 10 are in `runs/recovery-10.rst`.
 
 Other targets: `make model`, `make proof`, `make gap-proof` (about half an
-hour of model checking), `make gate-checks`, `make unit`, `make synth`,
+hour of model checking), `make butterfly-equivalence`, `make gate-checks`,
+`make unit`, `make area-by-module`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
 `make finish` (each stage is redone only when the content of its inputs
 changes), `make views` for the hand-off views, and `make signoff`, which
 builds to GDS and the views, runs `signoff run signoff/cdeq_engine.toml`
 whole with the project's own checks beside it (four-state, scan shift, Vt
-mix, inter-tree skew, floorplan with the LEF view, the gap-end proof, power
-at every corner, and the bad inputs of each).
+mix, inter-tree skew, floorplan with the LEF view, the gap-end proof, the
+butterfly equivalence, power at every corner, and the bad inputs of each).
 
 ## Status
 
