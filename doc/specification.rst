@@ -536,7 +536,7 @@ Scan, the clock trees and repair add 8 to 24% of cell area on ASAP7, so
 routing starts near 55%. The separation pass was redesigned after RTL
 freeze and added 5% of cells (52,156 synthesized in run 9), so the frozen
 outline started at 47.08%. The butterfly then gave up 686 flip-flops
-(commit 30b4aba): stage 3 keeps one set of product rows for both lanes, and
+(commit 39998c2): stage 3 keeps one set of product rows for both lanes, and
 stage 2 takes one more carry-save level. The frozen outline now starts at
 45.35% (6,832 um2 of cells, run 10). ``flow/outline.tcl`` still sizes a core
 at 46% from each run's netlist and reports it in ``2_outline.txt``, but the

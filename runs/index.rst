@@ -37,6 +37,14 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 9d   72dd41f      sign-off not started
 9e   a952b73      GDS, sign-off passed        +20.8     0         +2.9     none      0      56,045       8,165
 9f   a952b73      release run, passed         +20.8     0         +2.9     none      0      56,045       8,165
+10a  cf67a91      global placement, stopped
+10p  39998c2      detailed placement          -14.7     -27.0                               51,547       7,197
+10q  39998c2      detailed placement          -583.1    -74,453                             52,174       7,562
+10   8c86e3e      detailed placement          -14.7     -27.0                               51,547       7,197
+10   8c86e3e      clock tree and repair       +1.1      0         +14.8                     56,257       7,759
+10   8c86e3e      global route and repair     +0.2      0                  none             56,613       7,790
+10   8c86e3e      detailed route, cut off
+PLACEHOLDER_ROWS
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and
@@ -66,6 +74,18 @@ because it takes the record and the release in separate runs, and
 ``make signoff`` with the new ``saturation`` block, which signed off.
 Run 9f is the release run of release 1.0.
 
+Run 10 is ``make signoff`` from a clean checkout of the butterfly change
+with routability mode off. It was cut off in detailed routing when its
+machine was shut down, and its build folder was lost with the machine.
+Run 11 is the same command on a new machine from a clean checkout of
+commit 9ecf742, which changes only documents and checks against 8c86e3e,
+the pass of release 1.1. Run 10a, the same with
+FastRoute's congestion estimate, stopped in global placement with a
+floating-point exception in repair_design. Runs 10p and 10q placed the new
+netlist in scratch folders at 4 threads, timing-driven and without
+routability mode, and without timing-driven mode with FastRoute's
+estimate.
+
 Records: ``trial-netlist.rst`` (runs 1 to 5), ``first-pass-6.rst`` (run 6),
-``full-pass-8.rst`` (runs 7 and 8), ``closure-9.rst`` (run 9) and
-``butterflies.rst`` (the choice of B).
+``full-pass-8.rst`` (runs 7 and 8), ``closure-9.rst`` (run 9),
+``recovery-10.rst`` (runs 10 and 11) and ``butterflies.rst`` (the choice of B).

@@ -1,0 +1,231 @@
+Area recovery and placement, run 10
+===================================
+
+Run 10 is the pass of release 1.1. Release 1.0 (run 9) started its
+floorplan at 47.08% in the outline frozen at RTL freeze, against the
+requirements' 46%, and its global placement spent 20 of the flow's 30
+minutes to placement in routability iterations that never converged. Both
+changes move the placement, so they went into one flow run.
+
+Where the area was
+------------------
+
+``make area-by-module`` synthesizes the RTL hierarchically, each unit of
+about 200 NAND2 areas or more kept as a module, and
+``scripts/area_by_module.py`` sums each unit's standard cells. The
+hierarchical netlist is larger than the flat one that the flow uses,
+because nothing is optimized across module edges, so its totals serve only
+to compare versions:
+
+=======================  ===========  =============  ===========  =============  ===========  =============
+unit                     c546c60 um2  c546c60 flops  a952b73 um2  a952b73 flops  39998c2 um2  39998c2 flops
+=======================  ===========  =============  ===========  =============  ===========  =============
+butterfly x 4            6149.9       3936           6330.8       4106           6076.0       3202
+factor_stage x 4         675.1        280            675.1        280            675.1        280
+read_xbar                460.0        363            460.0        363            460.0        363
+out_stage                416.9        745            416.9        745            416.9        745
+cdeq_engine (own logic)  401.1        196            401.1        196            401.1        196
+write_xbar               327.9        296            327.9        296            327.9        296
+coef_store               257.2        518            257.2        518            257.2        518
+pass_sequencer           214.4        266            212.8        267            212.8        267
+bank_ram x 8             179.0        520            181.5        520            181.5        520
+in_packer                141.5        192            141.5        192            141.5        192
+axi_regs                 90.4         149            90.4         149            90.4         149
+total                    9313.3       7461           9495.1       7632           9240.3       6728
+=======================  ===========  =============  ===========  =============  ===========  =============
+
+Commit c546c60 is the frozen RTL, a952b73 release 1.0 and 39998c2 the
+butterfly change below. The ``cfg_bridge`` and the port registers fall
+under the keep size and are counted in the top's own logic. Of the 182 um2
+of growth since freeze, 181 are in the butterflies (the separation pass's
+partner register and adders), and the butterflies hold 54% of the
+flip-flops. In the flat flow the figures are:
+
+==========================================  ===========  ===========  ===========
+flat synthesis and floorplan                c546c60      a952b73      39998c2
+==========================================  ===========  ===========  ===========
+cells after synthesis                       49,485       52,146       49,207
+flip-flops                                               7,223        6,537
+cells at the floorplan, scan swapped (um2)  6,970        7,284        6,832
+starting utilization (frozen outline)       45.88%       47.08%       45.35%
+==========================================  ===========  ===========  ===========
+
+The frozen RTL's figures are run 8's, whose flip-flop count was not kept,
+and the others are runs 9 and 10.
+
+What the butterfly gave up
+--------------------------
+
+Two findings in the butterfly, read from the tables above and from run 9e's
+sign-off timing, called for the change (commit 39998c2):
+
+- Stage 3 held the product twice, 86 bits for the y1 lane and a copy for
+  the y0 lane that the inverse mode cleared and the second separation
+  operation swapped. The y1 lane of a separation operation is not a result,
+  so one set of rows now serves both lanes, swapped for the second
+  separation operation, and the y0 lane gates it off in the inverse mode in
+  stage 4. That is 344 flip-flops over the four butterflies.
+- Stage 2 registered six carry-save rows of 35 bits, 332 flip-flops a
+  butterfly after constant bits, and had the most setup slack of the
+  butterfly's stages at sign-off (run 9e, SS)::
+
+      lane 2 to s2_re_rows*    slack 154.8 ps
+      lane 0 to s3_y0_*        slack 39.1 ps
+      lane 1 to s4_y1_im*      slack 20.8 ps
+
+  It now takes the 6-to-4 level from stage 3 and registers four rows.
+
+Every output of the butterfly keeps its cycle behaviour. The equivalence
+proof against release 1.0 (``make butterfly-equivalence``), the locked
+testbench, coverage, mutants, the bank-mapping proof, the butterfly unit
+test and the gap-end proof pass on the new RTL (see the verification
+notes).
+
+Other candidates were read from the same tables and left alone. The output
+stage's six-entry buffer (480 flip-flops) sets the drain rate at the port,
+and a smaller one would change ``out_valid``'s cycle behaviour. The
+coefficient store's 512 flip-flops are the registers next to the macros and
+the registered hop that the architecture gives the coefficient read. A
+synthesis setting for area on the ``cfg_clk`` side alone would save little,
+since ``axi_regs`` is 90 um2.
+
+Cells added by each stage
+-------------------------
+
+``scripts/stage_cells.py`` counts the standard cells of each stage's
+database (taps, fill and decap left out):
+
+PLACEHOLDER_STAGE_TABLE
+
+Global placement
+----------------
+
+Run 9's global placement took 1,189 s of the 1,591 s of its placement
+steps, with eight routability iterations, each reverted::
+
+    [INFO GPL-0047] Routability iteration weighted routing congestion: 1.1954
+    [INFO GPL-0087] Routability end iteration: increase inflation and revert back to snapshot.
+    ...
+    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+
+Global route of the same placement found no overflow at 21% use. OpenROAD's
+own estimate was dumped on run 9's placement (``gui::dump_heatmap RUDY``)
+and compared, gcell by gcell, with a global route of the same database:
+
+- Each gcell's estimate is the tracks that the router takes as blocked (the
+  banks' M2 to M4 obstruction, the grid, the 25% layer adjustment) plus
+  half of each net's bounding-box wire spread over its box, over all tracks
+  of M2 to M7. Its total wire demand (686,000 track-gcells) equals the
+  router's (678,000), only placed elsewhere.
+- 302 of the 432 gcells in its top 0.5% lie on the banks' pin edges, where
+  it reads 1.29 to 1.40 and the router 0.59 to 0.91, of which 0.02 to 0.20
+  is wire. Nets with a bank pin make 87% of its wire there: read data 31 to
+  34 um tall and under 1 um wide, because the soft blockages keep the
+  flip-flops out of the channels, and the write data, masks and addresses.
+- 89% of those gcells hold no movable cell, so inflation cannot lower them.
+  With routability off the estimate is 1.1947, and after seven iterations
+  1.1923.
+
+.. image:: estimate-9.png
+
+Global placement alone was then rerun from run 9's database at 4 threads,
+without timing-driven mode:
+
+===  ===================================  ==========  ===============================  =======  ========================
+run  change                               iterations  result                           time     global route
+===  ===================================  ==========  ===============================  =======  ========================
+E1   as the flow                          7           reverted, best 1.1701            125 s    no overflow, 18.9%
+E2   ``-routability_use_grt``             5           target met, 1.0044, no revert    136 s    no overflow, 19.1%
+E3   routability mode off                 0                                            47 s     no overflow, 19.1%
+E4   channel soft blockages removed       8           reverted, best 1.1644            98 s     no overflow, 18.7%
+E5   density 0.50                         8           reverted, best 1.1357            109 s
+===  ===================================  ==========  ===============================  =======  ========================
+
+FastRoute's estimate (E2) sees the channels and was taken into the flow
+(commit cf67a91). In the full flow (run 10a), with timing-driven mode, it
+met its target in three iterations, and then repair_design stopped the
+second timing-driven iteration with a floating-point exception::
+
+    [INFO GPL-0090] Routability finished. Target routing congestion achieved succesfully.
+    [INFO GPL-0100] Timing-driven iteration 2/2, virtual: false.
+    ...
+    25# rsz::RepairDesign::repairDesign(double, double, double, bool, bool, int&, int&, int&, int&, int&) in /usr/local/bin/openroad.bin
+    26# rsz::Resizer::findResizeSlacks(bool) in /usr/local/bin/openroad.bin
+    27# gpl::TimingBase::executeTimingDriven(bool) in /usr/local/bin/openroad.bin
+    Command terminated by signal 8
+
+Routability mode is therefore off (commit 8c86e3e), and global route is the
+congestion check. Run 10p placed the new netlist that way at 4 threads
+(-14.7 ps, TNS -27.0 ps after detailed placement, in a scratch folder).
+Run 10q also left timing-driven mode off, with FastRoute's estimate. Its
+global placement took 172 s and met the congestion target in four
+iterations, but nothing had buffered the high-fanout nets: the repair after
+placement then took 19.5 minutes, and detailed placement ended at
+-583 ps (TNS -74.5 ns). Timing-driven placement stays.
+
+Run 10 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+8c86e3e on 8 threads. Its placement steps took 1,372 s against run 9's
+1,591 s:
+
+=============================================  ===========  ===========
+placement step                                 run 9        run 10
+=============================================  ===========  ===========
+global placement without I/O, I/O placement    64 s         65 s
+global placement                               1,190 s      860 s
+repair after placement                         160 s        180 s
+detailed placement                             177 s        233 s
+func and shift checks                          about 65 s   32 s
+slack after detailed placement (SS, ideal)     -12.0 ps     -14.7 ps
+TNS                                            -65.7 ps     -27.0 ps
+=============================================  ===========  ===========
+
+The placer's own command took 699 s of run 10's 860 s; the rest is port
+buffering, the scan stitch and reports. Without timing-driven mode the
+same placement takes about a minute (E3, 10q), so nearly all of the 699 s
+go to its two timing-driven iterations, mostly to repair_design, which ran
+on one thread (load average 2.4 with 8 threads given). The
+new netlist's placement reads the same in the placer's estimate as run 9's
+(top 0.5% 1.294 against 1.290), and a global route of it finds no overflow
+at 19.4% use (19.8% for run 9); the fullest gcell, at the pin edge of
+bank 2, is exactly full:
+
+.. image:: estimate-10.png
+
+.. image:: router-10.png
+
+CI time
+-------
+
+CI runs the flow to placement at 8 threads, and beside it the checks that
+need no layout. Both CI runs below ran in a fresh clone with an empty
+HOME, on a machine that other work shared: release 1.0's last CI run
+(commit a952b73) beside a release run, and this change's (commit 9ecf742,
+16 of 16 steps passed in 39.7 minutes) at the lowest priority beside run
+10's detailed route on 8 threads. Their steps took, in seconds:
+
+========================================  ===========  ===========
+step                                      a952b73      9ecf742
+========================================  ===========  ===========
+flow to placement                         2,146        2,181
+testbench with clock-gate checks          749          952
+sign-off function checks and mutants      700          902
+unit tests                                115          120
+butterfly equivalence                                  145
+model checks                              48           44
+early sign-off on the placed database     146          138
+floorplan check                           77           71
+scan shift simulation                     209          191
+bad inputs                                281          198
+========================================  ===========  ===========
+
+Run 10's flow to placement, the same command on a machine where one
+4-thread placement ran beside it, took about 30 minutes: synthesis 3.7,
+the floorplan with its checks 3.6 and placement 22.9. The checks after
+placement take about 4 more, so CI comes to about 34 minutes at best, not
+the 20 that the requirements aim at. Turning routability mode off saved
+5.5 of run 9's 20 minutes of global placement. What remains is the
+single-threaded repair_design of the two timing-driven iterations (about
+11 minutes), which run 10q showed cannot simply be dropped, synthesis on
+one thread, and the repair and detailed placement after it (7 minutes).
+The bad inputs of the scan shift now run side by side, and those of the
+four-state and Vt-mix checks run before placement ends.
