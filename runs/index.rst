@@ -78,7 +78,7 @@ Run 10 is ``make signoff`` from a clean checkout of the butterfly change
 with routability mode off. It was cut off in detailed routing when its
 machine was shut down, and its build folder was lost with the machine.
 Run 11 is the same command on a new machine from a clean checkout of
-commit 9ecf742, which changes only documents and checks against 8c86e3e,
+commit 9ecf742, which changes only documents against 8c86e3e,
 the pass of release 1.1. Run 10a, the same with
 FastRoute's congestion estimate, stopped in global placement with a
 floating-point exception in repair_design. Runs 10p and 10q placed the new
