@@ -197,35 +197,42 @@ CI time
 -------
 
 CI runs the flow to placement at 8 threads, and beside it the checks that
-need no layout. Both CI runs below ran in a fresh clone with an empty
-HOME, on a machine that other work shared: release 1.0's last CI run
-(commit a952b73) beside a release run, and this change's (commit 9ecf742,
-16 of 16 steps passed in 39.7 minutes) at the lowest priority beside run
-10's detailed route on 8 threads. Their steps took, in seconds:
+need no layout. Every CI run below ran in a fresh clone with an empty
+HOME, on a machine that other work shared. The first two ran on the
+machine of runs 9 and 10: release 1.0's last CI run (commit a952b73) beside
+a release run, and commit 9ecf742's (16 of 16 steps passed in 39.7
+minutes) at the lowest priority beside run 10's detailed route on 8
+threads. The third ran on run 11's machine, a 15-core AMD EPYC, at the
+lowest priority beside run 11's placement and clock tree: commit 511c30c,
+16 of 16 steps passed in 17.7 minutes from the clone to the end. Their
+steps took, in seconds:
 
-========================================  ===========  ===========
-step                                      a952b73      9ecf742
-========================================  ===========  ===========
-flow to placement                         2,146        2,181
-testbench with clock-gate checks          749          952
-sign-off function checks and mutants      700          902
-unit tests                                115          120
-butterfly equivalence                                  145
-model checks                              48           44
-early sign-off on the placed database     146          138
-floorplan check                           77           71
-scan shift simulation                     209          191
-bad inputs                                281          198
-========================================  ===========  ===========
+========================================  ===========  ===========  ===========
+step                                      a952b73      9ecf742      511c30c
+========================================  ===========  ===========  ===========
+flow to placement                         2,146        2,181        956
+testbench with clock-gate checks          749          952          347
+sign-off function checks and mutants      700          902          377
+unit tests                                115          120          68
+butterfly equivalence                                  145          70
+model checks                              48           44           28
+early sign-off on the placed database     146          138          71
+floorplan check                           77           71           34
+scan shift simulation                     209          191          101
+bad inputs                                281          198          107
+========================================  ===========  ===========  ===========
 
-Run 10's flow to placement, the same command on a machine where one
-4-thread placement ran beside it, took about 30 minutes: synthesis 3.7,
-the floorplan with its checks 3.6 and placement 22.9. The checks after
-placement take about 4 more, so CI comes to about 34 minutes at best, not
-the 20 that the requirements aim at. Turning routability mode off saved
-5.5 of run 9's 20 minutes of global placement. What remains is the
-single-threaded repair_design of the two timing-driven iterations (about
-11 minutes), which run 10q showed cannot simply be dropped, synthesis on
-one thread, and the repair and detailed placement after it (7 minutes).
-The bad inputs of the scan shift now run side by side, and those of the
-four-state and Vt-mix checks run before placement ends.
+On the first machine, run 10's flow to placement, the same command with
+one 4-thread placement beside it, took about 30 minutes: synthesis 3.7,
+the floorplan with its checks 3.6 and placement 22.9. CI came to about 34
+minutes at best there. Turning routability mode off saved 5.5 of run 9's
+20 minutes of global placement. What remains is the single-threaded
+repair_design of the two timing-driven iterations, which run 10q showed
+cannot simply be dropped, synthesis on one thread, and the repair and
+detailed placement after it. On run 11's machine the same steps took
+synthesis 2.3 minutes, the floorplan with its checks 2.3 and placement
+11.1 (global placement 6.9), and CI ends within the 20 minutes that the
+requirements aim at. Most of that gain is the faster machine, so on a
+machine like the first one CI would still take over half an hour. The bad
+inputs of the scan shift now run side by side, and those of the four-state
+and Vt-mix checks run before placement ends.
