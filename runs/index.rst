@@ -44,7 +44,12 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 10   8c86e3e      clock tree and repair       +1.1      0         +14.8                     56,257       7,759
 10   8c86e3e      global route and repair     +0.2      0                  none             56,613       7,790
 10   8c86e3e      detailed route, cut off
-PLACEHOLDER_ROWS
+11   9ecf742      detailed placement          -14.7     -27.0                               51,547       7,197
+11   9ecf742      clock tree and repair       +1.1      0         +14.8                     56,257       7,759
+11   9ecf742      global route and repair     +0.2      0                  none             56,613       7,790
+11   9ecf742      detailed route, ECO         +2.3      0         +7.8               0
+11   9ecf742      GDS, sign-off passed        +2.3      0         +8.2     none      0      53,437       7,697
+11r  9ecf742      release run, passed         +2.3      0         +8.2     none      0      53,437       7,697
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and
@@ -79,7 +84,10 @@ with routability mode off. It was cut off in detailed routing when its
 machine was shut down, and its build folder was lost with the machine.
 Run 11 is the same command on a new machine from a clean checkout of
 commit 9ecf742, which changes only documents against 8c86e3e,
-the pass of release 1.1. Run 10a, the same with
+the pass of release 1.1. As for run 9, its rows after routing are the ECO
+stage's own figures and its last row is sign-off's own. The whole
+``make signoff`` took 2 hours 10 minutes, 96 minutes of them the flow. Run
+11r is the release run on run 11's build. Run 10a, the same with
 FastRoute's congestion estimate, stopped in global placement with a
 floating-point exception in repair_design. Runs 10p and 10q placed the new
 netlist in scratch folders at 4 threads, timing-driven and without

@@ -1,7 +1,7 @@
-Area recovery and placement, run 10
-===================================
+Area recovery and placement, runs 10 and 11
+===========================================
 
-Run 10 is the pass of release 1.1. Release 1.0 (run 9) started its
+Runs 10 and 11 are the pass of release 1.1. Release 1.0 (run 9) started its
 floorplan at 47.08% in the outline frozen at RTL freeze, against the
 requirements' 46%, and its global placement spent 20 of the flow's 30
 minutes to placement in routability iterations that never converged. Both
@@ -95,7 +95,25 @@ Cells added by each stage
 ``scripts/stage_cells.py`` counts the standard cells of each stage's
 database (taps, fill and decap left out):
 
-PLACEHOLDER_STAGE_TABLE
+==========================================================  ===============  ===============  =================
+stage                                                       run 9 cells      run 11 cells     run 11 area (um2)
+==========================================================  ===============  ===============  =================
+synthesis                                                   52,146           49,207           6,630.5
+floorplan (synthesis buffers removed, scan flip-flops)      48,093 (-4,053)  45,444 (-3,763)  6,831.5
+global placement (port buffers, timing-driven repair)       50,913 (+2,820)  48,347 (+2,903)  7,101.5
+repair after placement, detailed placement                  50,945 (+32)     48,371 (+24)     7,104.8
+clock tree and repair after it                              55,613 (+4,668)  53,081 (+4,710)  7,666.3
+repair at global route                                      56,045 (+432)    53,437 (+356)    7,697.0
+detailed route, ECO stage and fill                          56,045           53,437           7,697.0
+==========================================================  ===============  ===============  =================
+
+The clock tree step adds the most. Of run 11's 4,710 cells there, 3,803
+are hold buffers, against run 9's 3,730, and the rest are the tree. The
+butterfly change took about 2,600 cells out of every stage after synthesis, and
+the tree and the hold repair stayed as they were. Hold buffers were the
+one candidate of the list that this release did not take up: the
+floorplan already starts within the target, and a change to the tree
+would need its own closure pass.
 
 Global placement
 ----------------
@@ -167,17 +185,20 @@ Run 10 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 8c86e3e on 8 threads. Its placement steps took 1,372 s against run 9's
 1,591 s:
 
-=============================================  ===========  ===========
-placement step                                 run 9        run 10
-=============================================  ===========  ===========
-global placement without I/O, I/O placement    64 s         65 s
-global placement                               1,190 s      860 s
-repair after placement                         160 s        180 s
-detailed placement                             177 s        233 s
-func and shift checks                          about 65 s   32 s
-slack after detailed placement (SS, ideal)     -12.0 ps     -14.7 ps
-TNS                                            -65.7 ps     -27.0 ps
-=============================================  ===========  ===========
+=============================================  ===========  ===========  ===========
+placement step                                 run 9        run 10       run 11
+=============================================  ===========  ===========  ===========
+global placement without I/O, I/O placement    64 s         65 s         31 s
+global placement                               1,190 s      860 s        417 s
+repair after placement                         160 s        180 s        93 s
+detailed placement                             177 s        233 s        105 s
+func and shift checks                          about 65 s   32 s         23 s
+slack after detailed placement (SS, ideal)     -12.0 ps     -14.7 ps     -14.7 ps
+TNS                                            -65.7 ps     -27.0 ps     -27.0 ps
+=============================================  ===========  ===========  ===========
+
+Run 11 ran on a faster machine (see below), so only runs 9 and 10 compare
+in time.
 
 The placer's own command took 699 s of run 10's 860 s; the rest is port
 buffering, the scan stitch and reports. Without timing-driven mode the
@@ -192,6 +213,161 @@ bank 2, is exactly full:
 .. image:: estimate-10.png
 
 .. image:: router-10.png
+
+Routing and sign-off, run 11
+----------------------------
+
+Run 10 was cut off in its first iteration of detailed routing (16,998
+violations) when its machine was shut down, and its build folder went with
+the machine. Run 11 is the same command from a clean checkout of commit
+9ecf742 on a new machine, at the same 8 threads. Its stages up to global
+route repeat run 10's figures exactly: -14.7 ps (TNS -27.0 ps) after
+detailed placement, +1.1 ps and +14.8 ps of hold after the tree with 3,803
+hold buffers, and no overflow at 20.45% use after global route.
+
+Detailed routing took 55 minutes and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 16998.
+    [INFO DRT-0199]   Number of violations = 2246.
+    [INFO DRT-0199]   Number of violations = 1664.
+    [INFO DRT-0199]   Number of violations = 48.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+On the extracted routed database the ECO stage found setup missed, and
+its threshold-voltage swaps on 14 cells (16 swaps) of the worst paths
+brought it back::
+
+    func, routed: setup -41.3 ps, hold 7.8 ps, 0 slew and 0 capacitance violations
+    func, after the eco: setup 2.3 ps, hold 7.8 ps, 0 slew and 0 capacitance violations
+    shift, routed: setup 908.7 ps, hold 7.8 ps, 0 slew and 0 capacitance violations
+
+Sign-off (``signoff run --record``, 8 cores) passed::
+
+    SIGNOFF PASS cdeq_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. image:: layout-11.png
+
+=====================================  ================  ================
+figure (sign-off)                      run 9e            run 11
+=====================================  ================  ================
+setup slack, SS                        +20.8 ps          +2.3 ps
+hold slack, FF                         +2.9 ps           +8.2 ps
+cells after synthesis                  52,146            49,207
+flip-flops                             7,223             6,537
+placed cells (taps left out)           56,045            53,437
+standard-cell area                     8,164.8 um2       7,697.0 um2
+wire length                            416,658 um        404,381 um
+power, TT workload                     86.18 mW          84.97 mW
+timed endpoints                        39,361            35,931
+=====================================  ================  ================
+
+The five worst setup paths at SS, all in mode ``func``, start at the pass
+sequencer's ``compute_half`` register, whose fan-out passes an inverter and
+three buffers on the way to the write data of bank 0 and to the read
+crossbar.
+The tool's lines::
+
+    Startpoint: pass_sequencer.compute_half$_SDFFE_PP0P_
+    Endpoint: bank_0.regfile (rising edge-triggered flip-flop clocked by clk)
+        1.0377   data arrival time
+        0.0023   slack (MET)
+    Startpoint: pass_sequencer.compute_half$_SDFFE_PP0P_
+    Endpoint: read_xbar.b[1]$_DFF_P_
+        1.0818   data arrival time
+        0.0025   slack (MET)
+    Startpoint: pass_sequencer.compute_half$_SDFFE_PP0P_
+    Endpoint: read_xbar.a[66]$_DFF_P_
+        1.0879   data arrival time
+        0.0028   slack (MET)
+    Startpoint: pass_sequencer.compute_half$_SDFFE_PP0P_
+    Endpoint: bank_0.regfile (rising edge-triggered flip-flop clocked by clk)
+        1.0370   data arrival time
+        0.0031   slack (MET)
+    Startpoint: pass_sequencer.compute_half$_SDFFE_PP0P_
+    Endpoint: bank_0.regfile (rising edge-triggered flip-flop clocked by clk)
+        1.0366   data arrival time
+        0.0035   slack (MET)
+
+The worst of them in full::
+
+     36   44.9115    0.1616    0.1024    0.4191 ^ pass_sequencer.compute_half$_SDFFE_PP0P_/QN (SDFHx4_ASAP7_75t_L)
+     23   28.5283    0.1319    0.1214    0.5405 v _57580_/Y (INVx4_ASAP7_75t_R)
+     36   48.9822    0.0879    0.0807    0.6212 v place7070/Y (BUFx6f_ASAP7_75t_L)
+     32   30.3234    0.1048    0.1025    0.7237 v place7066/Y (BUFx3_ASAP7_75t_L)
+     27   26.4255    0.0931    0.0999    0.8235 v place7065/Y (BUFx3_ASAP7_75t_L)
+      6    9.6030    0.0541    0.0970    0.9206 v _64140_/Y (AND2x2_ASAP7_75t_L)
+      1   11.6137    0.1944    0.1051    1.0257 ^ _64186_/Y (AOI21x1_ASAP7_75t_R)
+                     0.1474    0.0120    1.0377 ^ bank_0.regfile/wdata_in[14] (fakeregfile_128x64)
+
+The macro's clock arrives 114 ps earlier than the register's (203 ps
+against 317 ps), through its own short leaf. The path runs into the macro,
+whose timing view is typical only, so sign-off marks its slack as an
+estimate. Run 9e's worst path (+20.8 ps) ended in a butterfly's stage 4.
+Why the ``compute_half`` paths came out worse in run 11 was not analysed,
+and the margin is listed under Status in the README.
+
+The five worst hold paths at FF, the same in both modes::
+
+    Startpoint: out_stage.out_data[66]$_DFFE_PP_
+    Endpoint: out_stage.out_data[26]$_DFFE_PP_
+        0.2042   data arrival time
+        0.0082   slack (MET)
+    Startpoint: coef_store.word[151]$_DFF_P_
+    Endpoint: bank_7.read_data[4]$_DFF_P_
+        0.2032   data arrival time
+        0.0084   slack (MET)
+    Startpoint: in_valid (input port clocked by clk)
+    Endpoint: in_valid_pin$_SDFF_PP0_
+        0.2282   data arrival time
+        0.0087   slack (MET)
+    Startpoint: in_data_pin[56]$_DFF_P_
+    Endpoint: in_packer.first_sample[118]$_DFF_P_
+        0.2239   data arrival time
+        0.0097   slack (MET)
+    Startpoint: in_data_pin[42]$_DFF_P_
+    Endpoint: in_packer.first_sample[104]$_DFF_P_
+        0.2264   data arrival time
+        0.0104   slack (MET)
+
+The 8 ps of hold uncertainty is already in these slacks.
+
+Every own check of ``make signoff`` passed on run 11's layout: four-state,
+scan shift (16 chains of 6,537 flip-flops), Vt mix (SLVT 5.9%), the skew
+between the trees (8.6 ps at SS, -4.0 ps at FF), the floorplan with the LEF
+view, the gap-end proof, the butterfly equivalence, power at every corner
+and the bad inputs of each. The whole ``make signoff`` took 2 hours 10
+minutes: the flow to GDS and the views 96 minutes (detailed routing 55),
+sign-off 24 with the own checks beside it (the gap-end proof 15), and the
+power and bad-input checks after it 9.
+
+The release run (run 11r, ``signoff run signoff/cdeq_engine.toml --release``
+on the same build and commit, after the record run had written
+``runs/signoff.csv``) passed, with the record's 19 figures compared::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cdeq_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Weaknesses found in reading the results: the setup margin above, and the
+timing views' own reports, which time the block at ideal clock pins. There
+the crossing from ``cfg_bridge.window_read_data`` to
+``axi_regs.s_axi_rdata`` misses hold by 9.6 ps at SS, 2.1 ps at TT and
+0.8 ps at FF, where sign-off, with a BUFx2 on each pin, passes it. The
+integration notes ask the chip to time that crossing flat.
+
+Tried and dropped
+-----------------
+
+- FastRoute's estimate in the placer (``-routability_use_grt``, commit
+  cf67a91): met its target in three iterations, then crashed the second
+  timing-driven iteration (run 10a). Dropped for routability mode off.
+- Global placement without timing-driven mode (run 10q): 172 s in place of
+  about 700, but the repair after placement took 19.5 minutes and detailed
+  placement ended at -583 ps. Dropped.
+- Density 0.50 and the channel soft blockages removed (E4, E5): the
+  estimate stayed above its target and reverted. Not taken.
+- Fewer hold buffers by a different tree: not tried in this release, since
+  the floorplan already starts within the target.
 
 CI time
 -------
