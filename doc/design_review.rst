@@ -80,8 +80,8 @@ B = 4, added R22 and R23.
      - Gates are held open while their domain's reset is asserted, which adds
        a cycle to the minimum reset length. The flow leaves ``scan_en`` free.
      - ``scripts/four_state.sh`` (no control output unknown after reset) on
-       the RTL in CI and on the final netlist of run 9b; sign-off slack in
-       mode ``shift`` at FF (run 9b: hold +2.9 ps)
+       the RTL in CI and on the final netlist of run 11; sign-off slack in
+       mode ``shift`` at FF (run 11: hold +8.2 ps)
    * - R7
      - The AXI slave accepted coefficient accesses while the core was in
        reset.
@@ -98,7 +98,7 @@ B = 4, added R22 and R23.
      - Macro clock pins hang on the register tree about 50 ps ahead of the
        registers that drive them, each on a leaf buffer of its own, with room
        for hold buffers at each pin edge.
-     - sign-off timing at FF (run 9b: hold met, +2.9 ps; run 8's bank
+     - sign-off timing at FF (run 11: hold met, +8.2 ps; run 8's bank
        leaves 42.0 to 59.4 ps ahead of their registers at FF) and the
        hold-buffer count of each run (run 6: 3,037 after the tree, 382 after
        global route)
@@ -118,24 +118,24 @@ B = 4, added R22 and R23.
      - ``scan_en`` is held at 0 in ``func`` only, and is a timed input in
        ``shift``.
      - ``signoff --early`` (sdc and constrained checks) in mode ``shift`` on
-       every CI run; slack in mode ``shift`` at SS and FF (run 9b: setup
-       +0.77 ns at SS, hold +2.9 ps at FF)
+       every CI run; slack in mode ``shift`` at SS and FF (run 11: setup
+       +0.91 ns at SS, hold +8.2 ps at FF)
    * - R11
      - With about 300 ps of insertion on ``clk`` and 120 ps on ``cfg_clk``, a
        crossing lost 200 ps of setup and missed hold by 75 ps at FF.
      - moderate
      - The ``cfg_clk`` tree is padded at its root to the ``clk`` insertion,
        and the specification limits the skew between the trees.
-     - ``scripts/clock_skew.tcl`` against the specification's limit (run 9b:
-       27.4 ps at SS against 30, 10.7 ps at FF against 15, after the ECO
-       stage moved two pads to SLVT; 34.5 ps at SS in run 9a), and sign-off
-       slack on the crossings (run 9b: met)
+     - ``scripts/clock_skew.tcl`` against the specification's limit (run 11:
+       8.6 ps at SS against 30, -4.0 ps at FF against 15; run 9a had 34.5 ps
+       at SS, and run 9b 27.4 ps after the ECO stage moved two pads to SLVT),
+       and sign-off slack on the crossings (run 11: met)
    * - R12
      - A macro clock pin on a shared register leaf gave 92 ps of clock slew
        against the 60 ps limit.
      - moderate
      - Each macro has a leaf buffer of its own.
-     - sign-off clocks check (run 9b: worst clock slew 31.6 ps at TT, with
+     - sign-off clocks check (run 11: worst clock slew 37.9 ps at TT, with
        register leaves held to 20 um; run 8 had 61.4 ps on a 96 um leaf)
    * - R13
      - The crossbar wire is 150 to 200 um from the farthest bank, not 100.
@@ -150,7 +150,7 @@ B = 4, added R22 and R23.
      - No change to the limit. The integration notes state the split and the
        M8 pitch, and the block keeps its own drop well under 3%.
      - sign-off ``ir`` with sources at the stated M8 crossings, judged at the
-       block's 1.5% share (run 9b: 0.79%, 5.5 mV; run 8: 2.62%)
+       block's 1.5% share (run 11: 0.81%, 5.7 mV; run 8: 2.62%)
    * - R15
      - Sized before the scan swap, the floorplan would start at 48.8%, not
        46%.
@@ -171,7 +171,7 @@ B = 4, added R22 and R23.
      - minor
      - Port registers are held to 30 ps of the mean arrival.
      - a goal of 30 ps on sign-off's own port-register skew figure, and the
-       sign-off clocks check (run 9b: 29.3 ps)
+       sign-off clocks check (run 11: 23.7 ps)
    * - R18
      - The bank's clock-to-output was read as 0.227 ns.
      - none

@@ -96,14 +96,16 @@ which is enough at B = 4 only; at B = 2 the check would have to grow with B.
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants. The whole sign-off of run 9e caught 29 of 30
-over all modules and 18 of 20 in control logic, against bars of 26 and 14
-(run 9b, before block 4 of the ``saturation`` case, caught 28 and 18).
+``signoff`` draws the mutants. The whole sign-off of run 11 caught 29 of 30
+over all modules and 18 of 20 in control logic, as did run 9e, against bars
+of 26 and 14 (run 9b, before block 4 of the ``saturation`` case, caught 28
+and 18).
 Its bench is ``tb/cdeq_engine_tb.sv`` without the clock gate checks below,
 because sign-off's bench may not reach inside the design. With them
 (``make gate-checks``, in CI), a run of the mutants check alone caught 29 of
 30 and 19 of 20 before block 4 was added; that run has not been repeated
-since. The survivors of run 9b fare as follows:
+since. The survivors of run 9b fare as follows, and run 11's three
+survivors are those of the first two items:
 
 - ``factor_stage`` operation valid reset to 1, and ``butterfly`` stage-1
   valid stuck at 1 under reset, change only clock gate activity. The
@@ -120,16 +122,17 @@ since. The survivors of run 9b fare as follows:
 - ``pass_sequencer`` pass bit 1 inverted on the hold input of the gap-end
   multiplexer still survives ``signoff``, whose own proof stays undecided.
   ``scripts/gap_pass_proof.sh`` (``make gap-proof``, run by ``make
-  signoff`` and not by CI) proves it equivalent; on run 9's build it passed
-  in 1,517 s for the sequencer and about 660 s for each pair. A miter of the two sequencers shows that their outputs differ
-  only in the controls and the exponent of a slot that carries no operation.
+  signoff`` and not by CI) proves it equivalent. A miter of the two
+  sequencers shows that their outputs differ only in the controls and the
+  exponent of a slot that carries no operation.
   An X-propagation proof of the sequencer with each butterfly pair and its
   factor stages shows that such controls, taken as unknown, never reach a
   result in a cycle in which the write crossbar takes it. Both proofs start
-  from zeros and take any inputs. The three run side by side, the sequencer's
-  in 14 to 30 minutes and each pair's in about 10.
-  ``tests/bad/gap_pass_proof_bad.sh`` shows both steps failing on a faulty
-  input.
+  from zeros and take any inputs. The three run side by side. On run 9's
+  build they passed in 1,517 s for the sequencer and about 660 s for each
+  pair, and on run 11's in 801 s for the sequencer and 317 s and 302 s for
+  the pairs. ``tests/bad/gap_pass_proof_bad.sh`` shows both steps failing on
+  a faulty input.
 - ``prefix_adder`` generate term stuck at 0 at bit 19 of level 0, in the
   imaginary y0 adder of butterfly 3, came with the reworked butterflies.
   When both operands of the final adder have bit 18 set and exactly one of
@@ -143,17 +146,18 @@ since. The survivors of run 9b fare as follows:
   a zero E.high at twiddle 240, eight times in each sequence. With the
   mutant on, sign-off's mutated netlist fails the ``schedule`` run at beat 0
   of that block, and it passes the other eleven runs. The clean design
-  passes all twelve. In the whole sign-off of run 9e the mutant is caught.
+  passes all twelve. In the whole sign-offs of runs 9e and 11 the mutant is
+  caught.
 
-Line and branch coverage of all runs together was 99.8% and 99.3% in the
-sign-off of run 9e, against bars of 90%. Five points in constant functions
-are not counted.
+Line and branch coverage of all runs together was 99.8% (1,054 of 1,056
+lines) and 99.3% (440 of 443 branches) in the sign-off of run 11, as in run
+9e, against bars of 90%. Five points in constant functions are not counted.
 
 Gate-level runs of sign-off start from three random states and from all
-ones. All 96 passed in runs 9b and 9e. In run 8 every run from all ones stopped at
-the first edge, where a bank saw a read and a write of one row before the
-core reset reached its port registers; ``bank_ram`` now holds the macro
-enables low while reset is asserted.
+ones. All 96 passed in runs 9b, 9e and 11. In run 8 every run from all
+ones stopped at the first edge, where a bank saw a read and a write of one
+row before the core reset reached its port registers; ``bank_ram`` now holds
+the macro enables low while reset is asserted.
 
 Butterfly equivalence
 ---------------------
@@ -171,9 +175,10 @@ have no reset, both copies start from zeros. SymbiYosys with ``abc pdr``
 proves that ``y_valid``, ``y0``, ``y1`` and ``product_valid`` are equal in
 every cycle, and ``product`` in every cycle in which ``product_valid`` is
 high. The partner adds the product only in those cycles, and after an
-inverse operation the new ``product`` is not cleared as it was. Each proof
-takes about a minute. ``tests/bad/butterfly_equivalence_bad.sh`` shows both
-proofs failing at ``y0`` when the inverse lane adds a product row.
+inverse operation the new ``product`` is not cleared as it was. In run 11
+the proofs passed in 50 s (``TAKES_PRODUCT`` = 1) and 45 s (0).
+``tests/bad/butterfly_equivalence_bad.sh`` shows both proofs failing at
+``y0`` when the inverse lane adds a product row, in cycle 5 in run 11.
 
 Unit tests
 ----------
