@@ -374,29 +374,30 @@ CI time
 
 CI runs the flow to placement at 8 threads, and beside it the checks that
 need no layout. Every CI run below ran in a fresh clone with an empty
-HOME, on a machine that other work shared. The first two ran on the
-machine of runs 9 and 10: release 1.0's last CI run (commit a952b73) beside
+HOME. The first two ran on the machine of runs 9 and 10, beside other
+work: release 1.0's last CI run (commit a952b73) beside
 a release run, and commit 9ecf742's (16 of 16 steps passed in 39.7
 minutes) at the lowest priority beside run 10's detailed route on 8
-threads. The third ran on run 11's machine, a 15-core AMD EPYC, at the
-lowest priority beside run 11's placement and clock tree: commit 511c30c,
-16 of 16 steps passed in 17.7 minutes from the clone to the end. Their
-steps took, in seconds:
+threads. The third and fourth ran on run 11's machine, a 15-core AMD
+EPYC: commit 511c30c at the lowest priority beside run 11's placement and
+clock tree (16 of 16 steps passed in 17.7 minutes from the clone to the
+end), and commit 9219fc3 on the idle machine after run 11 (16 of 16 passed
+in 16.5 minutes). Their steps took, in seconds:
 
-========================================  ===========  ===========  ===========
-step                                      a952b73      9ecf742      511c30c
-========================================  ===========  ===========  ===========
-flow to placement                         2,146        2,181        956
-testbench with clock-gate checks          749          952          347
-sign-off function checks and mutants      700          902          377
-unit tests                                115          120          68
-butterfly equivalence                                  145          70
-model checks                              48           44           28
-early sign-off on the placed database     146          138          71
-floorplan check                           77           71           34
-scan shift simulation                     209          191          101
-bad inputs                                281          198          107
-========================================  ===========  ===========  ===========
+========================================  ===========  ===========  ===========  ===========
+step                                      a952b73      9ecf742      511c30c      9219fc3
+========================================  ===========  ===========  ===========  ===========
+flow to placement                         2,146        2,181        956          891
+testbench with clock-gate checks          749          952          347          318
+sign-off function checks and mutants      700          902          377          336
+unit tests                                115          120          68           63
+butterfly equivalence                                  145          70           70
+model checks                              48           44           28           28
+early sign-off on the placed database     146          138          71           66
+floorplan check                           77           71           34           33
+scan shift simulation                     209          191          101          95
+bad inputs                                281          198          107          95
+========================================  ===========  ===========  ===========  ===========
 
 On the first machine, run 10's flow to placement, the same command with
 one 4-thread placement beside it, took about 30 minutes: synthesis 3.7,

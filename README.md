@@ -91,15 +91,15 @@ simulation and the checks' bad inputs side by side. Every step writes
 `build/ci/STEP.log` and runs even after another fails, and CI fails at the
 end if any did. `.ci/run` installs what is needed and calls it.
 
-The last CI run, at commit 511c30c on a 15-core AMD EPYC machine, passed
-all 16 steps in 17.7 minutes at the lowest priority beside run 11's flow,
-within the 20 minutes that the requirements aim at. The flow to placement
-took 16 of them. On the machine of runs 9 and 10 the same CI took 34 to 40
-minutes, so the time depends on the machine. Global placement is the
-longest step, and nearly all of it goes to its two timing-driven
-iterations, whose repair_design runs on one thread. Without them (run 10q)
-the repair after placement takes 19.5 minutes instead and timing is lost.
-The step times of the last three CI runs are in `runs/recovery-10.rst`.
+The last CI run, at commit 9219fc3 on an idle 15-core AMD EPYC machine,
+passed all 16 steps in 16.5 minutes, within the 20 minutes that the
+requirements aim at. The flow to placement took 15 of them. On the machine
+of runs 9 and 10 the same CI took 34 to 40 minutes, so the time depends on
+the machine. Global placement is the longest step, and nearly all of it
+goes to its two timing-driven iterations, whose repair_design runs on one
+thread. Without them (run 10q) the repair after placement takes 19.5
+minutes instead and timing is lost. The step times of the last four CI runs
+are in `runs/recovery-10.rst`.
 
 Other targets: `make model`, `make proof`, `make gap-proof` (about half an
 hour of model checking), `make butterfly-equivalence`, `make gate-checks`,
