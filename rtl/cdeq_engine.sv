@@ -245,9 +245,11 @@ module cdeq_engine
   logic                drain_done;
   logic                drain_start;
   logic                drain_ahead;
-  logic                drain_half;
-  logic                compute_half;
   logic                compute_loaded;
+  logic [7:0]          write_half;
+  logic [3:0]          compute_read_half;
+  logic [3:0]          drain_read_half;
+  logic                drain_port_half;
 
   logic [B-1:0]        word_valid;
   logic [B-1:0][1:0]   word_bank;
@@ -277,8 +279,12 @@ module cdeq_engine
     .swap               (swap),
     .drain_start        (drain_start),
     .drain_ahead        (drain_ahead),
-    .compute_half       (compute_half),
+    .compute_half       (),
     .compute_loaded     (compute_loaded),
+    .write_half         (write_half),
+    .compute_read_half  (compute_read_half),
+    .drain_read_half    (drain_read_half),
+    .drain_port_half    (drain_port_half),
     .schedule_forward   (schedule_forward),
     .schedule_inverse   (schedule_inverse),
     .word_valid         (word_valid),
@@ -470,13 +476,12 @@ module cdeq_engine
   logic [7:0][63:0] bank_write_data;
   logic [7:0][63:0] bank_write_mask;
 
-  // the drain reads the computing half while it drains a finished block
-  // ahead of the swap
-  assign drain_half = compute_half ^ ~drain_ahead;
-
+  // The drain reads the computing half while it drains a finished block
+  // ahead of the swap. Every select below takes a copy of compute_half or of
+  // compute_half ^ ~drain_ahead from the sequencer.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (drain_half == i[2]) begin
+      if (drain_port_half == i[2]) begin
         bank_read_enable[i] = drain_read_enable;
         bank_read_row[i] = drain_read_row;
       end
@@ -484,7 +489,7 @@ module cdeq_engine
         bank_read_enable[i] = compute_read_enable[i % 4];
         bank_read_row[i] = compute_read_row[i % 4];
       end
-      if (compute_half == i[2]) begin
+      if (write_half[i] == i[2]) begin
         bank_write_enable[i] = compute_write_enable[i % 4];
         bank_write_row[i] = compute_write_row[i % 4];
         bank_write_data[i] = compute_write_data[i % 4];
@@ -498,8 +503,8 @@ module cdeq_engine
       end
     end
     for (int m = 0; m < 4; m++) begin
-      compute_read_data[m] = compute_half ? bank_read_data[4 + m] : bank_read_data[m];
-      drain_read_data[m] = drain_half ? bank_read_data[4 + m] : bank_read_data[m];
+      compute_read_data[m] = compute_read_half[m] ? bank_read_data[4 + m] : bank_read_data[m];
+      drain_read_data[m] = drain_read_half[m] ? bank_read_data[4 + m] : bank_read_data[m];
     end
   end
 

@@ -11,6 +11,10 @@ module pass_sequencer
   output logic                                drain_ahead,
   output logic                                compute_half,
   output logic                                compute_loaded,
+  output logic [7:0]                          write_half,
+  output logic [3:0]                          compute_read_half,
+  output logic [3:0]                          drain_read_half,
+  output logic                                drain_port_half,
 
   input  logic [19:0]                         schedule_forward,
   input  logic [17:0]                         schedule_inverse,
@@ -250,6 +254,63 @@ module pass_sequencer
         drain_ahead <= 1'b1;
         compute_loaded <= 1'b0;
       end
+    end
+  end
+
+  // half select copies
+  // Each group of select inputs takes its own copy of the half, placed near
+  // it: compute_half alone drove over a thousand of them and bound setup at
+  // sign-off. The keep sits on one-bit always_ff blocks, since yosys merges
+  // equal flip-flops and ignores a keep on the variable.
+  logic next_compute_half;
+  logic next_drain_ahead;
+  logic next_drain_half;
+
+  assign next_compute_half = compute_half ^ swap_ready;
+  assign next_drain_ahead = ~swap_ready & (drain_ahead | ahead_ready);
+  assign next_drain_half = next_compute_half ^ ~next_drain_ahead;
+
+  for (genvar i = 0; i < 8; i++) begin : bank_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_half[i] <= 1'b0;
+      end
+      else begin
+        write_half[i] <= next_compute_half;
+      end
+    end
+  end
+
+  for (genvar m = 0; m < 4; m++) begin : read_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        compute_read_half[m] <= 1'b0;
+      end
+      else begin
+        compute_read_half[m] <= next_compute_half;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        drain_read_half[m] <= 1'b1;
+      end
+      else begin
+        drain_read_half[m] <= next_drain_half;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_port_half <= 1'b1;
+    end
+    else begin
+      drain_port_half <= next_drain_half;
     end
   end
 

@@ -1,6 +1,9 @@
 `verilator_config
 lint_off -rule UNUSEDSIGNAL -file "*cdeq_engine.sv" -match "*'scan_in'*"
 
+// the banks and crossbars select on the sequencer's copies of the half
+lint_off -rule PINCONNECTEMPTY -file "*cdeq_engine.sv" -match "*'compute_half'*"
+
 // carries out of the top bit, which the widths make redundant
 lint_off -rule PINCONNECTEMPTY -file "*butterfly.sv" -match "*'carry_out'*"
 lint_off -rule PINCONNECTEMPTY -file "*product_adder.sv" -match "*'carry_out'*"
