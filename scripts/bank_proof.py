@@ -240,6 +240,8 @@ class Half:
             write_banks = {}
             for q, location, halves in self.writes.pop(cycle, []):
                 self.tally.count("writes")
+                if sum(token is not None for token in halves) == 1:
+                    self.tally.count("half-word writes")
                 bank, row = self.mapping(q, location)
                 if bank in write_banks:
                     self.tally.fail("bank", f"cycle {cycle}: writes of {write_banks[bank]} and {(q, location)} both in bank {bank}")
@@ -380,6 +382,7 @@ def compute_passes(mapping, butterflies, summaries, schedule, bound):
     total_failures = 0
     half_words = {(q, location): tokens for q in range(2) for location, tokens in layout("F", block, q, 1).items()}
     cycles_used = 0
+    half_word_writes = 0
     for pass_name in ("forward", "separation", "inverse"):
         tally = Tally()
         half = Half(mapping, tally)
@@ -411,9 +414,11 @@ def compute_passes(mapping, butterflies, summaries, schedule, bound):
             tally.fail("bound", f"{pass_name}: a word is written {half.distance} cycles after a read that it depends on, over {bound}")
         failures = tally.failures()
         total_failures += failures
+        half_word_writes += tally.counts["half-word writes"]
         summaries.append(
             f"B={butterflies} {pass_name:<10} {'ok  ' if not failures else 'FAIL'} {issue_cycles} issue cycles, "
             f"{tally.counts['reads']} reads, {tally.counts['writes']} writes, "
+            f"{tally.counts['half-word writes']} half-word writes, "
             f"bank conflicts {tally.counts['fail bank']}, data errors {tally.counts['fail data']}, "
             f"hazards {tally.counts['fail hazard']}, longest read-to-write {half.distance}"
             + (f" over the bound of {bound}" if half.distance > bound else ""))
@@ -421,7 +426,8 @@ def compute_passes(mapping, butterflies, summaries, schedule, bound):
     limit = 11264 // butterflies + 256
     within = cycles_used <= limit
     total_failures += 0 if within else 1
-    summaries.append(f"B={butterflies} block      {'ok  ' if within else 'FAIL'} {cycles_used} cycles from first read to last write, limit {limit}")
+    summaries.append(f"B={butterflies} block      {'ok  ' if within else 'FAIL'} {cycles_used} cycles from first read to last write, limit {limit}, "
+                     f"{half_word_writes} half-word writes")
     return total_failures
 
 
