@@ -4,6 +4,15 @@ create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock-pin window
+# cfg_clk is divided from clk at the spine, so the chip may bring its pin up to
+# 25 ps before or after the clk pin. Every crossing between the two trees
+# carries that window on top of its own uncertainty, in both directions.
+set_clock_uncertainty -setup [expr {27 + 25}] -from clk -to cfg_clk
+set_clock_uncertainty -setup [expr {27 + 25}] -from cfg_clk -to clk
+set_clock_uncertainty -hold [expr {8 + 25}] -from clk -to cfg_clk
+set_clock_uncertainty -hold [expr {8 + 25}] -from cfg_clk -to clk
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
