@@ -63,8 +63,13 @@ export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/detail_place_checks.tcl
 
 # repair margins for the later stages
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Run 11 repaired hold to 15 ps after the tree and was routed at 7.8 ps, so
+# about 7 ps is lost from the placement estimate to extraction; 10 ps leaves
+# the rest to the ECO. Its 15 ps had cost 2,986 of 3,803 hold buffers.
+export HOLD_SLACK_MARGIN = 10
+# Run 11 lost 27 ps of setup from the global route estimate to extraction
+# (-14.7 ps before the repair there, -41.3 ps routed).
+export SETUP_SLACK_MARGIN = 25
 # run 6 read 68 pins over the Liberty slew limit after extraction, where
 # repair at global route had seen 2: extraction reads about 15% more
 export SLEW_MARGIN = 20
@@ -77,14 +82,18 @@ export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_prepare.tcl
+# input pins of a macro that may take hold buffers before its clock is moved
+# earlier for them, about one pin in twenty
+export MACRO_HOLD_PINS = 8
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(BLOCK_FLOW_DIR)/cdeq_engine.flow.sdc
 
 # routed database: the ECO swaps threshold voltages on what is left below
-# this hold margin or under zero setup, keeping the guard band of setup slack
-# on any cell that it slows down
+# this hold margin or under the setup target, keeping the guard band of setup
+# slack on any cell that it slows down
 export ECO_HOLD_MARGIN_PS = 3
+export ECO_SETUP_TARGET_PS = 20
 export ECO_SETUP_GUARD_PS = 40
 export ECO_MAX_SWAPS = 200
 # the specification's skew limits between the two trees at cfg_bridge

@@ -97,62 +97,23 @@ proc clock_pins {clock} {
   lsearch -all -inline -glob $names */CLK
 }
 
-# macro clock leaves: each macro gets a buffer of its own beside its clock
-# pins, tapped from the tree where it arrives about 50 ps (fast corner)
-# before the registers that launch into the macro, for the macro's hold
-set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
-set lead 50.0
-set taps [tree_nets $block clk]
-set leaves {}
-set macro_lines {}
-dict for {macro entries} $::macro_clock_pins {
-  set name [plain [$macro getName]]
-  set launching [launching_registers $macro]
-  if {![llength $launching]} {
-    error "macro clocks: no register launches into $name"
-  }
-  set target [expr {[mean_arrival $launching fast] - $lead}]
-
-  # just outside the pin edge, level with the clock pins
-  set pin_y 0
-  set pin_x 0
-  foreach entry $entries {
-    set box [[lindex $entry 0] getBBox]
-    incr pin_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $entries]}]
-    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $entries]}]
-  }
-  set macro_box [$macro getBBox]
-  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[$macro_box xMin] - 2 * $micron - [$leaf_master getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + 2 * $micron}]
-  }
-  set leaf [odb::dbInst_create $block $leaf_master macro_clock_leaf_[safe $name]]
-  $leaf setLocation $x $pin_y
-  $leaf setPlacementStatus PLACED
-  set leaf_net [odb::dbNet_create $block macro_clock_[safe $name]]
-  $leaf_net setSigType CLOCK
-  [$leaf findITerm Y] connect $leaf_net
-  foreach entry $entries {
-    [lindex $entry 0] connect $leaf_net
-  }
-  set leaf_input [$leaf findITerm A]
-  set macro_pin [pin_name [lindex $entries 0 0]]
-
-  # the leaf's own delay is learnt from each try; the wire is taken at
-  # 0.05 ps/um, and a far tap pays 0.1 ps/um more so that the leaf's input
-  # wire stays short
+# leaf tap whose arrival at the macro's clock pin (fast corner) comes
+# nearest a target. The leaf's own delay is learnt from each try; the wire is
+# taken at 0.05 ps/um, and a far tap pays 0.1 ps/um more so that the leaf's
+# input wire stays short.
+proc tap_leaf {leaf_input macro_pin x y target {latest 1e9}} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set leaf_delay 15.0
   set tried {}
   set chosen {}
   for {set round 0} {$round < 5} {incr round} {
     set best {}
-    foreach tap $taps {
+    foreach tap $::macro_taps {
       lassign $tap net driver tap_x tap_y
       if {[dict exists $tried $net]} continue
-      set far [expr {(abs($tap_x - $x) + abs($tap_y - $pin_y)) / double($micron)}]
+      set far [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($micron)}]
       set estimate [expr {[arrival $driver fast] + $leaf_delay + 0.05 * $far}]
-      set score [expr {abs($estimate - $target) + 0.1 * $far}]
+      set score [expr {abs($estimate - $target) + 0.1 * $far + ($estimate > $latest ? 1000.0 : 0.0)}]
       if {![llength $best] || $score < [lindex $best 0]} {
         set best [list $score $net $estimate]
       }
@@ -164,20 +125,43 @@ dict for {macro entries} $::macro_clock_pins {
     estimate_parasitics -placement
     set reached [arrival $macro_pin fast]
     set leaf_delay [expr {$leaf_delay + $reached - $estimate}]
-    if {![llength $chosen] || abs($reached - $target) < abs([lindex $chosen 1] - $target)} {
-      set chosen [list $net $reached]
+    set over [expr {$reached > $latest}]
+    if {![llength $chosen] || $over < [lindex $chosen 2] ||
+        ($over == [lindex $chosen 2] && abs($reached - $target) < abs([lindex $chosen 1] - $target))} {
+      set chosen [list $net $reached $over]
     }
-    if {abs($reached - $target) < 8.0} break
+    if {abs($reached - $target) < 8.0 && !$over} break
   }
   if {[$leaf_input getNet] ne [lindex $chosen 0]} {
     $leaf_input disconnect
     $leaf_input connect [lindex $chosen 0]
     estimate_parasitics -placement
   }
-  lappend leaves [$leaf getName]
-  dict set macro_lines $name [list $macro_pin $launching [[$leaf_input getNet] getName]]
+  return [lindex $chosen 1]
 }
-puts "macro clocks: [llength $leaves] leaf buffers"
+
+# a macro's own slacks in ps: worst setup into its inputs and out of its
+# clock pins at the slow corner, and the hold slack of each input at the
+# fast corner, least first
+proc macro_slacks {macro} {
+  set inputs {}
+  set clocks {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend clocks [get_pins [pin_name $iterm]]
+    } else {
+      lappend inputs [get_pins [pin_name $iterm]]
+    }
+  }
+  set setup_in [get_property [lindex [find_timing_paths -to $inputs -path_delay max -corner slow] 0] slack]
+  set setup_out [get_property [lindex [find_timing_paths -from $clocks -path_delay max -corner slow] 0] slack]
+  set holds {}
+  foreach path [find_timing_paths -to $inputs -path_delay min -corner fast -group_path_count [llength $inputs] -endpoint_path_count 1] {
+    lappend holds [get_property $path slack]
+  }
+  list $setup_in $setup_out [lsort -real $holds]
+}
 
 # cfg_clk is padded at its root to the insertion of clk, so that the two
 # trees meet at the cfg_bridge registers. The first pad also takes the
@@ -228,7 +212,16 @@ proc unpad_root {block port count} {
   estimate_parasitics -placement
 }
 
-set pad_master $leaf_master
+set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
+
+# clk drives its tree through one pad as well, so that the two clock pins
+# load the chip's driver alike. With the tree on the pin, a BUFx2 there took
+# 34 ps longer on clk than on cfg_clk at SS (run 11), a skew between the
+# trees that the timing views, read at ideal pins, do not have.
+set leaves {}
+pad_root $block $pad_master clk 1
+lappend leaves clk_pad_0
+
 set unpadded [dict create slow [bridge_difference slow] fast [bridge_difference fast]]
 set trial {}
 foreach count {1 3} {
@@ -264,6 +257,73 @@ if {$pads} {
 }
 puts [format "clock balance: %d pad buffers on cfg_clk, a pad adds %.1f ps slow and %.1f ps fast" $pads [dict get $step slow] [dict get $step fast]]
 
+# Macro clock leaves, once the trees are balanced. Each macro gets a buffer
+# of its own beside its clock pins, first tapped about 50 ps (fast corner)
+# ahead of the registers that launch into the macro. The lead is then set
+# from the macro's own slacks: the clock moves later by what input hold
+# leaves over the repair margin, past the few pins that may take hold
+# buffers of their own, and no further than balances setup into and out of
+# the macro.
+set first_lead 50.0
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_pins $::env(MACRO_HOLD_PINS)
+set ::macro_taps [tree_nets $block clk]
+set macro_lines {}
+set leaf_master $pad_master
+dict for {macro entries} $::macro_clock_pins {
+  set name [plain [$macro getName]]
+  set launching [launching_registers $macro]
+  if {![llength $launching]} {
+    error "macro clocks: no register launches into $name"
+  }
+
+  # just outside the pin edge, level with the clock pins
+  set pin_y 0
+  set pin_x 0
+  foreach entry $entries {
+    set box [[lindex $entry 0] getBBox]
+    incr pin_x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $entries]}]
+    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $entries]}]
+  }
+  set macro_box [$macro getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - 2 * $micron - [$leaf_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + 2 * $micron}]
+  }
+  set leaf [odb::dbInst_create $block $leaf_master macro_clock_leaf_[safe $name]]
+  $leaf setLocation $x $pin_y
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block macro_clock_[safe $name]]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  foreach entry $entries {
+    [lindex $entry 0] connect $leaf_net
+  }
+  set leaf_input [$leaf findITerm A]
+  set macro_pin [pin_name [lindex $entries 0 0]]
+
+  set registers_fast [mean_arrival $launching fast]
+  set reached [tap_leaf $leaf_input $macro_pin $x $pin_y [expr {$registers_fast - $first_lead}]]
+
+  # the slow corner moves the leaf by a larger step than the fast one
+  set lead_slow [expr {[mean_arrival $launching slow] - [arrival $macro_pin slow]}]
+  set lead_fast [expr {$registers_fast - $reached}]
+  set ratio [expr {$lead_fast > 10.0 ? max(1.0, $lead_slow / $lead_fast) : 1.5}]
+  lassign [macro_slacks $macro] setup_in setup_out holds
+  set hold_room [expr {[llength $holds] > $hold_pins ? [lindex $holds $hold_pins] - $hold_margin : 1e9}]
+  set setup_room [expr {($setup_out - $setup_in) / 2.0 / $ratio}]
+  set shift [expr {min($hold_room, $setup_room)}]
+  puts [format "macro clocks: %s first lead %.1f ps fast, %.1f slow; setup in %.1f, out %.1f; hold room %.1f; moved %.1f ps later" $name $lead_fast $lead_slow $setup_in $setup_out $hold_room $shift]
+  # aim short of the hold limit by the tap search's tolerance, never past it
+  if {abs($shift) >= 8.0} {
+    set reached [tap_leaf $leaf_input $macro_pin $x $pin_y [expr {$reached + $shift - 8.0}] [expr {$reached + $hold_room}]]
+  }
+  lappend leaves [$leaf getName]
+  dict set macro_lines $name [list $macro_pin $launching [[$leaf_input getNet] getName] $macro]
+}
+puts "macro clocks: [dict size $macro_lines] leaf buffers"
+
 # supplies first: global_connect skips cells marked dont_touch (ODB-0383)
 global_connect
 set_dont_touch [get_cells $leaves]
@@ -273,6 +333,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(BLOCK_FLOW_DIR)/scan_restitch.tcl
 check_constraints 4_1_cts
 
 # clock figures
@@ -293,6 +354,14 @@ dict for {name line} $macro_lines {
     puts $clock_report [format "%s %s %s %.1f %.1f %.1f" $name $tap $corner $reached $registers [expr {$registers - $reached}]]
   }
 }
+proc report_macro_slacks {channel title macro_lines} {
+  puts $channel "\nmacro slacks $title (ps): macro, setup in and out at the slow corner, least input hold at the fast corner"
+  dict for {name line} $macro_lines {
+    lassign [macro_slacks [lindex $line 3]] setup_in setup_out holds
+    puts $channel [format "%s %.1f %.1f %.1f" $name $setup_in $setup_out [lindex $holds 0]]
+  }
+}
+report_macro_slacks $clock_report "before repair" $macro_lines
 puts $clock_report "\ncfg_bridge registers, clk mean less cfg_clk mean (ps): corner, before padding, after $pads pads"
 foreach corner {slow fast} {
   puts $clock_report [format "%s %.1f %.1f" $corner [dict get $unpadded $corner] [bridge_difference $corner]]
@@ -310,5 +379,8 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_placed_timing 4_1_cts
+set clock_report [open $::env(REPORTS_DIR)/4_clock_tree.rpt a]
+report_macro_slacks $clock_report "after repair" $macro_lines
+close $clock_report
 report_worst_slack -min -digits 1
 report_tns -min -digits 1

@@ -114,7 +114,9 @@ if {$mode eq "func"} {
   balance_trees
 }
 
-if {![misses "$mode, routed"]} {
+# setup is mended up to its own target, above the zero that fails the stage
+set setup_target $::env(ECO_SETUP_TARGET_PS)
+if {![misses "$mode, routed"] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_target} {
   puts $report "nothing to mend"
   close $report
   close $swap_list
@@ -198,7 +200,7 @@ proc candidate {cells direction} {
 }
 
 set swaps 0
-foreach {kind direction goal} [list min slower $hold_margin max faster 0] {
+foreach {kind direction goal} [list min slower $hold_margin max faster $setup_target] {
   for {set round 0} {$round < $::env(ECO_MAX_SWAPS)} {incr round} {
     lassign [worst_path $kind] slack cells
     if {$slack eq "" || $slack >= $goal} break

@@ -58,7 +58,7 @@ place: floorplan
 	$(call flow_stage,place,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/floorplan.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/3_place.odb,do-place,$(call FLOW_MODE_CHECKS,3_place.odb,3_6))
 
 cts: place
-	$(call flow_stage,cts,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/place.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC_FILE" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/4_cts.odb,do-cts)
+	$(call flow_stage,cts,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/place.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC_FILE MACRO_HOLD_PINS" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_DIR)/scan_restitch.tcl,$(FLOW_RESULTS)/4_cts.odb,do-cts)
 
 route: cts
 	$(call flow_stage,route,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/cts.key --with-stages grt --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/5_route.odb,do-route)
@@ -67,7 +67,7 @@ route: cts
 # 5_4_routed.odb, mends shift and then func, and writes 5_route.odb for the
 # finish stage.
 eco: route
-	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS ECO_SETUP_GUARD_PS ECO_MAX_SWAPS ECO_TREE_SKEW_SLOW_PS ECO_TREE_SKEW_FAST_PS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.py $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
+	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS ECO_SETUP_TARGET_PS ECO_SETUP_GUARD_PS ECO_MAX_SWAPS ECO_TREE_SKEW_SLOW_PS ECO_TREE_SKEW_FAST_PS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.py $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
 	if [ -f $(FLOW_WORK)/eco.key ] && [ "$$(cat $(FLOW_WORK)/eco.key)" = "$$key" ] && [ -f $(FLOW_RESULTS)/5_4_routed.odb ]; then \
 	  echo "eco: inputs unchanged, 5_route.odb kept"; \
 	else \

@@ -8,7 +8,8 @@ CLOCK_SKEW_LIMIT_SLOW_PS ?= 30
 CLOCK_SKEW_LIMIT_FAST_PS ?= 15
 CHECK_THREADS ?= 3
 SCAN_SHIFT_DB ?= $(CHECK_RESULTS)/6_final.odb
-SCAN_SHIFT_CHAINS ?= $(CHECK_RESULTS)/3_scan_chains.txt
+# the chains as the tree stage left them; the placed database has the stitch's own
+SCAN_SHIFT_CHAINS ?= $(CHECK_RESULTS)/4_scan_chains.txt
 export CHECK_WORK
 
 .PHONY: four-state vt-mix clock-skew scan-shift checks-bad power-sources
@@ -44,6 +45,7 @@ checks-bad:
 	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_swapped_si.sh
 	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_inputs.sh
 	SIGNOFF_DIR=$(SIGNOFF_DIR) tests/bad/power_corners_bad_spef.sh
+	SIGNOFF_DIR=$(SIGNOFF_DIR) tests/bad/pin_window_bad.sh
 
 # the committed feed points must be those of the floorplan that was built
 power-sources:
@@ -69,10 +71,46 @@ power-corners:
 	done; \
 	exit $$status
 
-.PHONY: butterfly-equivalence
+.PHONY: butterfly-equivalence half-select-equivalence
 
 # the butterfly against release 1.0 at both TAKES_PRODUCT values, about a
 # minute of model checking each, then the same check on a faulty copy
 butterfly-equivalence:
 	scripts/butterfly_equivalence.sh
 	tests/bad/butterfly_equivalence_bad.sh
+
+.PHONY: write-mask-proof
+
+# every compute write at B = 4 writes a whole word, a few seconds of
+# induction, then the same proof on a sequencer that writes a lone half-word
+write-mask-proof:
+	scripts/write_mask_proof.sh
+	tests/bad/write_mask_proof_bad.sh
+
+# cdeq_engine and pass_sequencer with the half select copies against release
+# 1.1 at both BUTTERFLIES values, about twenty seconds of induction, then the
+# same check on a faulty copy
+half-select-equivalence:
+	scripts/half_select_equivalence.sh
+	tests/bad/half_select_equivalence_bad.sh
+
+PIN_WINDOW_WORK ?= $(CHECK_WORK)/pin-window
+PIN_WINDOW_JOBS ?= 3
+
+.PHONY: pin-window
+
+# one openroad session for each mode and corner, each with a second one of its
+# own for the ideal pins
+pin-window:
+	@mkdir -p $(PIN_WINDOW_WORK)
+	@status=0; \
+	for mode in func shift; do for corner in SS TT FF; do echo $$mode $$corner; done; done | \
+	  xargs -L 1 -P $(PIN_WINDOW_JOBS) sh -c 'PIN_WINDOW_SIGNOFF_DIR=$(SIGNOFF_DIR) PIN_WINDOW_MODE=$$0 PIN_WINDOW_CORNER=$$1 \
+	    PIN_WINDOW_WORK=$(PIN_WINDOW_WORK) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/pin_window.tcl \
+	    > $(CHECK_WORK)/pin-window-$$0-$$1.log 2>&1' || status=1; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  log=$(CHECK_WORK)/pin-window-$$mode-$$corner.log; \
+	  grep -E '^(MISS|clock pins|crossing|pin-window)' $$log || status=1; \
+	  grep -q "^pin-window $$mode $$corner: PASS" $$log || status=1; \
+	done; done; \
+	exit $$status

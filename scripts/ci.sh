@@ -21,6 +21,8 @@ step proof make proof
 step unit make unit
 step four-state make four-state
 step butterfly-equivalence make butterfly-equivalence
+step half-select-equivalence make half-select-equivalence
+step write-mask-proof make write-mask-proof
 step bad-inputs-rtl bash -c "tests/bad/four_state_rresp_unreset.sh && tests/bad/vt_mix_slvt_heavy.sh"
 step signoff-function signoff_step signoff-function 'PASS|PARTIAL|OPEN' -j 7 --only lock,design,bench,coverage,mutants --out build/signoff-function
 
@@ -31,8 +33,8 @@ step_start early signoff_step early 'PASS|PARTIAL|OPEN' -j 4 --early $results/3_
 # place ran above; -o place keeps a failed flow from running again here
 step_start floorplan make -o place floorplan-checks
 step_start vt-mix make vt-mix
-step_start scan-shift make scan-shift SCAN_SHIFT_DB=$results/3_place.odb
-step_start bad-inputs env SCAN_SHIFT_DB=$results/3_place.odb tests/bad/scan_shift_inputs.sh
+step_start scan-shift make scan-shift SCAN_SHIFT_DB=$results/3_place.odb SCAN_SHIFT_CHAINS=$results/3_scan_chains.txt
+step_start bad-inputs env SCAN_SHIFT_DB=$results/3_place.odb SCAN_SHIFT_CHAINS=$results/3_scan_chains.txt tests/bad/scan_shift_inputs.sh
 step_wait early floorplan vt-mix scan-shift bad-inputs
 
 steps_end

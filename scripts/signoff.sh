@@ -23,11 +23,14 @@ step_start clock-skew make clock-skew CLOCK_SKEW_DB=$results/6_final.odb CLOCK_S
 step_start floorplan make check-floorplan
 step_start gap-proof make gap-proof
 step_start butterfly-equivalence make butterfly-equivalence
-step_wait four-state scan-shift vt-mix clock-skew floorplan gap-proof butterfly-equivalence signoff
+step_start half-select-equivalence make half-select-equivalence
+step_start write-mask-proof make write-mask-proof
+step_wait four-state scan-shift vt-mix clock-skew floorplan gap-proof butterfly-equivalence half-select-equivalence write-mask-proof signoff
 
 # checks that read the sign-off run's files
 step_start power-corners make power-corners
+step_start pin-window make pin-window
 step_start bad-inputs make checks-bad CLOCK_SKEW_DB=$results/6_final.odb
-step_wait power-corners bad-inputs
+step_wait power-corners pin-window bad-inputs
 
 steps_end
