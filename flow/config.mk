@@ -62,6 +62,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW_DIR)/detail_place_checks.tcl
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW_DIR)/grt_prepare.tcl
+
 # repair margins for the later stages
 # Run 11 repaired hold to 15 ps after the tree and was routed at 7.8 ps, so
 # about 7 ps is lost from the placement estimate to extraction; 10 ps leaves

@@ -50,12 +50,12 @@ proc swap {cell master} {
   set line "$name [get_property $cell ref_name] -> $master"
   puts $line
   puts $report $line
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [sta::sta_to_db_inst $cell]
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  replace_cell $name $master
+  replace_cell $cell $master
   $inst setDoNotTouch $held
-  puts $swap_list "$name $master"
+  puts $swap_list "[$inst getName] $master"
 }
 
 # the two trees at the cfg_bridge registers, cfg_clk less clk (ps), late
@@ -154,7 +154,7 @@ proc worst_path {kind} {
   set cells {}
   foreach point [lreverse [get_property $end points]] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
     lappend cells [get_cells -of_objects $pin]
   }
   return [list [get_property $end slack] $cells]
@@ -199,7 +199,45 @@ proc candidate {cells direction} {
   return [lindex $flops 0]
 }
 
+# pins over their slew limit, as the timer reports them, and the cells that
+# drive their nets
+proc slew_drivers {} {
+  set listing $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+  report_check_types -max_slew -violators > $listing
+  set file [open $listing]
+  set lines [split [read $file] \n]
+  close $file
+  set drivers {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      error "eco: no pin $name of the slew report"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_cells -of_objects $driver] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# Slew over the limit after extraction: the driving cell goes to a faster
+# flavour, which drives harder on the same footprint. Run 12b routed a
+# cfg_bridge register's buffered fan-out of 113 loads at 329 ps, where the
+# global route estimate had been within the repair's margin.
 set swaps 0
+for {set round 0} {$round < 2 && [sta::max_slew_violation_count] > 0} {incr round} {
+  foreach cell [slew_drivers] {
+    set faster [flavour [get_property $cell ref_name] faster]
+    if {$faster eq "" || ![pins_allow $cell faster]} {
+      puts $report "no faster flavour allowed for [get_full_name $cell], which drives a net over its slew limit"
+      continue
+    }
+    swap $cell $faster
+    incr swaps
+  }
+}
+
 foreach {kind direction goal} [list min slower $hold_margin max faster $setup_target] {
   for {set round 0} {$round < $::env(ECO_MAX_SWAPS)} {incr round} {
     lassign [worst_path $kind] slack cells
