@@ -10,7 +10,10 @@ row says so. A second review of the plan, by reading only, added R19 and
 R20. R21 was found by the bank proof after the first full pass, and the
 separation pass was redesigned; a review of that change against the
 requirements and the specification, by working its cycles at B = 2 and
-B = 4, added R22 and R23.
+B = 4, added R22 and R23. R24 to R27 were found in the results of run 11,
+the sign-off of release 1.1, and are fixed in release 1.2. Run 12, the
+sign-off of release 1.2, has not finished, and the rows that name it say
+so.
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +98,17 @@ B = 4, added R22 and R23.
        flip-flop next to it gives about 30 ps at FF, so about 1,400 macro
        inputs miss hold at zero skew.
      - moderate
-     - Macro clock pins hang on the register tree about 50 ps ahead of the
-       registers that drive them, each on a leaf buffer of its own, with room
-       for hold buffers at each pin edge.
+     - Each macro's clock pins hang on a leaf buffer of its own, first
+       tapped on the register tree about 50 ps (FF) ahead of the registers
+       that drive them. The leaf then moves later by what input hold leaves
+       over the repair margin past eight pins (``MACRO_HOLD_PINS``), which
+       may take hold buffers, and no further than balances setup into and out
+       of the macro (see R25).
      - sign-off timing at FF (run 11: hold met, +8.2 ps; run 8's bank
-       leaves 42.0 to 59.4 ps ahead of their registers at FF) and the
+       leaves 42.0 to 59.4 ps ahead of their registers at FF), the
        hold-buffer count of each run (run 6: 3,037 after the tree, 382 after
-       global route)
+       global route), and each macro's lead and slacks in the clock tree
+       report of run 12 (not yet run)
    * - R9
      - The rule for B ignores that every engine carries the macros, and B = 3
        was allowed although the mapping does not serve it.
@@ -125,11 +132,15 @@ B = 4, added R22 and R23.
        crossing lost 200 ps of setup and missed hold by 75 ps at FF.
      - moderate
      - The ``cfg_clk`` tree is padded at its root to the ``clk`` insertion,
-       and the specification limits the skew between the trees.
+       and the specification limits the skew between the trees. ``clk``
+       drives its tree through one pad of the same master, and every
+       crossing is timed with the chip's window of 25 ps either way between
+       the pins (see R27).
      - ``scripts/clock_skew.tcl`` against the specification's limit (run 11:
        8.6 ps at SS against 30, -4.0 ps at FF against 15; run 9a had 34.5 ps
        at SS, and run 9b 27.4 ps after the ECO stage moved two pads to SLVT),
-       and sign-off slack on the crossings (run 11: met)
+       sign-off slack on the crossings (run 11: met), and ``make pin-window``
+       in run 12 (not yet run)
    * - R12
      - A macro clock pin on a shared register leaf gave 92 ps of clock slew
        against the 60 ps limit.
@@ -235,3 +246,53 @@ B = 4, added R22 and R23.
        pass's first bank read.
      - ``scripts/bank_proof.py``, whose separation table follows the
        specification's rows, and the crossbar assertions of every bench run
+   * - R24
+     - Run 11's five worst setup paths at SS, +2.3 ps at sign-off, all
+       started at ``pass_sequencer.compute_half``, which selected the half
+       for every bank port and both read multiplexers, well over a thousand
+       select inputs. Of the 91 endpoints under 20 ps at SS, 89 started
+       there.
+     - moderate
+     - ``pass_sequencer`` keeps 17 registered copies of the select, one for
+       each bank's write port, each compute and drain read multiplexer and
+       the banks' read port selection, each loaded from the same next state
+       as the select it replaces. ``cdeq_engine`` selects by the copies.
+     - ``make half-select-equivalence`` (``pass_sequencer`` and
+       ``cdeq_engine`` equal to release 1.1 at their ports at B = 4 and 2,
+       seen failing on a wrong copy), and setup at SS in the sign-off of
+       run 12 (not yet run)
+   * - R25
+     - The macro clock leaves, 50 ps ahead of their launching registers,
+       cost setup into the macros (bank 0's write data), while the macros'
+       inputs had 61 to 110 ps of hold to spare on run 11's tree.
+     - moderate
+     - Each macro's lead is set from its own setup in and out at SS and its
+       inputs' hold at FF, as in R8.
+     - the clock tree report of run 12 (each macro's lead at SS and FF, and
+       its slacks before and after repair) and its sign-off timing (not yet
+       run)
+   * - R26
+     - Scan chains stitched by location ran links between clock leaves,
+       which held 3,054 of the 3,803 hold buffers on run 11's tree. Links on
+       one leaf held none.
+     - moderate
+     - Once the tree is built, each chain keeps its flip-flops and is walked
+       again one leaf at a time, latest leaf first at FF, so that each link
+       stays on its leaf or runs to a leaf clocked no later.
+     - ``scripts/hold_buffers.tcl`` in the record of run 12, and the scan
+       shift check of its final layout, which reads the chains of
+       ``4_scan_chains.txt`` (neither yet run)
+   * - R27
+     - At ideal clock pins, as the timing views read them, the crossing from
+       ``cfg_bridge.window_read_data`` to ``axi_regs.s_axi_rdata`` missed
+       hold by 9.6 ps at SS (run 11). The block was timed with a BUFx2 on
+       each pin, which took 34 ps longer on ``clk``, whose whole tree hung
+       on the pin, than on ``cfg_clk`` at SS, and the views lack that
+       delay. The chip was asked to time that crossing flat.
+     - moderate
+     - ``clk`` drives its tree through one pad like ``cfg_clk``, and both
+       modes' constraints carry a window of 25 ps either way between the
+       pins on every crossing, so the flow repairs the crossings for it. The
+       chip need not time any crossing flat.
+     - ``make pin-window`` in run 12 (not yet run), at SS, TT and FF in
+       both modes, with a BUFx2 on each pin and at ideal pins

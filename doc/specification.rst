@@ -376,21 +376,50 @@ clk         clk        914 ps               datapath, banks, coefficient
 cfg_clk     cfg_clk    1,828 ps             AXI4-Lite slave and registers
 ==========  =========  ===================  ===================================
 
-The two trees are balanced at the ``cfg_bridge`` registers to within 15 ps
-at FF and 30 ps at SS (mean ``cfg_clk`` arrival against mean ``clk``
-arrival, either sign), measured by ``scripts/clock_skew.tcl``. Data crosses
-both ways, so either sign costs hold. At FF, a crossing with no cell
-between its flip-flops has about 30 ps of clock-to-output, less 5% derate,
-8 ps of hold uncertainty and 5 ps of hold time, about 15 ps of margin. At SS
-the same sum gives about 39 ps. Setup does not bind, because each crossing
-has a whole ``clk`` period.
-
 ``cfg_clk`` is ``clk`` divided by two at the spine, with its rising edges on
 alternate rising edges of ``clk``. The two clocks are synchronous, and every
 transfer between them is a timed path. ``cfg_bridge`` carries coefficient
 accesses by a four-phase handshake, so the logic never depends on which
-``clk`` edge a ``cfg_clk`` edge falls on. The two clock trees are balanced to
-each other at the ``cfg_bridge`` registers.
+``clk`` edge a ``cfg_clk`` edge falls on.
+
+The chip may bring the ``cfg_clk`` pin up to 25 ps before or after the
+``clk`` pin. Both modes' constraints add this window to the clocks' own
+uncertainty (27 ps setup, 8 ps hold) on every crossing in both directions,
+so a crossing is timed with 52 ps of setup and 33 ps of hold uncertainty.
+The flow repairs the crossings against these figures, and sign-off checks
+them.
+
+Each clock pin drives its tree through pad buffers of one master
+(``BUFx4_ASAP7_75t_L``). ``clk`` has one, so that both pins present the same
+load to the chip's driver. ``cfg_clk`` is balanced first and takes the
+number of pads that best brings its insertion at the ``cfg_bridge``
+registers to that of ``clk`` at both corners. The two trees are balanced
+there to within 15 ps at FF and 30 ps at SS (mean ``cfg_clk`` arrival
+against mean ``clk`` arrival, either sign), measured by
+``scripts/clock_skew.tcl``.
+
+Data crosses both ways, so either sign of skew costs hold. At FF, a crossing
+with no cell between its flip-flops has about 30 ps of clock-to-output, less
+5% derate, the clocks' own 8 ps of hold uncertainty and 5 ps of hold time,
+about 15 ps of margin. The window's 25 ps exceed that margin, so such a
+crossing misses hold at FF, and crossings take hold buffers where the window
+needs them. At SS the same sum gives about 39 ps, which covers the window.
+Setup does not bind, because each crossing has a whole ``clk`` period
+against its 52 ps of uncertainty.
+
+Every macro input needs 50 ps of hold at every corner, more than a scan
+flip-flop next to it gives at FF, so each macro is clocked ahead of the
+registers that launch into it. Each macro has a leaf buffer of its own
+beside its clock pins. Once ``cfg_clk`` is balanced, the leaf is tapped on
+the ``clk`` tree about 50 ps (FF) ahead of the macro's launching registers.
+The macro's setup into its inputs and out of its clock pins is then measured
+at SS, and the hold of each input at FF. The leaf moves later by what the
+inputs' hold leaves over the hold repair margin (see Repair margins), counted
+past the eight least inputs (``MACRO_HOLD_PINS``), which may take hold
+buffers of their own before the clock is moved earlier for them. It never
+moves past that limit, and no further than balances setup into and out of
+the macro. The tree stage reports each macro's lead at SS and FF with its
+slacks before and after repair (``4_clock_tree.rpt``).
 
 Clock gates
 -----------
@@ -510,9 +539,13 @@ shift   clk and cfg_clk, 5 ns, in phase  none: scan_en is a timed input
 Synthesis may use LVT, RVT and SLVT cells, with SLVT at most 35% of the
 standard cells (``scripts/vt_mix.py``).
 
-Every flip-flop is a scan flip-flop, stitched by location into 16 chains,
-with the ``cfg_clk`` flip-flops on chains of their own. Clock gates take
-their test enable from ``scan_en``.
+Every flip-flop is a scan flip-flop on one of 16 chains, with the
+``cfg_clk`` flip-flops on chains of their own. The chains are stitched by
+location after placement. Once the clock tree is built, each chain keeps its
+flip-flops but is walked again one clock leaf at a time, latest leaf first
+at FF (``flow/scan_restitch.tcl``), so that a link stays on one leaf or runs
+to a leaf clocked no later and needs no hold buffer for the skew between
+leaves. Clock gates take their test enable from ``scan_en``.
 
 Floorplan
 ---------
@@ -573,6 +606,43 @@ of the 914 ps period. The bank read into the register next to it needs the
 macro's 218 ps clock-to-output with its 10% derate, 240 ps. The coefficient
 read crosses in a registered hop of its own from a macro at an edge, at most
 about 110 um.
+
+Repair margins
+--------------
+
+Extraction of the routed layout reads timing and slew worse than the
+estimates of placement and global route, so the flow repairs to margins
+over the limits. The ECO stage mends what is left on the routed layout.
+
+======================  ======  ================================================
+margin                  value   reason
+======================  ======  ================================================
+hold, after the tree    10 ps   Run 11 repaired hold to 15 ps after the tree
+and at global route             and was routed at 7.8 ps, so about 7 ps is lost
+                                to extraction, and the ECO mends the rest.
+                                Those 15 ps had cost 2,986 of run 11's 3,803
+                                hold buffers.
+setup, after the tree   25 ps   Run 11 lost 27 ps of setup from the global
+and at global route             route estimate to extraction (-14.7 ps before
+                                the repair there, -41.3 ps routed).
+slew, at placement      20%     Run 6 read 68 pins over the Liberty limit after
+                                extraction, where the repair at global route
+                                had seen 2.
+slew, at global route   35%     Run 12b routed a ``cfg_bridge`` register's
+                                buffered fan-out of 113 loads at 329 ps against
+                                the 320 ps limit, 28% over what the repair at
+                                global route had judged at 20%.
+======================  ======  ================================================
+
+The ECO stage times the extracted layout in each mode and swaps cells
+between threshold-voltage flavours, which share their layout, so no wire
+moves. In the functional mode, if the two trees at ``cfg_bridge`` are
+outside the limits given under Clocks, it first moves ``cfg_clk`` pads to
+SLVT, one at a time, while that brings the trees closer. It then takes the driver of each net over its slew limit to
+a faster flavour where hold allows, and swaps cells on the worst paths until
+hold is 3 ps or more (``ECO_HOLD_MARGIN_PS``) and setup 20 ps or more
+(``ECO_SETUP_TARGET_PS``), keeping 40 ps of setup slack on any cell that it
+slows down. The walk along a worst path skips top-level ports.
 
 Power grid
 ----------

@@ -5,7 +5,8 @@ The engine is checked against ``model/cdeq_model.py``, a bit-exact model in
 plain Python integers that follows the engine specification's word layout,
 pass order and roundings. The model itself is checked against floating-point
 references, the RTL against the model through the top-level testbench, and
-the bank mapping by an exhaustive proof.
+the bank mapping by an exhaustive proof. Changes to the RTL since a release
+are proven equal to it at their ports.
 
 Model
 -----
@@ -42,7 +43,10 @@ in the specification's cycle order. It checks that no two reads or writes of
 one cycle share a bank, that each cycle reads exactly the words that the
 butterflies need, that no read meets a write of the same row, and that no
 word is read before its write from the previous stage has landed. It found
-the load/drain row collision that the specification now rules out.
+the load/drain row collision that the specification now rules out. It also
+counts the compute writes of a lone half-word. There are none at B = 4 and
+1,024 at B = 2, all in the separation pass, which writes each result as one
+half of its word.
 
 Testbench
 ---------
@@ -105,7 +109,9 @@ because sign-off's bench may not reach inside the design. With them
 (``make gate-checks``, in CI), a run of the mutants check alone caught 29 of
 30 and 19 of 20 before block 4 was added; that run has not been repeated
 since. The survivors of run 9b fare as follows, and run 11's three
-survivors are those of the first two items:
+survivors are those of the first two items. The last item survived
+sign-off's mutant run on the half select copies (see Half select
+equivalence).
 
 - ``factor_stage`` operation valid reset to 1, and ``butterfly`` stage-1
   valid stuck at 1 under reset, change only clock gate activity. The
@@ -148,6 +154,23 @@ survivors are those of the first two items:
   of that block, and it passes the other eleven runs. The clean design
   passes all twelve. In the whole sign-offs of runs 9e and 11 the mutant is
   caught.
+- ``write_xbar.port[0].half_enable[0]`` stuck at 1 on the compute side of
+  bank 4's write mask (draw all, number 6) is equivalent at B = 4. There
+  every compute write lands both half-words of a word in one cycle, and the
+  crossbar loads its half enables with its write enable, so the mask of a
+  compute write is all ones and the mutant changes no bank write.
+  ``scripts/write_mask_proof.sh`` (``make write-mask-proof``, in CI and
+  ``make signoff``) proves this by k-induction in SymbiYosys on
+  ``cdeq_engine`` at B = 4, from a start of zeros. The sequencer, the write
+  crossbar and the bank port selection are kept, with the crossbar's four
+  clock gates as load enables. The modules around them are cut out, and
+  what they drove is free in every cycle. Each of the eight banks, whenever
+  it writes from the compute port, must write a whole word, and a cover
+  shows compute writes to banks 4 to 7 reached.
+  ``tests/bad/write_mask_proof_bad.sh`` shows the proof failing on a
+  sequencer that writes a lone half-word in stage 1. At B = 2 the mutant would not be equivalent, since the bank proof
+  counts 1,024 half-word compute writes there, so the script runs at B = 4
+  only. The testbench is locked and was not changed for this mutant.
 
 Line and branch coverage of all runs together was 99.8% (1,054 of 1,056
 lines) and 99.3% (440 of 443 branches) in the sign-off of run 11, as in run
@@ -180,6 +203,37 @@ the proofs passed in 50 s (``TAKES_PRODUCT`` = 1) and 45 s (0).
 ``tests/bad/butterfly_equivalence_bad.sh`` shows both proofs failing at
 ``y0`` when the inverse lane adds a product row, in cycle 5 in run 11.
 
+Half select equivalence
+-----------------------
+
+``pass_sequencer`` keeps 17 registered copies of the half select, each loaded
+from the same next state as ``compute_half`` or as
+``compute_half ^ ~drain_ahead``:
+
+======================  ======  ===================================================
+copy                    count   selects
+======================  ======  ===================================================
+``write_half[i]``       8       whether bank i writes from the compute side
+``compute_read_half``   4       bank m or 4 + m for compute read data m
+``drain_read_half``     4       bank m or 4 + m for drain read data m
+``drain_port_half``     1       the half whose banks the drain reads
+======================  ======  ===================================================
+
+``scripts/half_select_equivalence.sh`` (``make half-select-equivalence``, in
+CI and ``make signoff``) proves ``pass_sequencer`` and ``cdeq_engine`` equal
+to release 1.1 (commit 9ecf742) at their ports, at B = 4 and B = 2. The
+release's sequencer is patched to bring out the selects that its
+``cdeq_engine`` formed (``tests/proof/half_select_release_ports.patch``).
+Yosys ``equiv_simple -seq 1`` proves every signal named alike in both
+designs, each copy against the select it replaces among them, equal given
+that all were equal a cycle before, which is an induction from any common
+start. The macros, clock gate cells and butterflies are cut to ports that
+both designs share, and the script stops unless the butterfly's and the
+clock gate wrapper's files are the same in both. It fails unless all 17
+copies are among the signals proven. ``tests/bad/half_select_equivalence_bad.sh`` shows it
+failing on a drain port copy that resets to the other half and on bank 5
+writing by the drain port copy.
+
 Unit tests
 ----------
 
@@ -201,10 +255,12 @@ simulates it in Icarus with the platform's cell models and the project's
 macro models, with ``scan_en`` held at 1. The clock of each chain is traced
 in the netlist from the clock pins back through buffers, inverters and
 clock gates to ``clk`` or ``cfg_clk``. A chain that mixes the two clocks,
-or whose clock differs from the stitch listing (``3_scan_chains.txt``),
-fails. Each clock shifts pseudo-random streams through its own chains in two
-halves while the other clock is held low, and the other clock shifts its
-chains in between. Each ``scan_out`` must carry its stream after exactly
+or whose clock differs from the chain listing, fails. On the final layout
+the listing is ``4_scan_chains.txt``, which ``flow/scan_restitch.tcl``
+writes after the clock tree. CI's check on the placed database reads the
+stitch's own ``3_scan_chains.txt``. Each clock shifts pseudo-random streams
+through its own chains in two halves while the other clock is held low, and
+the other clock shifts its chains in between. Each ``scan_out`` must carry its stream after exactly
 the listed chain length, counted in edges of the chain's own clock and
 inverted once per flip-flop, since the scan flip-flop has only QN. The bits
 loaded before the other clock's shift must come out unchanged, and
@@ -227,4 +283,26 @@ check has these limits:
 
 ``scripts/four_state.sh --netlist`` runs the four-state reset check on a
 layout netlist as well as on the RTL.
+
+Clock-pin window
+----------------
+
+``scripts/pin_window.tcl`` (``make pin-window``, run by ``make signoff``
+after the sign-off, not in CI) checks the window of 25 ps either way between
+the two clock pins that the engine specification gives in its section
+Clocks. For each mode and each of SS, TT and FF, it reads the sign-off run's
+final layout, the corner's parasitics and the sign-off's Liberty list, with
+the mode's constraints. It times the worst crossing each way for setup and
+hold, with the sign-off's BUFx2 driving the clock pins and again at ideal
+pins in a session of its own, as the timing views see them. Adding back the
+25 ps that the constraints carry, it reports the window of ``cfg_clk`` less
+``clk`` that every crossing allows, and fails unless that window holds -25
+to +25 ps. It also fails when the constraints carry another window, when a
+clock pin is driven otherwise than stated, when an input is missing or
+empty, and when a crossing has no finite slack.
+``tests/bad/pin_window_bad.sh`` (in ``make checks-bad``) shows it failing
+on a missing SPEF, on constraints with another window and on a crossing
+that misses. The check has not yet passed on a sign-off run. On run 11's
+layout, routed before the window was constrained, it fails at every corner,
+by up to 35 ps of hold into ``cfg_clk`` at ideal pins.
 

@@ -451,7 +451,7 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist", help="Verilog netlist of the layout")
     source.add_argument("--odb", help="OpenROAD database to write the netlist from")
-    parser.add_argument("--chains", required=True, help="chain listing of flow/scan_stitch.tcl")
+    parser.add_argument("--chains", required=True, help="chain listing of flow/scan_stitch.tcl or flow/scan_restitch.tcl")
     parser.add_argument("--work", required=True, help="work folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
