@@ -114,3 +114,12 @@ pin-window:
 	  grep -q "^pin-window $$mode $$corner: PASS" $$log || status=1; \
 	done; done; \
 	exit $$status
+
+HOLD_DB ?= 6_final.odb
+
+.PHONY: hold-buffers
+
+# hold buffers of a flow database by path class; HOLD_REPAIR_MARGIN set runs
+# the flow's repair first, on a tree-stage database saved before it
+hold-buffers:
+	HOLD_DB=$(HOLD_DB) $(if $(HOLD_REPAIR_MARGIN),HOLD_REPAIR_MARGIN=$(HOLD_REPAIR_MARGIN)) $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers_$(basename $(HOLD_DB))

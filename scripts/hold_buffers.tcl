@@ -1,5 +1,5 @@
 # Hold buffers of a database by path class and mode, in an OpenROAD-flow-scripts
-# session (make run RUN_SCRIPT=...). HOLD_DB names the database in the results
+# session (make hold-buffers). HOLD_DB names the database in the results
 # folder. With HOLD_REPAIR_MARGIN set, the database must be the tree before
 # repair: the flow's repair runs first at that hold margin, so that two margins
 # can be compared on one tree.
