@@ -102,3 +102,6 @@ export ECO_MAX_SWAPS = 200
 # the specification's skew limits between the two trees at cfg_bridge
 export ECO_TREE_SKEW_SLOW_PS = 30
 export ECO_TREE_SKEW_FAST_PS = 15
+# registers on port paths within 30 ps of the mean (the specification's), with
+# room for sign-off's own reading of the mean
+export ECO_PORT_SKEW_PS = 25

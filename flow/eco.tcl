@@ -110,20 +110,6 @@ proc balance_trees {} {
   }
 }
 
-if {$mode eq "func"} {
-  balance_trees
-}
-
-# setup is mended up to its own target, above the zero that fails the stage
-set setup_target $::env(ECO_SETUP_TARGET_PS)
-if {![misses "$mode, routed"] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_target} {
-  puts $report "nothing to mend"
-  close $report
-  close $swap_list
-  exit
-}
-report_checks -path_delay min_max -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_4_eco_${mode}_before.rpt
-
 # Cells are only swapped between threshold voltages. The three flavours of a
 # cell share its layout apart from the implants, so no wire moves and the
 # routing stays as it is.
@@ -142,6 +128,78 @@ proc flavour {master direction} {
   }
   return $name
 }
+
+# registers of clk, their clock gate, and how far the latest lies over the
+# mean arrival at the slow corner (ps)
+proc late_gates {limit} {
+  set times {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock"] {
+    if {![string match */CLK [get_full_name $pin]]} continue
+    lappend times [list $pin [get_property $pin arrival_max_rise]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]] / [llength $times]}]
+  set gates {}
+  set over 0.0
+  foreach time $times {
+    lassign $time pin arrival
+    set over [expr {max($over, $arrival - $mean)}]
+    if {$arrival - $mean <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} break
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master]} {
+        dict set gates $cell 1
+        break
+      }
+      if {![string match BUF* $master]} break
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  list $over [dict keys $gates]
+}
+
+# Registers on port paths must stay within 30 ps of the mean clock arrival,
+# and in the shift mode scan_en puts every register on a port path. A gated
+# branch that the tree left late gets a faster flavour of its clock gate,
+# one step at a time: run 12's macro leaves loaded the tree net above bank
+# 2's read gate, and its registers arrived 36 ps after the mean at SS.
+proc balance_gates {} {
+  global report
+  set limit $::env(ECO_PORT_SKEW_PS)
+  for {set round 0} {$round < 2} {incr round} {
+    lassign [late_gates $limit] over gates
+    puts $report [format "latest clk register %.1f ps over the mean at the slow corner" $over]
+    if {$over <= $limit} {
+      return
+    }
+    foreach gate $gates {
+      set faster [flavour [get_property $gate ref_name] faster]
+      if {$faster ne ""} {
+        swap $gate $faster
+      }
+    }
+  }
+  lassign [late_gates $limit] over gates
+  puts $report [format "latest clk register %.1f ps over the mean at the slow corner" $over]
+}
+
+if {$mode eq "func"} {
+  balance_trees
+  balance_gates
+}
+
+# setup is mended up to its own target, above the zero that fails the stage
+set setup_target $::env(ECO_SETUP_TARGET_PS)
+if {![misses "$mode, routed"] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_target} {
+  puts $report "nothing to mend"
+  close $report
+  close $swap_list
+  exit
+}
+report_checks -path_delay min_max -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_4_eco_${mode}_before.rpt
 
 # the worst path of one kind: its cells, from the endpoint back, with the
 # path's slack
@@ -251,7 +309,7 @@ foreach {kind direction goal} [list min slower $hold_margin max faster $setup_ta
     incr swaps
   }
 }
-puts $report "$swaps cells swapped"
+puts $report "$swaps cells swapped for slew and on worst paths"
 
 set left [misses "$mode, after the eco"]
 report_checks -path_delay min_max -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_4_eco_${mode}_after.rpt
