@@ -50,6 +50,21 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 11   9ecf742      detailed route, ECO         +2.3      0         +7.8               0
 11   9ecf742      GDS, sign-off passed        +2.3      0         +8.2     none      0      53,437       7,697
 11r  9ecf742      release run, passed         +2.3      0         +8.2     none      0      53,437       7,697
+12a  see record   clock tree and repair       +25.3     0         +9.3
+12b  see record   detailed placement          -30.3     -138.2                              51,541       7,187
+12b  see record   clock tree and repair       +24.4     0         +9.7
+12b  see record   global route and repair     +23.1     0                  none
+12b  see record   detailed route              +37.8     0         +0.1               0
+12c  see record   clock tree and repair       +24.5     0         +9.7
+12c  see record   global route and repair     +21.7     0                  none
+12d  4a92cdb      detailed route, stopped
+12   dfb1ef4      detailed placement          -30.3     -138.2                              51,541       7,187
+12   dfb1ef4      clock tree and repair       +24.5     0         +9.7
+12   dfb1ef4      global route and repair     +20.9     0                  none
+12   dfb1ef4      detailed route, ECO         +31.8     0         +4.7               0
+12   dfb1ef4      GDS, sign-off failed        +31.8     0         +5.0     none      0      50,928       7,541
+13   4e01659      detailed route, ECO         +31.6     0         +4.2               0
+13   4e01659      GDS, sign-off passed        +31.6     0         +4.2     none      0      50,928       7,541
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and
@@ -96,4 +111,16 @@ estimate.
 
 Records: ``trial-netlist.rst`` (runs 1 to 5), ``first-pass-6.rst`` (run 6),
 ``full-pass-8.rst`` (runs 7 and 8), ``closure-9.rst`` (run 9),
-``recovery-10.rst`` (runs 10 and 11) and ``butterflies.rst`` (the choice of B).
+``recovery-10.rst`` (runs 10 and 11), ``timing-12.rst`` (runs 12 and 13)
+and ``butterflies.rst`` (the choice of B).
+
+Runs 12a to 12c ran the flow's stages by hand from scratch folders with
+the hooks of release 1.2 as they were being written (12a on run 11's
+placement, 12b and 12c on the half select RTL), and run 12d, ``make
+signoff`` at commit 4a92cdb, was stopped in detailed routing once 12b had
+shown two faults. Run 12 is ``make signoff`` from a clean checkout of
+commit dfb1ef4; sign-off failed one goal, the port-register spread. Run 13
+is the same command at commit 4e01659, the pass of release 1.2, and run 13r
+its release run. Runs 12 and 13 have the same inputs up to the ECO stage,
+and their tree stage gave 12c's figures exactly; global route differs from
+12c's by the wider slew margin. ``runs/timing-12.rst`` is their record.
