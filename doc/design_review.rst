@@ -11,9 +11,11 @@ R20. R21 was found by the bank proof after the first full pass, and the
 separation pass was redesigned; a review of that change against the
 requirements and the specification, by working its cycles at B = 2 and
 B = 4, added R22 and R23. R24 to R27 were found in the results of run 11,
-the sign-off of release 1.1, and are fixed in release 1.2. Run 12, the
-sign-off of release 1.2, has not finished, and the rows that name it say
-so.
+the sign-off of release 1.1, and are fixed in release 1.2. Release 1.2 was
+tried in runs 12a to 12d. Run 12, its first ``make signoff`` (commit
+dfb1ef4), failed on the port-register skew goal with 36.0 ps against 30 ps,
+because three macro leaves tapped on one tree net slowed bank 2's read
+branch. Run 13 (commit 4e01659) passed, and the rows give its figures.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +85,8 @@ so.
      - Gates are held open while their domain's reset is asserted, which adds
        a cycle to the minimum reset length. The flow leaves ``scan_en`` free.
      - ``scripts/four_state.sh`` (no control output unknown after reset) on
-       the RTL in CI and on the final netlist of run 11; sign-off slack in
-       mode ``shift`` at FF (run 11: hold +8.2 ps)
+       the RTL in CI and on the final netlist of run 13; sign-off slack in
+       mode ``shift`` at FF (run 13: hold +4.2 ps)
    * - R7
      - The AXI slave accepted coefficient accesses while the core was in
        reset.
@@ -104,11 +106,14 @@ so.
        over the repair margin past eight pins (``MACRO_HOLD_PINS``), which
        may take hold buffers, and no further than balances setup into and out
        of the macro (see R25).
-     - sign-off timing at FF (run 11: hold met, +8.2 ps; run 8's bank
-       leaves 42.0 to 59.4 ps ahead of their registers at FF), the
-       hold-buffer count of each run (run 6: 3,037 after the tree, 382 after
-       global route), and each macro's lead and slacks in the clock tree
-       report of run 12 (not yet run)
+     - sign-off timing at FF (run 13: hold met, +4.2 ps, and +5.7 ps at a
+       bank's write data; run 8's bank leaves 42.0 to 59.4 ps ahead of their
+       registers at FF), the hold-buffer count of each run (run 6: 3,037
+       after the tree, 382 after global route; run 13: 1,188 after the tree,
+       1,366 in the final database, 190 of them on macro inputs), and each
+       macro's lead and slacks in the clock tree report of run 13 (leads at
+       FF from -15.1 to +23.3 ps, least input hold +9.7 ps at FF after
+       repair)
    * - R9
      - The rule for B ignores that every engine carries the macros, and B = 3
        was allowed although the mapping does not serve it.
@@ -125,8 +130,8 @@ so.
      - ``scan_en`` is held at 0 in ``func`` only, and is a timed input in
        ``shift``.
      - ``signoff --early`` (sdc and constrained checks) in mode ``shift`` on
-       every CI run; slack in mode ``shift`` at SS and FF (run 11: setup
-       +0.91 ns at SS, hold +8.2 ps at FF)
+       every CI run; slack in mode ``shift`` at SS and FF (run 13: setup
+       +0.71 ns at SS, hold +4.2 ps at FF)
    * - R11
      - With about 300 ps of insertion on ``clk`` and 120 ps on ``cfg_clk``, a
        crossing lost 200 ps of setup and missed hold by 75 ps at FF.
@@ -136,17 +141,17 @@ so.
        drives its tree through one pad of the same master, and every
        crossing is timed with the chip's window of 25 ps either way between
        the pins (see R27).
-     - ``scripts/clock_skew.tcl`` against the specification's limit (run 11:
-       8.6 ps at SS against 30, -4.0 ps at FF against 15; run 9a had 34.5 ps
+     - ``scripts/clock_skew.tcl`` against the specification's limit (run 13:
+       18.6 ps at SS against 30, -2.9 ps at FF against 15; run 9a had 34.5 ps
        at SS, and run 9b 27.4 ps after the ECO stage moved two pads to SLVT),
-       sign-off slack on the crossings (run 11: met), and ``make pin-window``
-       in run 12 (not yet run)
+       sign-off slack on the crossings (run 13: met), and ``make pin-window``
+       (run 13: passed at SS, TT and FF in both modes)
    * - R12
      - A macro clock pin on a shared register leaf gave 92 ps of clock slew
        against the 60 ps limit.
      - moderate
      - Each macro has a leaf buffer of its own.
-     - sign-off clocks check (run 11: worst clock slew 37.9 ps at TT, with
+     - sign-off clocks check (run 13: worst clock slew 32.2 ps at TT, with
        register leaves held to 20 um; run 8 had 61.4 ps on a 96 um leaf)
    * - R13
      - The crossbar wire is 150 to 200 um from the farthest bank, not 100.
@@ -161,7 +166,8 @@ so.
      - No change to the limit. The integration notes state the split and the
        M8 pitch, and the block keeps its own drop well under 3%.
      - sign-off ``ir`` with sources at the stated M8 crossings, judged at the
-       block's 1.5% share (run 11: 0.81%, 5.7 mV; run 8: 2.62%)
+       block's 1.5% share (run 13: 1.4964%, 10.5 mV, on VSS, only just
+       within the share; run 8: 2.62%)
    * - R15
      - Sized before the scan swap, the floorplan would start at 48.8%, not
        46%.
@@ -182,7 +188,8 @@ so.
      - minor
      - Port registers are held to 30 ps of the mean arrival.
      - a goal of 30 ps on sign-off's own port-register skew figure, and the
-       sign-off clocks check (run 11: 23.7 ps)
+       sign-off clocks check (run 13: 27.2 ps; run 12 failed the goal with
+       36.0 ps)
    * - R18
      - The bank's clock-to-output was read as 0.227 ns.
      - none
@@ -260,7 +267,7 @@ so.
      - ``make half-select-equivalence`` (``pass_sequencer`` and
        ``cdeq_engine`` equal to release 1.1 at their ports at B = 4 and 2,
        seen failing on a wrong copy), and setup at SS in the sign-off of
-       run 12 (not yet run)
+       run 13 (+31.6 ps, and +56.8 ps on the worst path from a copy)
    * - R25
      - The macro clock leaves, 50 ps ahead of their launching registers,
        cost setup into the macros (bank 0's write data), while the macros'
@@ -268,9 +275,10 @@ so.
      - moderate
      - Each macro's lead is set from its own setup in and out at SS and its
        inputs' hold at FF, as in R8.
-     - the clock tree report of run 12 (each macro's lead at SS and FF, and
-       its slacks before and after repair) and its sign-off timing (not yet
-       run)
+     - the clock tree report of run 13 (each macro's lead at SS and FF, and
+       its slacks before and after repair, with setup into the macros at
+       least +177.2 ps at SS after repair) and its sign-off timing (setup
+       +31.6 ps at SS, hold +4.2 ps at FF)
    * - R26
      - Scan chains stitched by location ran links between clock leaves,
        which held 3,054 of the 3,803 hold buffers on run 11's tree. Links on
@@ -279,9 +287,11 @@ so.
      - Once the tree is built, each chain keeps its flip-flops and is walked
        again one leaf at a time, latest leaf first at FF, so that each link
        stays on its leaf or runs to a leaf clocked no later.
-     - ``scripts/hold_buffers.tcl`` in the record of run 12, and the scan
-       shift check of its final layout, which reads the chains of
-       ``4_scan_chains.txt`` (neither yet run)
+     - ``make hold-buffers`` (``scripts/hold_buffers.tcl``) on run 13: 173
+       of the 1,188 hold buffers on its tree and 210 of the 1,366 in its
+       final database sit on scan links (run 11's final database held
+       4,131). The scan shift check of run 13's final layout, which reads
+       the chains of ``4_scan_chains.txt``, passed on all 16 chains.
    * - R27
      - At ideal clock pins, as the timing views read them, the crossing from
        ``cfg_bridge.window_read_data`` to ``axi_regs.s_axi_rdata`` missed
@@ -294,5 +304,6 @@ so.
        modes' constraints carry a window of 25 ps either way between the
        pins on every crossing, so the flow repairs the crossings for it. The
        chip need not time any crossing flat.
-     - ``make pin-window`` in run 12 (not yet run), at SS, TT and FF in
-       both modes, with a BUFx2 on each pin and at ideal pins
+     - ``make pin-window`` in run 13, at SS, TT and FF in both modes, with
+       a BUFx2 on each pin and at ideal pins (passed, and every window
+       contains -33.2 to +32.3 ps)
