@@ -65,6 +65,7 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 12   dfb1ef4      GDS, sign-off failed        +31.8     0         +5.0     none      0      50,928       7,541
 13   4e01659      detailed route, ECO         +31.6     0         +4.2               0
 13   4e01659      GDS, sign-off passed        +31.6     0         +4.2     none      0      50,928       7,541
+13r  4e01659      release run, passed         +31.6     0         +4.2     none      0      50,928       7,541
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and

@@ -174,6 +174,8 @@ run    commit     what ran                                                    re
                                                                               other steps passed; setup +31.8 ps, hold +5.0 ps
 13     4e01659    ``make signoff SIGNOFF_ARGS=--record``, clean checkout      SIGNOFF PASS (28 passed), all 15 steps
                                                                               passed; setup +31.6 ps, hold +4.2 ps
+13r    4e01659    release run (``--release``) on run 13's build               SIGNOFF PASS (29 passed), the 19 recorded figures
+                                                                              of ``runs/signoff.csv`` matched
 =====  =========  ==========================================================  ====================================================
 
 Runs 12a to 12c ran the flow's own stages from a scratch copy of the hooks,
