@@ -101,9 +101,10 @@ simulation and the checks' bad inputs side by side. Every step writes
 `build/ci/STEP.log` and runs even after another fails, and CI fails at the
 end if any did. `.ci/run` installs what is needed and calls it.
 
-The last CI run, at commit dfb1ef4 on the 15-core AMD EPYC machine of
-runs 11 to 13, passed all 18 steps in 20.1 minutes, at a lower priority
-beside run 12's flow. Run 11's CI, on the idle machine, took 16.5 minutes
+The last CI run, at commit e2c6ff3 on the 15-core AMD EPYC machine of
+runs 11 to 13, passed all 18 steps in 19.8 minutes beside the release run
+13r, and an earlier one at commit dfb1ef4 in 20.1 minutes at a lower
+priority beside run 12's flow. Run 11's CI, on the idle machine, took 16.5 minutes
 for 16 steps, within the 20 minutes that the requirements aim at; the two
 new steps take about 70 s beside the flow's 15 minutes to placement. On the
 machine of runs 9 and 10 CI took 34 to 40 minutes, so the time depends on
@@ -151,8 +152,8 @@ made late; the tap search for macro leaves does not weigh the load on its
 tap net, which causes both (`runs/timing-12.rst`). The input ports hold
 642 of the 1,366 hold buffers, because their minimum input delay is 0 at
 the mean clock arrival; clocking the port registers earlier was not tried.
-CI took 20.1 minutes beside a flow run and has not been timed on the idle
-machine at release 1.2. Still open from before: the two clock-gate mutants
+CI took 19.8 and 20.1 minutes beside sign-off and flow runs and has not
+been timed on the idle machine at release 1.2. Still open from before: the two clock-gate mutants
 are caught by the project's gate checks but survive sign-off's own mutant
 runs, whose bench may not reach inside the design; the one-cycle bound on
 a window access's wait is stated but not measured; the scan shift check
