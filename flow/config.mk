@@ -88,6 +88,9 @@ export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_prepare.tcl
 # input pins of a macro that may take hold buffers before its clock is moved
 # earlier for them, about one pin in twenty
 export MACRO_HOLD_PINS = 8
+# a macro's clock branch may move the other sinks of its tap net by this much
+# at the slow corner
+export MACRO_TAP_SHIFT_PS = 3
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(BLOCK_FLOW_DIR)/cdeq_engine.flow.sdc

@@ -97,47 +97,113 @@ proc clock_pins {clock} {
   lsearch -all -inline -glob $names */CLK
 }
 
-# leaf tap whose arrival at the macro's clock pin (fast corner) comes
-# nearest a target. The leaf's own delay is learnt from each try; the wire is
-# taken at 0.05 ps/um, and a far tap pays 0.1 ps/um more so that the leaf's
-# input wire stays short.
-proc tap_leaf {leaf_input macro_pin x y target {latest 1e9}} {
+# total capacitance of a net at the slow corner (fF)
+proc net_load {net} {
+  sta::redirect_string_begin
+  report_net -digits 3 [$net getName]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
+    error "net_load: no capacitance for [$net getName]"
+  }
+  return $load
+}
+
+# Late arrivals (slow corner) at the sinks of every tap net and each net's
+# load, read with the branch being placed off the tree.
+proc tap_baseline {} {
+  set arrivals {}
+  set loads {}
+  foreach tap $::macro_taps {
+    set net [lindex $tap 0]
+    dict set loads $net [net_load $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set arrivals [pin_name $iterm] [arrival [pin_name $iterm] slow]
+      }
+    }
+  }
+  list $arrivals $loads
+}
+
+# largest change of late arrival at the other sinks of a tap net
+proc tap_shift {net branch_input arrivals} {
+  set shift 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $branch_input} continue
+    set name [pin_name $iterm]
+    set shift [expr {max($shift, abs([arrival $name slow] - [dict get $arrivals $name]))}]
+  }
+  return $shift
+}
+
+# Each macro's clock runs from a tap net of the tree through a branch buffer
+# of its own, set beside the tap net's driver, to the leaf buffer at its
+# clock pins. The tap net then carries one buffer input and a short wire, and
+# the long wire to the macro hangs on the branch. Run 12 had three leaves on
+# one tree net, which made bank 2's read branch 36 ps late.
+# The tap is the one whose arrival at the macro's clock pin (fast corner)
+# comes nearest a target. The branch's own delay is learnt from each try; the
+# wire is taken at 0.05 ps/um, and a far tap pays 0.1 ps/um more so that the
+# branch stays short. A tap that moves another sink of its net by more than
+# the allowed shift (slow corner) is refused.
+proc tap_branch {branch macro_pin x y target {latest 1e9}} {
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  set leaf_delay 15.0
+  set branch_input [$branch findITerm A]
+  if {[$branch_input getNet] ne "NULL"} {
+    $branch_input disconnect
+  }
+  estimate_parasitics -placement
+  lassign [tap_baseline] arrivals loads
+  set allowed $::env(MACRO_TAP_SHIFT_PS)
+  set branch_delay 30.0
   set tried {}
   set chosen {}
-  for {set round 0} {$round < 5} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     set best {}
     foreach tap $::macro_taps {
       lassign $tap net driver tap_x tap_y
       if {[dict exists $tried $net]} continue
       set far [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($micron)}]
-      set estimate [expr {[arrival $driver fast] + $leaf_delay + 0.05 * $far}]
+      set estimate [expr {[arrival $driver fast] + $branch_delay + 0.05 * $far}]
       set score [expr {abs($estimate - $target) + 0.1 * $far + ($estimate > $latest ? 1000.0 : 0.0)}]
       if {![llength $best] || $score < [lindex $best 0]} {
-        set best [list $score $net $estimate]
+        set best [list $score $net $estimate $tap_x $tap_y]
       }
     }
-    lassign $best score net estimate
+    if {![llength $best]} break
+    lassign $best score net estimate tap_x tap_y
     dict set tried $net 1
-    $leaf_input disconnect
-    $leaf_input connect $net
+    if {[$branch_input getNet] ne "NULL"} {
+      $branch_input disconnect
+    }
+    $branch setLocation $tap_x $tap_y
+    $branch_input connect $net
     estimate_parasitics -placement
     set reached [arrival $macro_pin fast]
-    set leaf_delay [expr {$leaf_delay + $reached - $estimate}]
+    set shift [tap_shift $net $branch_input $arrivals]
+    set load [expr {[net_load $net] - [dict get $loads $net]}]
+    set branch_delay [expr {$branch_delay + $reached - $estimate}]
+    set refused [expr {$shift > $allowed}]
     set over [expr {$reached > $latest}]
-    if {![llength $chosen] || $over < [lindex $chosen 2] ||
-        ($over == [lindex $chosen 2] && abs($reached - $target) < abs([lindex $chosen 1] - $target))} {
-      set chosen [list $net $reached $over]
+    puts [format "macro clocks: try %s, %.1f ps fast (target %.1f), %.2f fF added, %.1f ps shift" [$net getName] $reached $target $load $shift]
+    set rank [list $refused $over]
+    if {![llength $chosen] || $rank < [lindex $chosen 1] ||
+        ($rank == [lindex $chosen 1] && abs($reached - $target) < abs([lindex $chosen 2] - $target))} {
+      set chosen [list $net $rank $reached $tap_x $tap_y $load $shift]
     }
-    if {abs($reached - $target) < 8.0 && !$over} break
+    if {abs($reached - $target) < 8.0 && !$over && !$refused} break
   }
-  if {[$leaf_input getNet] ne [lindex $chosen 0]} {
-    $leaf_input disconnect
-    $leaf_input connect [lindex $chosen 0]
+  lassign $chosen net rank reached tap_x tap_y load shift
+  if {[$branch_input getNet] ne $net} {
+    $branch_input disconnect
+    $branch setLocation $tap_x $tap_y
+    $branch_input connect $net
     estimate_parasitics -placement
   }
-  return [lindex $chosen 1]
+  if {[lindex $rank 0]} {
+    puts [format "macro clocks: every tap tried moves its net's sinks by more than %.1f ps, least %.1f ps on %s" $allowed $shift [$net getName]]
+  }
+  return [list $reached $net $load $shift]
 }
 
 # a macro's own slacks in ps: worst setup into its inputs and out of its
@@ -300,11 +366,18 @@ dict for {macro entries} $::macro_clock_pins {
   foreach entry $entries {
     [lindex $entry 0] connect $leaf_net
   }
-  set leaf_input [$leaf findITerm A]
+  set branch [odb::dbInst_create $block $leaf_master macro_clock_branch_[safe $name]]
+  $branch setLocation $x $pin_y
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block macro_clock_branch_[safe $name]]
+  $branch_net setSigType CLOCK
+  [$branch findITerm Y] connect $branch_net
+  [$leaf findITerm A] connect $branch_net
   set macro_pin [pin_name [lindex $entries 0 0]]
 
   set registers_fast [mean_arrival $launching fast]
-  set reached [tap_leaf $leaf_input $macro_pin $x $pin_y [expr {$registers_fast - $first_lead}]]
+  set tap [tap_branch $branch $macro_pin $x $pin_y [expr {$registers_fast - $first_lead}]]
+  set reached [lindex $tap 0]
 
   # the slow corner moves the leaf by a larger step than the fast one
   set lead_slow [expr {[mean_arrival $launching slow] - [arrival $macro_pin slow]}]
@@ -317,12 +390,13 @@ dict for {macro entries} $::macro_clock_pins {
   puts [format "macro clocks: %s first lead %.1f ps fast, %.1f slow; setup in %.1f, out %.1f; hold room %.1f; moved %.1f ps later" $name $lead_fast $lead_slow $setup_in $setup_out $hold_room $shift]
   # aim short of the hold limit by the tap search's tolerance, never past it
   if {abs($shift) >= 8.0} {
-    set reached [tap_leaf $leaf_input $macro_pin $x $pin_y [expr {$reached + $shift - 8.0}] [expr {$reached + $hold_room}]]
+    set tap [tap_branch $branch $macro_pin $x $pin_y [expr {$reached + $shift - 8.0}] [expr {$reached + $hold_room}]]
   }
-  lappend leaves [$leaf getName]
-  dict set macro_lines $name [list $macro_pin $launching [[$leaf_input getNet] getName] $macro]
+  lappend leaves [$leaf getName] [$branch getName]
+  lassign $tap reached tap_net load tap_shift
+  dict set macro_lines $name [list $macro_pin $launching [$tap_net getName] $macro $load $tap_shift]
 }
-puts "macro clocks: [dict size $macro_lines] leaf buffers"
+puts "macro clocks: [dict size $macro_lines] branch and leaf buffer pairs"
 
 # supplies first: global_connect skips cells marked dont_touch (ODB-0383)
 global_connect
@@ -344,6 +418,38 @@ foreach clock {clk cfg_clk} {
     set times [lmap pin [clock_pins $clock] {arrival $pin $corner}]
     puts $clock_report [format "%s %s %.1f %.1f %.1f" $clock $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
+}
+puts $clock_report "\nclock tree cells by master, from the clock port through buffers and clock gates: clock, master, count"
+foreach clock {clk cfg_clk} {
+  set masters {}
+  set pending [list [[$block findBTerm $clock] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+      } elseif {[string match ICG* $master]} {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      dict incr masters $master
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  foreach master [lsort [dict keys $masters]] {
+    puts $clock_report "$clock $master [dict get $masters $master]"
+  }
+}
+puts $clock_report "\nmacro clock taps: macro, tap net, load added (fF), largest arrival shift at the tap net's other sinks, slow corner (ps)"
+dict for {name line} $macro_lines {
+  lassign $line macro_pin launching tap macro load tap_shift
+  puts $clock_report [format "%s %s %.2f %.2f" $name $tap $load $tap_shift]
 }
 puts $clock_report "\nmacro clock lead over the launching registers (ps): macro, tap net, corner, leaf arrival, registers' mean, lead"
 dict for {name line} $macro_lines {
@@ -384,3 +490,22 @@ report_macro_slacks $clock_report "after repair" $macro_lines
 close $clock_report
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# static drop of the tree-stage database, fed over every M7 strap with the
+# timer's default activity: a reading to compare trees, not sign-off's figure
+foreach {net volts} [list VDD $::env(TC_VOLTAGE) VSS 0.0] {
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  analyze_power_grid -net $net -corner slow -voltage_file $::env(REPORTS_DIR)/4_ir_$net.csv
+  set worst {}
+  set file [open $::env(REPORTS_DIR)/4_ir_$net.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] inst terminal layer x y voltage
+    set drop [expr {abs($voltage - $volts)}]
+    if {![llength $worst] || $drop > [lindex $worst 0]} {
+      set worst [list $drop $inst $x $y]
+    }
+  }
+  close $file
+  puts [format "tree-stage drop on %s: %.2f mV at %s (%s, %s)" $net [expr {1000 * [lindex $worst 0]}] {*}[lrange $worst 1 end]]
+}

@@ -23,7 +23,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # macros: M5 straps every 1.08 um a net over each macro
 # With the core's 5.4 um pitch an 8.36 um bank had one strap of each net
 # over it, and the banks were the worst points of the drop.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
+# The core grid keeps 1 um off a macro's north edge, not 2 um. At 2 um its M5
+# straps began above the first row over each macro, whose rails then reached
+# the grid only at the columns' ends, up to 14 um away: run 13's worst VSS
+# drop, 1.50%, was a clock buffer in that row above bank 6.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128} -halo {2.0 2.0 2.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
