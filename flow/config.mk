@@ -91,6 +91,9 @@ export MACRO_HOLD_PINS = 8
 # a macro's clock branch may move the other sinks of its tap net by this much
 # at the slow corner
 export MACRO_TAP_SHIFT_PS = 3
+# gated branches are balanced to this much about the mean at the slow corner,
+# which leaves room below the ECO's limit for the change to routed wires
+export CTS_PORT_SKEW_PS = 18
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(BLOCK_FLOW_DIR)/cdeq_engine.flow.sdc

@@ -333,7 +333,8 @@ puts [format "clock balance: %d pad buffers on cfg_clk, a pad adds %.1f ps slow 
 set first_lead 50.0
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set hold_pins $::env(MACRO_HOLD_PINS)
-set ::macro_taps [tree_nets $block clk]
+# the port net itself is left out: its pad matches the load of the two clock pins
+set ::macro_taps [lrange [tree_nets $block clk] 1 end]
 set macro_lines {}
 set leaf_master $pad_master
 dict for {macro entries} $::macro_clock_pins {
@@ -398,6 +399,108 @@ dict for {macro entries} $::macro_clock_pins {
 }
 puts "macro clocks: [dict size $macro_lines] branch and leaf buffer pairs"
 
+# Registers on port paths must lie within 30 ps of the mean clock arrival
+# (the specification's), and in the shift mode every register is on one. The
+# builder balances gated branches coarsely, so a branch whose registers lie
+# beyond the tree stage's own limit at the slow corner gets its clock gate in
+# a faster or slower flavour. An early branch whose gate is already the
+# slowest gets slower leaf buffers instead. Only threshold voltages change.
+proc flavour {master direction} {
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $vt] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+
+proc swap_flavour {inst direction} {
+  set master [[$inst getMaster] getName]
+  set other [flavour $master $direction]
+  if {$other eq ""} {
+    return 0
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [$inst getName]] $other
+  $inst setDoNotTouch $held
+  puts "branch balance: [plain [$inst getName]] $master -> $other"
+  lappend ::branch_swaps "[plain [$inst getName]] $master $other"
+  return 1
+}
+
+# leaf buffer and clock gate above a register's clock pin
+proc branch_cells {iterm} {
+  set leaf ""
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list $leaf $inst]
+    }
+    if {![string match BUF* $master]} break
+    if {$leaf eq ""} {
+      set leaf $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  list $leaf ""
+}
+
+proc balance_branches {limit} {
+  set registers {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock"] {
+    set name [get_full_name $pin]
+    if {![string match */CLK $name]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lappend registers [list $name [$inst findITerm CLK]]
+  }
+  for {set round 0} {$round <= 4} {incr round} {
+    set times [lmap register $registers {arrival [lindex $register 0] slow}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set late {}
+    set early {}
+    foreach register $registers time $times {
+      if {$time - $mean > $limit} {
+        lassign [branch_cells [lindex $register 1]] leaf gate
+        if {$gate ne ""} {
+          dict set late $gate 1
+        }
+      } elseif {$mean - $time > $limit} {
+        lassign [branch_cells [lindex $register 1]] leaf gate
+        dict set early [list $leaf $gate] 1
+      }
+    }
+    puts [format "branch balance: registers from %.1f to +%.1f ps about the mean at the slow corner" \
+      [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+    if {(![dict size $late] && ![dict size $early]) || $round == 4} {
+      return
+    }
+    foreach gate [dict keys $late] {
+      swap_flavour $gate faster
+    }
+    set slowed {}
+    foreach pair [dict keys $early] {
+      lassign $pair leaf gate
+      if {$gate ne "" && [dict exists $slowed $gate]} continue
+      if {$gate ne "" && [swap_flavour $gate slower]} {
+        dict set slowed $gate 1
+      } elseif {$leaf ne ""} {
+        swap_flavour $leaf slower
+      }
+    }
+  }
+}
+
+set ::branch_swaps {}
+balance_branches $::env(CTS_PORT_SKEW_PS)
+
 # supplies first: global_connect skips cells marked dont_touch (ODB-0383)
 global_connect
 set_dont_touch [get_cells $leaves]
@@ -445,6 +548,10 @@ foreach clock {clk cfg_clk} {
   foreach master [lsort [dict keys $masters]] {
     puts $clock_report "$clock $master [dict get $masters $master]"
   }
+}
+puts $clock_report "\nbranch balance, flavour swaps: cell, from, to"
+foreach swap $::branch_swaps {
+  puts $clock_report $swap
 }
 puts $clock_report "\nmacro clock taps: macro, tap net, load added (fF), largest arrival shift at the tap net's other sinks, slow corner (ps)"
 dict for {name line} $macro_lines {
