@@ -94,6 +94,8 @@ export MACRO_TAP_SHIFT_PS = 3
 # gated branches are balanced to this much about the mean at the slow corner,
 # which leaves room below the ECO's limit for the change to routed wires
 export CTS_PORT_SKEW_PS = 18
+# leaves of input port registers move one level up the tree (1) or stay (0)
+export INPUT_PORT_LEAD = 1
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(BLOCK_FLOW_DIR)/cdeq_engine.flow.sdc

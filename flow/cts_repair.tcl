@@ -498,6 +498,102 @@ proc balance_branches {limit} {
   }
 }
 
+# Input port registers, clocked early. Their minimum input delay is 0 at the
+# mean clock arrival, so a leaf that the builder left late costs hold buffers
+# on every port bit. A leaf whose registers are mostly input port registers
+# moves one level up the tree, kept where its registers stay within the tree
+# stage's limit of the mean and the other sinks of its new net move by no
+# more than a macro tap may.
+proc input_port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(in_valid|in_first|in_data|out_ready)} [$bterm getName]]} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$inst findITerm CLK] ne "NULL"} {
+        dict set found $inst 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clk_mean {} {
+  mean_arrival [clock_pins clk] slow
+}
+
+proc lead_input_leaves {limit allowed} {
+  set registers [input_port_registers]
+  set leaves {}
+  dict for {inst unused} $registers {
+    set net [[$inst findITerm CLK] getNet]
+    dict incr leaves $net
+  }
+  dict for {net count} $leaves {
+    set sinks [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set driver [$net getFirstOutput]
+    if {$count < 0.8 * [llength $sinks] || $driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set leaf_input [$leaf findITerm A]
+    set parent [$leaf_input getNet]
+    set above [$parent getFirstOutput]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
+    set grandparent [[[$above getInst] findITerm A] getNet]
+    set pins [lmap iterm $sinks {pin_name $iterm}]
+    set mean [clk_mean]
+    set before [expr {[mean_arrival $pins slow] - $mean}]
+    set others {}
+    foreach iterm [$grandparent getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set others [pin_name $iterm] [arrival [pin_name $iterm] slow]
+      }
+    }
+    $leaf_input disconnect
+    $leaf_input connect $grandparent
+    estimate_parasitics -placement
+    set after [expr {[mean_arrival $pins slow] - [clk_mean]}]
+    set earliest [expr {[tcl::mathfunc::min {*}[lmap pin $pins {arrival $pin slow}]] - [clk_mean]}]
+    set shift 0.0
+    dict for {pin time} $others {
+      set shift [expr {max($shift, abs([arrival $pin slow] - $time))}]
+    }
+    set kept [expr {$earliest >= -$limit && $shift <= $allowed}]
+    puts [format "input ports: %s, %d of %d sinks, %+.1f to %+.1f ps about the mean, %.1f ps shift on %s, %s" \
+      [$net getName] $count [llength $sinks] $before $after $shift [$grandparent getName] [expr {$kept ? "kept" : "undone"}]]
+    lappend ::input_leads [format "%s %d %d %.1f %.1f %.2f %s" [$net getName] $count [llength $sinks] $before $after $shift [expr {$kept ? "kept" : "undone"}]]
+    if {!$kept} {
+      $leaf_input disconnect
+      $leaf_input connect $parent
+      estimate_parasitics -placement
+    }
+  }
+}
+
+set ::input_leads {}
+if {$::env(INPUT_PORT_LEAD)} {
+  lead_input_leaves $::env(CTS_PORT_SKEW_PS) $::env(MACRO_TAP_SHIFT_PS)
+}
+
 set ::branch_swaps {}
 balance_branches $::env(CTS_PORT_SKEW_PS)
 
@@ -548,6 +644,10 @@ foreach clock {clk cfg_clk} {
   foreach master [lsort [dict keys $masters]] {
     puts $clock_report "$clock $master [dict get $masters $master]"
   }
+}
+puts $clock_report "\ninput port leaves moved one level up: leaf net, input port registers, sinks, mean about the clock mean before and after (ps), shift on the new net (ps), outcome"
+foreach lead $::input_leads {
+  puts $clock_report $lead
 }
 puts $clock_report "\nbranch balance, flavour swaps: cell, from, to"
 foreach swap $::branch_swaps {
