@@ -501,9 +501,12 @@ proc balance_branches {limit} {
 # Input port registers, clocked early. Their minimum input delay is 0 at the
 # mean clock arrival, so a leaf that the builder left late costs hold buffers
 # on every port bit. A leaf whose registers are mostly input port registers
-# moves one level up the tree, kept where its registers stay within the tree
-# stage's limit of the mean and the other sinks of its new net move by no
-# more than a macro tap may.
+# is driven from one level up the tree, through a lead buffer set beside the
+# driver of that net like a macro's branch. Trial 14d hung the leaf buffers
+# on that net directly, and each moved the net's other sinks by 4.5 to 6.1 ps.
+# A lead is kept where its registers stay within the tree stage's limit of
+# the mean and the other sinks of its net move by no more than a macro tap
+# may.
 proc input_port_registers {} {
   set block [ord::get_db_block]
   set found {}
@@ -568,8 +571,16 @@ proc lead_input_leaves {limit allowed} {
         dict set others [pin_name $iterm] [arrival [pin_name $iterm] slow]
       }
     }
+    set name input_port_lead_[safe [$net getName]]
+    set lead [odb::dbInst_create [ord::get_db_block] $::lead_master $name]
+    $lead setLocation {*}[[$above getInst] getLocation]
+    $lead setPlacementStatus PLACED
+    set lead_net [odb::dbNet_create [ord::get_db_block] $name]
+    $lead_net setSigType CLOCK
+    [$lead findITerm A] connect $grandparent
+    [$lead findITerm Y] connect $lead_net
     $leaf_input disconnect
-    $leaf_input connect $grandparent
+    $leaf_input connect $lead_net
     estimate_parasitics -placement
     set after [expr {[mean_arrival $pins slow] - [clk_mean]}]
     set earliest [expr {[tcl::mathfunc::min {*}[lmap pin $pins {arrival $pin slow}]] - [clk_mean]}]
@@ -581,18 +592,25 @@ proc lead_input_leaves {limit allowed} {
     puts [format "input ports: %s, %d of %d sinks, %+.1f to %+.1f ps about the mean, %.1f ps shift on %s, %s" \
       [$net getName] $count [llength $sinks] $before $after $shift [$grandparent getName] [expr {$kept ? "kept" : "undone"}]]
     lappend ::input_leads [format "%s %d %d %.1f %.1f %.2f %s" [$net getName] $count [llength $sinks] $before $after $shift [expr {$kept ? "kept" : "undone"}]]
-    if {!$kept} {
+    if {$kept} {
+      lappend ::lead_buffers $name
+    } else {
       $leaf_input disconnect
       $leaf_input connect $parent
+      odb::dbInst_destroy $lead
+      odb::dbNet_destroy $lead_net
       estimate_parasitics -placement
     }
   }
 }
 
 set ::input_leads {}
+set ::lead_buffers {}
+set ::lead_master $leaf_master
 if {$::env(INPUT_PORT_LEAD)} {
   lead_input_leaves $::env(CTS_PORT_SKEW_PS) $::env(MACRO_TAP_SHIFT_PS)
 }
+lappend leaves {*}$::lead_buffers
 
 set ::branch_swaps {}
 balance_branches $::env(CTS_PORT_SKEW_PS)
@@ -645,7 +663,7 @@ foreach clock {clk cfg_clk} {
     puts $clock_report "$clock $master [dict get $masters $master]"
   }
 }
-puts $clock_report "\ninput port leaves moved one level up: leaf net, input port registers, sinks, mean about the clock mean before and after (ps), shift on the new net (ps), outcome"
+puts $clock_report "\ninput port leaves led from one level up: leaf net, input port registers, sinks, mean about the clock mean before and after (ps), shift on the new net (ps), outcome"
 foreach lead $::input_leads {
   puts $clock_report $lead
 }
