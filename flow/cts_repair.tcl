@@ -503,10 +503,11 @@ proc balance_branches {limit} {
 # on every port bit. A leaf whose registers are mostly input port registers
 # is driven from one level up the tree, through a lead buffer set beside the
 # driver of that net like a macro's branch. Trial 14d hung the leaf buffers
-# on that net directly, and each moved the net's other sinks by 4.5 to 6.1 ps.
-# A lead is kept where its registers stay within the tree stage's limit of
-# the mean and the other sinks of its net move by no more than a macro tap
-# may.
+# on that net directly, and each moved the net's other sinks by 4.5 to 6.1 ps;
+# trial 14e's BUFx4 leads, LVT, were slower than the level they skipped. A
+# lead is kept where it brings its registers earlier, they stay within the
+# tree stage's limit of the mean, and the other sinks of its net move by no
+# more than a macro tap may.
 proc input_port_registers {} {
   set block [ord::get_db_block]
   set found {}
@@ -588,7 +589,7 @@ proc lead_input_leaves {limit allowed} {
     dict for {pin time} $others {
       set shift [expr {max($shift, abs([arrival $pin slow] - $time))}]
     }
-    set kept [expr {$earliest >= -$limit && $shift <= $allowed}]
+    set kept [expr {$after < $before && $earliest >= -$limit && $shift <= $allowed}]
     puts [format "input ports: %s, %d of %d sinks, %+.1f to %+.1f ps about the mean, %.1f ps shift on %s, %s" \
       [$net getName] $count [llength $sinks] $before $after $shift [$grandparent getName] [expr {$kept ? "kept" : "undone"}]]
     lappend ::input_leads [format "%s %d %d %.1f %.1f %.2f %s" [$net getName] $count [llength $sinks] $before $after $shift [expr {$kept ? "kept" : "undone"}]]
@@ -606,7 +607,7 @@ proc lead_input_leaves {limit allowed} {
 
 set ::input_leads {}
 set ::lead_buffers {}
-set ::lead_master $leaf_master
+set ::lead_master [$db findMaster BUFx8_ASAP7_75t_SL]
 if {$::env(INPUT_PORT_LEAD)} {
   lead_input_leaves $::env(CTS_PORT_SKEW_PS) $::env(MACRO_TAP_SHIFT_PS)
 }
