@@ -410,16 +410,44 @@ against its 52 ps of uncertainty.
 Every macro input needs 50 ps of hold at every corner, more than a scan
 flip-flop next to it gives at FF, so each macro is clocked ahead of the
 registers that launch into it. Each macro has a leaf buffer of its own
-beside its clock pins. Once ``cfg_clk`` is balanced, the leaf is tapped on
-the ``clk`` tree about 50 ps (FF) ahead of the macro's launching registers.
-The macro's setup into its inputs and out of its clock pins is then measured
-at SS, and the hold of each input at FF. The leaf moves later by what the
-inputs' hold leaves over the hold repair margin (see Repair margins), counted
-past the eight least inputs (``MACRO_HOLD_PINS``), which may take hold
-buffers of their own before the clock is moved earlier for them. It never
-moves past that limit, and no further than balances setup into and out of
-the macro. The tree stage reports each macro's lead at SS and FF with its
-slacks before and after repair (``4_clock_tree.rpt``).
+beside its clock pins, driven by a branch buffer of its own that stands
+beside the driver of its tap net on the ``clk`` tree. The tap net then
+carries one buffer input and a short wire (about 0.5 fF), and the wire to
+the macro hangs on the branch. A tap is refused if it moves the arrival at
+any other sink of its net by more than 3 ps at SS
+(``MACRO_TAP_SHIFT_PS``), and the clock pad's own net is never a tap.
+
+Once ``cfg_clk`` is balanced, the branch is tapped about 50 ps (FF) ahead
+of the macro's launching registers. The macro's setup into its inputs and
+out of its clock pins is then measured at SS, and the hold of each input at
+FF. The branch moves later by what the inputs' hold leaves over the hold
+repair margin (see Repair margins), counted past the eight least inputs
+(``MACRO_HOLD_PINS``), which may take hold buffers of their own before the
+clock is moved earlier for them. It never moves past that limit, and no
+further than balances setup into and out of the macro. The tree stage
+reports each macro's tap net, the load added and the largest shift it
+caused, and each macro's lead at SS and FF with its slacks before and after
+repair (``4_clock_tree.rpt``).
+
+Registers on port paths must lie within 30 ps of the mean ``clk`` arrival
+at every corner. In the functional mode these are the sample port registers
+and the first and last register of each scan chain. The tree builder
+balances gated branches only coarsely, so the tree stage brings every
+``clk`` register to within 18 ps of the mean at SS (``CTS_PORT_SKEW_PS``),
+estimated from placement. A late branch gets a faster flavour of its clock
+gate, and an early one a slower flavour of its gate or, where the gate is
+already the slowest, of its leaf buffers. Only threshold voltages change,
+so no cell moves. The ECO stage checks the same spread again on the routed
+database, with a limit of 25 ps (``ECO_PORT_SKEW_PS``).
+
+The sample input ports' minimum input delay is 0 at the mean ``clk``
+arrival, so an input port register clocked late needs hold buffers on its
+port bit. Before the branches are balanced, each leaf whose sinks are at
+least 80% input port registers is driven from one level higher in the tree
+through a lead buffer (``BUFx8_ASAP7_75t_SL``) placed beside the driver of
+that net (``INPUT_PORT_LEAD``). A lead is kept only where it brings the
+leaf's registers earlier, keeps them within the 18 ps limit, and moves the
+other sinks of its net by 3 ps at most.
 
 Clock gates
 -----------
@@ -648,6 +676,11 @@ Power grid
 ----------
 
 The grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7
-straps of 0.544 um at a 10.8 um pitch, which are the block's supply pins.
+straps of 0.544 um with each net every 2.7 um, which are the block's supply pins.
+Over each macro, M5 straps of each net every 1.08 um join the macro's M4
+pins. The core grid keeps 2 um from a macro's west, south and east edges
+and 1 um from its north edge, so that the M5 straps over a macro column
+reach the rails of the first row above it. With 2 um on the north edge that
+row's rails met the grid only at the ends of the column, up to 14 um away.
 The integration notes give the chip's M8 straps that feed them, and the
 split of the 3% static-drop limit between the block and the chip.

@@ -56,6 +56,14 @@ power-sources:
 SIGNOFF_DIR ?= build/signoff/cdeq_engine
 POWER_CORNERS_WORK ?= $(CHECK_WORK)/power-corners
 
+.PHONY: ir-map
+
+# drop map of one rail from a sign-off run's static IR result
+IR_NET ?= VSS
+ir-map:
+	@mkdir -p $(CHECK_WORK)
+	openroad -python scripts/ir_map.py $(SIGNOFF_DIR)/ir/$(IR_NET).voltage.csv $(CHECK_WORK)/ir-$(IR_NET).png $(if $(filter VSS,$(IR_NET)),--ground)
+
 .PHONY: power-corners
 
 # one openroad session for each corner, on the layout, parasitics and activity of a sign-off run
