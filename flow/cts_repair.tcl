@@ -370,7 +370,7 @@ dict for {macro entries} $::macro_clock_pins {
   set branch [odb::dbInst_create $block $leaf_master macro_clock_branch_[safe $name]]
   $branch setLocation $x $pin_y
   $branch setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block macro_clock_branch_[safe $name]]
+  set branch_net [odb::dbNet_create $block macro_clock_tap_[safe $name]]
   $branch_net setSigType CLOCK
   [$branch findITerm Y] connect $branch_net
   [$leaf findITerm A] connect $branch_net
@@ -576,7 +576,7 @@ proc lead_input_leaves {limit allowed} {
     set lead [odb::dbInst_create [ord::get_db_block] $::lead_master $name]
     $lead setLocation {*}[[$above getInst] getLocation]
     $lead setPlacementStatus PLACED
-    set lead_net [odb::dbNet_create [ord::get_db_block] $name]
+    set lead_net [odb::dbNet_create [ord::get_db_block] ${name}_clock]
     $lead_net setSigType CLOCK
     [$lead findITerm A] connect $grandparent
     [$lead findITerm Y] connect $lead_net
