@@ -66,6 +66,23 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 13   4e01659      detailed route, ECO         +31.6     0         +4.2               0
 13   4e01659      GDS, sign-off passed        +31.6     0         +4.2     none      0      50,928       7,541
 13r  4e01659      release run, passed         +31.6     0         +4.2     none      0      50,928       7,541
+14a  179c5dc      clock tree and repair       +24.9     0         +9.8
+14b  179c5dc      clock tree, stopped
+14   500dfb3      detailed placement          -30.3     -138.2                              51,541       7,187
+14   500dfb3      clock tree and repair       +24.9     0         +9.8
+14   500dfb3      detailed route, ECO         +32.7     0         +4.7               0
+14   500dfb3      GDS, sign-off failed        +32.7     0         +4.7     none      0      51,002       7,547
+14c  500dfb3      clock tree and repair       +24.9     0         +9.8
+14d  244063f      clock tree and repair       +24.9     0         +9.8
+14e  39afacd      clock tree and repair       +24.9     0         +9.8
+14f  03189ed      clock tree and repair       +24.9     0         +9.7
+15   c6767b6      clock tree, stopped
+16   bb0815c      detailed placement          -30.3     -138.2                              51,541       7,187
+16   bb0815c      clock tree and repair       +24.9     0         +9.7
+16   bb0815c      global route and repair     +23.2     0                  none
+16   bb0815c      detailed route, ECO         +30.0     0         +3.0               0
+16   bb0815c      GDS, sign-off passed        +30.0     0         +3.3     none      0      50,905       7,540
+16r  bb0815c      release run, passed         +30.0     0         +3.3     none      0      50,905       7,540
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and
@@ -112,8 +129,8 @@ estimate.
 
 Records: ``trial-netlist.rst`` (runs 1 to 5), ``first-pass-6.rst`` (run 6),
 ``full-pass-8.rst`` (runs 7 and 8), ``closure-9.rst`` (run 9),
-``recovery-10.rst`` (runs 10 and 11), ``timing-12.rst`` (runs 12 and 13)
-and ``butterflies.rst`` (the choice of B).
+``recovery-10.rst`` (runs 10 and 11), ``timing-12.rst`` (runs 12 and 13),
+``taps-14.rst`` (runs 14 to 16) and ``butterflies.rst`` (the choice of B).
 
 Runs 12a to 12c ran the flow's stages by hand from scratch folders with
 the hooks of release 1.2 as they were being written (12a on run 11's
@@ -125,3 +142,16 @@ is the same command at commit 4e01659, the pass of release 1.2, and run 13r
 its release run. Runs 12 and 13 have the same inputs up to the ECO stage,
 and their tree stage gave 12c's figures exactly; global route differs from
 12c's by the wider slew margin. ``runs/timing-12.rst`` is their record.
+
+Runs 14a and 14c to 14f ran the flow's tree stage (``do-cts``) of the
+commit named in scratch folders at 4 threads, 14a on run 13's placement and
+the others on 14b's, which gave the same arrivals. Their rows are the tree
+stage's own figures after repair. Run 14b, ``make cts`` from a clean
+checkout, was stopped in the tree stage. Run 14 is ``make signoff`` from a
+clean checkout of commit 500dfb3; its final netlist gave each macro branch
+buffer and its output net one name, so every check that reads the netlist
+failed. Run 15, at commit c6767b6, was stopped in the tree stage once run
+14 showed that fault. Run 16 is ``make signoff SIGNOFF_ARGS=--record`` from
+a clean checkout of commit bb0815c, the pass of release 1.3, and run 16r
+its release run. The whole ``make signoff`` took 1 hour 56 minutes, 88
+minutes of them the flow. ``runs/taps-14.rst`` is their record.
