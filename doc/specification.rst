@@ -599,7 +599,7 @@ freeze and added 5% of cells (52,156 synthesized in run 9), so the frozen
 outline started at 47.08%. The butterfly then gave up 686 flip-flops
 (commit 39998c2): stage 3 keeps one set of product rows for both lanes, and
 stage 2 takes one more carry-save level. The frozen outline now starts at
-45.28% (6,813 um2 of cells, run 13). ``flow/outline.tcl`` still sizes a core
+45.28% (6,813 um2 of cells, run 16). ``flow/outline.tcl`` still sizes a core
 at 46% from each run's netlist and reports it in ``2_outline.txt``, but the
 die and core are taken from ``flow/cdeq_engine.outline``.
 

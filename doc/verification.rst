@@ -100,16 +100,17 @@ which is enough at B = 4 only; at B = 2 the check would have to grow with B.
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants. The whole sign-off of run 13 caught 28 of 30
+``signoff`` draws the mutants. The whole sign-off of run 16 caught 28 of 30
 over all modules (93.3%) and 18 of 20 in control logic (90%), against bars
-of 26 and 14. Runs 9e and 11 caught 29 and 18, and run 9b, before block 4
+of 26 and 14, as run 13 did. Runs 9e and 11 caught 29 and 18, and run 9b, before block 4
 of the ``saturation`` case, caught 28 and 18.
 Its bench is ``tb/cdeq_engine_tb.sv`` without the clock gate checks below,
 because sign-off's bench may not reach inside the design. With them
 (``make gate-checks``, in CI), a run of the mutants check alone caught 29 of
 30 and 19 of 20 before block 4 was added; that run has not been repeated
 since. The survivors of run 9b fare as follows, and run 11's three
-survivors are those of the first two items. Run 13's four survivors are
+survivors are those of the first two items. The four survivors of runs 13
+and 16 are
 those three and the mutant of the last item, which is equivalent. That
 mutant first survived sign-off's mutant run on the half select copies (see
 Half select equivalence).
@@ -137,7 +138,7 @@ Half select equivalence).
   result in a cycle in which the write crossbar takes it. Both proofs start
   from zeros and take any inputs. The three run side by side. On run 9's
   build they passed in 1,517 s for the sequencer and about 660 s for each
-  pair, and on run 13's in 1,103 s for the sequencer and 258 s and 265 s for
+  pair, and on run 16's in 591 s for the sequencer and 244 s and 246 s for
   the pairs. ``tests/bad/gap_pass_proof_bad.sh`` shows both steps failing on
   a faulty input.
 - ``prefix_adder`` generate term stuck at 0 at bit 19 of level 0, in the
@@ -169,18 +170,18 @@ Half select equivalence).
   it writes from the compute port, must write a whole word, and a cover
   shows compute writes to banks 4 to 7 reached.
   ``tests/bad/write_mask_proof_bad.sh`` shows the proof failing on a
-  sequencer that writes a lone half-word in stage 1. In run 13 the
-  induction closed at k = 2 in 2 s, and the cover reached compute writes
+  sequencer that writes a lone half-word in stage 1. In run 16 the
+  induction closed at k = 2 in 1 s, and the cover reached compute writes
   to banks 4 to 7 by step 13. At B = 2 the mutant would not be equivalent, since the bank proof
   counts 1,024 half-word compute writes there, so the script runs at B = 4
   only. The testbench is locked and was not changed for this mutant.
 
 Line and branch coverage of all runs together was 99.8% (1,076 of 1,078
-lines) and 99.3% (448 of 451 branches) in the sign-off of run 13, against
+lines) and 99.3% (448 of 451 branches) in the sign-off of run 16, against
 bars of 90%. Five points in constant functions are not counted.
 
 Gate-level runs of sign-off start from three random states and from all
-ones. All 96 passed in run 13, as in runs 9b, 9e and 11. In run 8 every
+ones. All 96 passed in run 16, as in runs 9b, 9e, 11 and 13. In run 8 every
 run from all ones stopped at the first edge, where a bank saw a read and a
 write of one row before the core reset reached its port registers;
 ``bank_ram`` now holds the macro enables low while reset is asserted.
@@ -201,10 +202,10 @@ have no reset, both copies start from zeros. SymbiYosys with ``abc pdr``
 proves that ``y_valid``, ``y0``, ``y1`` and ``product_valid`` are equal in
 every cycle, and ``product`` in every cycle in which ``product_valid`` is
 high. The partner adds the product only in those cycles, and after an
-inverse operation the new ``product`` is not cleared as it was. In run 13
-the proofs passed in 44 s (``TAKES_PRODUCT`` = 1) and 46 s (0).
+inverse operation the new ``product`` is not cleared as it was. In run 16
+the proofs passed in 43 s (``TAKES_PRODUCT`` = 1) and 36 s (0).
 ``tests/bad/butterfly_equivalence_bad.sh`` shows both proofs failing at
-``y0`` when the inverse lane adds a product row, in cycle 5 in run 13.
+``y0`` when the inverse lane adds a product row, in cycle 5 in run 16.
 
 Half select equivalence
 -----------------------
@@ -235,9 +236,9 @@ both designs share, and the script stops unless the butterfly's and the
 clock gate wrapper's files are the same in both. It fails unless all 17
 copies are among the signals proven. ``tests/bad/half_select_equivalence_bad.sh`` shows it
 failing on a drain port copy that resets to the other half and on bank 5
-writing by the drain port copy. In run 13 it passed at both values of B. At
-B = 4 it proved 632 bits of ``pass_sequencer`` in 3 s and 9,857 of
-``cdeq_engine`` in 23 s, and at B = 2 434 bits in 2 s and 8,365 in 14 s.
+writing by the drain port copy. In run 16 it passed at both values of B. At
+B = 4 it proved 632 bits of ``pass_sequencer`` in 2 s and 9,857 of
+``cdeq_engine`` in 17 s, and at B = 2 434 bits in 1 s and 8,365 in 11 s.
 
 Unit tests
 ----------
@@ -277,7 +278,7 @@ cut link, on two swapped SI pins, on a ``cfg_clk`` flip-flop stitched into a
 the LVT and SLVT cells take the RVT model under their own names. The timing
 part of the models is left out, and the scan flip-flops get 10 ps on QN so
 that a zero-delay clock through gates and buffers cannot race the data. On
-run 13's final layout all 16 chains shifted with their listed lengths and
+run 16's final layout all 16 chains shifted with their listed lengths and
 inversions and held their bits while the other clock shifted. The check has
 these limits:
 
@@ -289,7 +290,7 @@ these limits:
   link by link.
 
 ``scripts/four_state.sh --netlist`` runs the four-state reset check on a
-layout netlist as well as on the RTL. On run 13's final netlist it checked
+layout netlist as well as on the RTL. On run 16's final netlist it checked
 535 ``clk`` cycles and found no control output unknown after the resets.
 
 Clock-pin window
@@ -310,8 +311,8 @@ clock pin is driven otherwise than stated, when an input is missing or
 empty, and when a crossing has no finite slack.
 ``tests/bad/pin_window_bad.sh`` (in ``make checks-bad``) shows it failing
 on a missing SPEF, on constraints with another window and on a crossing
-that misses. In run 13 it passed at SS, TT and FF in both modes, and every
-window contained -33.2 to +32.3 ps. The integration notes give the windows
+that misses. In run 16 it passed at SS, TT and FF in both modes, and every
+window contained -36.3 to +31.1 ps. The integration notes give the windows
 in their section Clocks. On run 11's layout, routed before the window was
 constrained, it failed at every corner, by up to 35 ps of hold into
 ``cfg_clk`` at ideal pins.
