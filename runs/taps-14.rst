@@ -308,6 +308,11 @@ ECO swaps, func / shift                             7 / 1                       
 The power and drop figures rest on the macros' typical view and the
 requirements' macro power, so they are estimates, as in run 13.
 
+CI (``.ci/run`` on a clean checkout of commit 937a78f, with an empty home
+folder and nothing else running on the 15-core machine) passed all 18 steps
+in 829 s, 13.8 minutes. At release 1.2 it was timed only beside other runs,
+at 19.8 and 20.1 minutes.
+
 Worst paths of run 16
 ---------------------
 

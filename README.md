@@ -10,11 +10,13 @@ out 384 new samples per polarization. It is one flat block in ASAP7 at
 256x128 coefficient macros, an AXI4-Lite port on a half-rate configuration
 clock, and every pin on the north edge.
 
-Sign-off passes. Run 13, `make signoff` from a clean checkout of commit
-4e01659, gave SIGNOFF PASS for `cdeq_engine` in both modes at SS, TT and
+Sign-off passes. Run 16, `make signoff` from a clean checkout of commit
+bb0815c, gave SIGNOFF PASS for `cdeq_engine` in both modes at SS, TT and
 FF, and every one of the project's own checks passed. The floorplan starts
 at 45.28% in the outline frozen at RTL freeze (237.60 x 118.80 um,
-28,226.9 um2), within the 46% target, and `signoff/pending` is empty.
+28,226.9 um2), within the 46% target. One target of release 1.3 is missed
+and stands in `signoff/pending`: the clock network draws 0.031 mW more at
+TT than in run 13 (see Status).
 
 ## Releases
 
@@ -26,6 +28,7 @@ part of what this repository hands over.
 | 1.0 | commit a952b73 | run 9e (release run 9f) | first sign-off |
 | 1.1 | commit 9ecf742 | run 11 (release run 11r) | butterfly keeps one set of product rows and four carry-save rows at stage 2 (686 fewer flip-flops, 45.35% starting utilization); placement without routability mode |
 | 1.2 | commit 4e01659 | run 13 (release run 13r) | 17 registered copies of the half select; macro clock leads set from each macro's own slacks; scan chains walked in tree order; a pad on `clk`; repair margins from run 11; a clock-pin window of 25 ps each way on every crossing, checked by `make pin-window`; ECO mends setup to +20 ps, slew by faster drivers and late gated branches by faster clock gates |
+| 1.3 | commit bb0815c | run 16 (release run 16r) | each macro clock through a branch buffer of its own, taps refused beyond 3 ps of shift on their net; gated branches balanced to 18 ps at the tree stage by clock-gate and leaf flavours; input port leaves led from one level up through BUFx8 SLVT buffers; the core grid 1 um off the macros' north edge |
 
 The RTL changed four times after the freeze, each for a reason named in
 its commit: the bank enables are held low in reset, the separation pass
@@ -34,32 +37,36 @@ keeps the nine-cycle bound, the butterfly keeps one set of product rows
 select for each group of selects (release 1.2, proven equal to release 1.1
 at the ports by `make half-select-equivalence`). Release 1.1 was built and
 signed off from a clean checkout of its commit (run 11), and release 1.0's
-commit was last built through placement on the same machine. The record of release 1.2 is `runs/timing-12.rst`.
+commit was last built through placement on the same machine. The records
+of releases 1.2 and 1.3 are `runs/timing-12.rst` and `runs/taps-14.rst`.
 
-![layout of run 13 (final database)](runs/layout-13.png)
+![layout of run 16 (final database)](runs/layout-16.png)
 
 ## Targets
 
-Figures from run 13 (`make signoff` at commit 4e01659; see
-`runs/timing-12.rst`).
+Figures from run 16 (`make signoff` at commit bb0815c; see
+`runs/taps-14.rst`).
 
 | target (requirements) | measured | source |
 |---|---|---|
-| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +31.6 ps at sign-off | run 13 |
-| hold met at FF, 8 ps uncertainty | hold slack +4.2 ps at FF | run 13 |
+| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +30.0 ps at sign-off | run 16 |
+| hold met at FF, 8 ps uncertainty | hold slack +3.3 ps at FF | run 16 |
 | one block in 11,264/B + 256 cycles (3,072 at B = 4) | 2,844 cycles | testbench workload run, `FIGURE block_cycles` |
-| about 50,000 cells | 49,196 after synthesis, B = 4 | run 13 |
+| about 50,000 cells | 49,196 after synthesis, B = 4 | run 16 |
 | bank read to write at most 9 cycles | 9 in every pass at B = 2 and B = 4 | `scripts/bank_proof.py` |
-| starting utilization 46%, 2:1 outline | 45.28% in the frozen 237.60 x 118.80 um outline | run 13, `scripts/check_floorplan.py` |
-| all pins north in the spine's order | met in the layout and the LEF view | run 13, `scripts/check_floorplan.py` |
-| static IR drop 3% per rail (1.5% the block's share) | 1.4964% worst rail (10.5 mV, VSS), 0.76% VDD | run 13 |
-| SLVT at most 35% of cells | 7.0% of 50,928 | run 13, `scripts/vt_mix.py` |
-| 16 scan chains, full scan | 6,554 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 13, `scripts/scan_shift.py` |
-| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 13 |
-| port registers within 30 ps of the mean arrival | 27.2 ps | run 13 |
-| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 18.6 ps and 2.9 ps | run 13, `scripts/clock_skew.tcl` |
-| `cfg_clk` pin within 25 ps of the `clk` pin (integration) | every crossing allows -35.1 to +32.3 ps at FF, wider at TT and SS, in both modes | run 13, `make pin-window` |
-| hold buffers at most 1,900 (release 1.2) | 1,366 (run 11: 4,131) | run 13, `make hold-buffers` |
+| starting utilization 46%, 2:1 outline | 45.28% in the frozen 237.60 x 118.80 um outline | run 16, `scripts/check_floorplan.py` |
+| all pins north in the spine's order | met in the layout and the LEF view | run 16, `scripts/check_floorplan.py` |
+| static IR drop 3% per rail (1.5% the block's share; 1.20% at release 1.3) | 0.80% VSS (5.6 mV), 0.76% VDD; run 13: 1.4964% VSS | run 16 |
+| SLVT at most 35% of cells | 7.0% of 50,905 | run 16, `scripts/vt_mix.py` |
+| 16 scan chains, full scan | 6,554 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 16, `scripts/scan_shift.py` |
+| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 16 |
+| port registers within 30 ps of the mean arrival (25 ps at release 1.3, from the tree stage) | 23.0 ps, and no clock gate swapped by the ECO | run 16 |
+| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 17.4 ps and 3.5 ps | run 16, `scripts/clock_skew.tcl` |
+| `cfg_clk` pin within 25 ps of the `clk` pin (integration) | every crossing allows -38.2 to +31.1 ps at FF, wider at TT and SS, in both modes | run 16, `make pin-window` |
+| hold buffers at most 1,900 | 1,312 (588 on input ports; run 13: 1,366 and 642) | run 16, `make hold-buffers` |
+| macro clock taps move their net's other sinks by at most 3 ps at SS (release 1.3) | 0.22 ps at most, 0.52 to 0.67 fF added | run 16, `4_clock_tree.rpt` |
+| clock network power at TT no higher than run 13's 5.570 mW (release 1.3) | 5.601 mW, missed, in `signoff/pending` | run 16 |
+| `make ci` within 20 minutes at 8 threads on the idle machine | 13.8 minutes, 18 of 18 steps, nothing else running | CI at commit 937a78f |
 
 ## Layout of the repository
 
@@ -101,12 +108,10 @@ simulation and the checks' bad inputs side by side. Every step writes
 `build/ci/STEP.log` and runs even after another fails, and CI fails at the
 end if any did. `.ci/run` installs what is needed and calls it.
 
-The last CI run, at commit e2c6ff3 on the 15-core AMD EPYC machine of
-runs 11 to 13, passed all 18 steps in 19.8 minutes beside the release run
-13r, and an earlier one at commit dfb1ef4 in 20.1 minutes at a lower
-priority beside run 12's flow. Run 11's CI, on the idle machine, took 16.5 minutes
-for 16 steps, within the 20 minutes that the requirements aim at; the two
-new steps take about 70 s beside the flow's 15 minutes to placement. On the
+The last CI run, `.ci/run` on a clean checkout of commit 937a78f with an
+empty home folder, passed all 18 steps in 13.8 minutes on the 15-core AMD
+EPYC machine of runs 11 to 16, with nothing else running. Beside sign-off
+runs it took 19.8 and 20.1 minutes at release 1.2. On the
 machine of runs 9 and 10 CI took 34 to 40 minutes, so the time depends on
 the machine. Global placement is the longest step, and nearly all of it
 goes to its two timing-driven iterations, whose repair_design runs on one
@@ -120,7 +125,8 @@ hour of model checking), `make butterfly-equivalence`,
 `make finish` (each stage is redone only when the content of its inputs
 changes), `make views` for the hand-off views, `make hold-buffers` (the
 hold buffers of a flow database by path class), `make pin-window` (the
-clock-pin window of a sign-off run), and `make signoff`, which
+clock-pin window of a sign-off run), `make ir-map` (a drop map of one rail
+from a sign-off run), and `make signoff`, which
 builds to GDS and the views, runs `signoff run signoff/cdeq_engine.toml`
 whole with the project's own checks beside it (four-state, scan shift, Vt
 mix, inter-tree skew, floorplan with the LEF view, the gap-end proof, the
@@ -129,33 +135,35 @@ corner, the clock-pin window, and the bad inputs of each).
 
 ## Status
 
-Closed at release 1.2: the specification, model, RTL and testbench (twelve
+Closed at release 1.3: the specification, model, RTL and testbench (twelve
 runs, 99.8% of lines and 99.3% of branches covered, every clock gate
 checked against the specification in `make gate-checks`); the bank-mapping
 proof at nine cycles in every pass; the gap-end mutant and the write-mask
 mutant proven equivalent (`make gap-proof`, `make write-mask-proof`); the
 butterfly proven equal to release 1.0's and the half select copies to
-release 1.1's at their ports; setup +31.6 ps at SS (run 11: +2.3) and hold
-at SS, TT and FF in both modes; 1,366 hold buffers (run 11: 4,131); the
-clock-pin window of 25 ps each way at every corner, with the drive and at
-ideal pins, and no crossing short of hold in the timing views' own reports;
-clock slew; static IR drop within the block's 1.5% share; DRC, LVS and
-routing clean; gate-level runs from random and all-ones starts; the
-hand-off views and the integration notes; the project's own checks on the
-final layout, each seen failing on a bad input; `runs/signoff.csv` (run 13).
+release 1.1's at their ports; setup +30.0 ps at SS and hold at SS, TT and
+FF in both modes; 1,312 hold buffers; the clock-pin window of 25 ps each
+way at every corner; clock slew; static drop at 0.80% on VSS and 0.76% on
+VDD, under the 1.20% aimed at in release 1.3; the macro clock taps weighed
+by their load, every one moving its net by 0.22 ps at most; the
+port-register spread at 23.0 ps from the tree stage, with no clock gate
+swapped by the ECO; the input port registers clocked earlier (588 hold
+buffers on input ports, run 13: 642); DRC, LVS and routing clean;
+gate-level runs from random and all-ones starts; the hand-off views and the
+integration notes; the project's own checks on the final layout, each seen
+failing on a bad input; `runs/signoff.csv` (run 16).
 
-Open: the static drop on VSS is 1.4964% against the 1.5% share, at a
-BUFx24 delay buffer of the clock tree above bank 4 that also feeds a macro
-clock leaf, and the port-register spread is 27.2 ps against 30, met only
-after the ECO put faster clock gates on a branch that macro leaves had
-made late; the tap search for macro leaves does not weigh the load on its
-tap net, which causes both (`runs/timing-12.rst`). The input ports hold
-642 of the 1,366 hold buffers, because their minimum input delay is 0 at
-the mean clock arrival; clocking the port registers earlier was not tried.
-CI took 19.8 and 20.1 minutes beside sign-off and flow runs and has not
-been timed on the idle machine at release 1.2. Still open from before: the two clock-gate mutants
-are caught by the project's gate checks but survive sign-off's own mutant
-runs, whose bench may not reach inside the design; the one-cycle bound on
-a window access's wait is stated but not measured; the scan shift check
-has no timing and does not exercise capture; sign-off's power counts the
-macros twice, so `make power-corners` gives the chip figure.
+Open: the clock network's power at TT is 5.601 mW against run 13's
+5.570 mW, so the release 1.3 target of no rise is missed by 0.031 mW. The
+ten macro branch buffers and five input port leads draw 0.115 mW, and the
+tree's own buffers 0.083 mW less than in run 13. Nothing was tried to lower
+it, and it stands in `signoff/pending`. Hold buffers on macro inputs rose
+from 190 to 316 in the final database. The port-register spread meets 25 ps
+by 2.0 ps, since the tree stage balances on placement estimates and lane
+3's early branch lost about 7 ps to extraction. Still open from before: the
+two clock-gate mutants are caught by the project's gate checks but survive
+sign-off's own mutant runs, whose bench may not reach inside the design;
+the one-cycle bound on a window access's wait is stated but not measured;
+the scan shift check has no timing and does not exercise capture;
+sign-off's power counts the macros twice, so `make power-corners` gives the
+chip figure.
