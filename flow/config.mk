@@ -81,9 +81,19 @@ export CAP_MARGIN = 10
 # clock tree, repaired in the hook once the port delays follow the tree
 # Clustering by load alone gave leaves up to 91 um across (61 ps of clock
 # slew at TT at the far end); SLVT buffers take about 40 ps off the insertion.
+# Left to choose, the builder put a BUFx24 on every level. A leaf of 30
+# registers within 20 um loads its buffer with about 25 fF at most (run 16),
+# which a BUFx6f drives at 47 ps of slew at SS and 32 at TT, for a quarter of
+# the BUFx24's internal energy; the upper levels drive 5 to 20 fF.
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 20
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
+export CTS_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_LIST = $(CTS_LEAF_BUFFER) BUFx8_ASAP7_75t_SL $(CTS_TREE_BUFFER)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_TREE_BUFFER) -tree_buf $(CTS_TREE_BUFFER) \
+  -sink_clustering_buffer $(CTS_LEAF_BUFFER)
 export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_prepare.tcl
 # input pins of a macro that may take hold buffers before its clock is moved
 # earlier for them, about one pin in twenty
