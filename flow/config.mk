@@ -87,9 +87,9 @@ export CAP_MARGIN = 10
 # the BUFx24's internal energy; the upper levels drive 5 to 20 fF.
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 20
-export CTS_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
-export CTS_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
-export CTS_BUF_LIST = $(CTS_LEAF_BUFFER) BUFx8_ASAP7_75t_SL $(CTS_TREE_BUFFER)
+export CTS_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
+export CTS_TREE_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = $(CTS_LEAF_BUFFER) BUFx8_ASAP7_75t_L $(CTS_TREE_BUFFER)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_TREE_BUFFER) -tree_buf $(CTS_TREE_BUFFER) \
