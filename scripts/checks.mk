@@ -46,6 +46,7 @@ checks-bad:
 	SCAN_SHIFT_DB=$(SCAN_SHIFT_DB) SCAN_SHIFT_CHAINS=$(SCAN_SHIFT_CHAINS) tests/bad/scan_shift_inputs.sh
 	SIGNOFF_DIR=$(SIGNOFF_DIR) tests/bad/power_corners_bad_spef.sh
 	SIGNOFF_DIR=$(SIGNOFF_DIR) tests/bad/pin_window_bad.sh
+	SIGNOFF_DIR=$(SIGNOFF_DIR) tests/bad/clock_power_no_clocks.sh
 
 # the committed feed points must be those of the floorplan that was built
 power-sources:
@@ -78,6 +79,25 @@ power-corners:
 	  grep -q "^power-corners $$corner: engine" $$log || status=1; \
 	done; \
 	exit $$status
+
+.PHONY: clock-power
+
+# clock network power by part and the tree's levels, at TT and SS, on the
+# layout and parasitics of a sign-off run; CLOCK_POWER_DB set reads a flow
+# database with the placement estimate instead, and the sign-off run's activity
+CLOCK_POWER_WORK ?= $(CHECK_WORK)/clock-power
+clock-power:
+	@mkdir -p $(CLOCK_POWER_WORK)
+	@for corner in TT SS; do \
+	  CLOCK_POWER_DB=$(if $(CLOCK_POWER_DB),$(CLOCK_POWER_DB),$(SIGNOFF_DIR)/layout/final.odb) \
+	  CLOCK_POWER_SPEF=$(if $(CLOCK_POWER_DB),,$(SIGNOFF_DIR)/parasitics/$$corner.spef) \
+	  CLOCK_POWER_CORNER=$$corner CLOCK_POWER_SIGNOFF_DIR=$(SIGNOFF_DIR) CLOCK_POWER_OUT=$(CLOCK_POWER_WORK)/$$corner.tsv \
+	    openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/clock_power.tcl > $(CLOCK_POWER_WORK)/$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(MISS|clock-power)' $(CLOCK_POWER_WORK)/$$corner.log; \
+	  [ $$status -eq 0 ] && grep -q "^clock-power $$corner: clock network" $(CLOCK_POWER_WORK)/$$corner.log || exit 1; \
+	done
+	python3 scripts/clock_power_table.py $(CLOCK_POWER_WORK)/TT.tsv --slow $(CLOCK_POWER_WORK)/SS.tsv | tee $(CLOCK_POWER_WORK)/table.txt
 
 .PHONY: butterfly-equivalence half-select-equivalence
 
