@@ -84,12 +84,14 @@ export CAP_MARGIN = 10
 # Left to choose, the builder put a BUFx24 on every level. A leaf of 30
 # registers within 20 um loads its buffer with about 25 fF at most (run 16),
 # which a BUFx6f drives at 47 ps of slew at SS and 32 at TT, for a quarter of
-# the BUFx24's internal energy; the upper levels drive 5 to 20 fF.
+# the BUFx24's internal energy; the upper levels drive 5 to 20 fF. In LVT
+# the gated branches could not be balanced to the tree stage's limit (trial
+# 17b).
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 20
-export CTS_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
-export CTS_TREE_BUFFER = BUFx12f_ASAP7_75t_L
-export CTS_BUF_LIST = $(CTS_LEAF_BUFFER) BUFx8_ASAP7_75t_L $(CTS_TREE_BUFFER)
+export CTS_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
+export CTS_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_LIST = $(CTS_LEAF_BUFFER) BUFx8_ASAP7_75t_SL $(CTS_TREE_BUFFER)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_TREE_BUFFER) -tree_buf $(CTS_TREE_BUFFER) \
@@ -98,6 +100,9 @@ export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_prepare.tcl
 # input pins of a macro that may take hold buffers before its clock is moved
 # earlier for them, about one pin in twenty
 export MACRO_HOLD_PINS = 8
+# macro input hold kept above the repair margin at the tree stage, for the
+# change to the global route estimate
+export MACRO_HOLD_ALLOWANCE_PS = 15
 # a macro's clock branch may move the other sinks of its tap net by this much
 # at the slow corner
 export MACRO_TAP_SHIFT_PS = 3

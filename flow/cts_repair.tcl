@@ -331,7 +331,11 @@ puts [format "clock balance: %d pad buffers on cfg_clk, a pad adds %.1f ps slow 
 # buffers of their own, and no further than balances setup into and out of
 # the macro.
 set first_lead 50.0
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# Global route found macro input hold 13.4 ps worse than the tree stage on
+# average in run 16 (data paths 10.2 ps faster, the macro clocks 3.3 ps later
+# against their launching registers), and added 184 hold buffers there. The
+# macro clocks keep that allowance above the repair margin.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $::env(MACRO_HOLD_ALLOWANCE_PS)}]
 set hold_pins $::env(MACRO_HOLD_PINS)
 # the port net itself is left out: its pad matches the load of the two clock pins
 set ::macro_taps [lrange [tree_nets $block clk] 1 end]
@@ -453,6 +457,27 @@ proc branch_cells {iterm} {
   list $leaf ""
 }
 
+# a late leaf without a clock gate above it gets the next larger buffer
+proc upsize {inst} {
+  set master [[$inst getMaster] getName]
+  set sizes {BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size rest]} {
+    return 0
+  }
+  set index [lsearch $sizes $size]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    return 0
+  }
+  set other [lindex $sizes [expr {$index + 1}]]$rest
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [$inst getName]] $other
+  $inst setDoNotTouch $held
+  puts "branch balance: [plain [$inst getName]] $master -> $other"
+  lappend ::branch_swaps "[plain [$inst getName]] $master $other"
+  return 1
+}
+
 proc balance_branches {limit} {
   set registers {}
   foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock"] {
@@ -465,12 +490,15 @@ proc balance_branches {limit} {
     set times [lmap register $registers {arrival [lindex $register 0] slow}]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set late {}
+    set late_leaves {}
     set early {}
     foreach register $registers time $times {
       if {$time - $mean > $limit} {
         lassign [branch_cells [lindex $register 1]] leaf gate
         if {$gate ne ""} {
           dict set late $gate 1
+        } elseif {$leaf ne ""} {
+          dict set late_leaves $leaf 1
         }
       } elseif {$mean - $time > $limit} {
         lassign [branch_cells [lindex $register 1]] leaf gate
@@ -479,11 +507,16 @@ proc balance_branches {limit} {
     }
     puts [format "branch balance: registers from %.1f to +%.1f ps about the mean at the slow corner" \
       [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
-    if {(![dict size $late] && ![dict size $early]) || $round == 4} {
+    if {(![dict size $late] && ![dict size $late_leaves] && ![dict size $early]) || $round == 4} {
       return
     }
     foreach gate [dict keys $late] {
       swap_flavour $gate faster
+    }
+    foreach leaf [dict keys $late_leaves] {
+      if {![swap_flavour $leaf faster]} {
+        upsize $leaf
+      }
     }
     set slowed {}
     foreach pair [dict keys $early] {
