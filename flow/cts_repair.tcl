@@ -457,18 +457,19 @@ proc branch_cells {iterm} {
   list $leaf ""
 }
 
-# a late leaf without a clock gate above it gets the next larger buffer
-proc upsize {inst} {
+# A late leaf without a clock gate above it gets the next larger buffer, and
+# an early leaf that is already the slowest flavour the next smaller one.
+proc resize {inst direction} {
   set master [[$inst getMaster] getName]
   set sizes {BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
   if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size rest]} {
     return 0
   }
-  set index [lsearch $sizes $size]
-  if {$index < 0 || $index == [llength $sizes] - 1} {
+  set index [expr {[lsearch $sizes $size] + ($direction eq "larger" ? 1 : -1)}]
+  if {[lsearch $sizes $size] < 0 || $index < 0 || $index >= [llength $sizes]} {
     return 0
   }
-  set other [lindex $sizes [expr {$index + 1}]]$rest
+  set other [lindex $sizes $index]$rest
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   replace_cell [get_cells [$inst getName]] $other
@@ -515,7 +516,7 @@ proc balance_branches {limit} {
     }
     foreach leaf [dict keys $late_leaves] {
       if {![swap_flavour $leaf faster]} {
-        upsize $leaf
+        resize $leaf larger
       }
     }
     set slowed {}
@@ -524,8 +525,8 @@ proc balance_branches {limit} {
       if {$gate ne "" && [dict exists $slowed $gate]} continue
       if {$gate ne "" && [swap_flavour $gate slower]} {
         dict set slowed $gate 1
-      } elseif {$leaf ne ""} {
-        swap_flavour $leaf slower
+      } elseif {$leaf ne "" && ![swap_flavour $leaf slower]} {
+        resize $leaf smaller
       }
     }
   }
