@@ -501,6 +501,9 @@ proc balance_branches {limit} {
     lappend registers [list $name [$inst findITerm CLK]]
   }
   for {set round 0} {$round <= 8} {incr round} {
+    # a cell of another size drops its nets' parasitics, which then read as
+    # bare pins: a leaf resized in trial 17e read 32 ps early until estimated
+    estimate_parasitics -placement
     set times [lmap register $registers {arrival [lindex $register 0] slow}]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set late {}
