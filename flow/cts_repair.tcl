@@ -457,24 +457,11 @@ proc branch_cells {iterm} {
   list $leaf ""
 }
 
-# buffer between a gated leaf and its clock gate
-proc branch_buffer {leaf gate} {
-  if {$gate eq ""} {
-    return ""
-  }
-  set driver [[[$leaf findITerm A] getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  return [$driver getInst]
-}
-
-# A late leaf without a clock gate above it gets the next larger buffer. An
-# early leaf that is already the slowest flavour gets a slower flavour of the
-# buffer above it, below its gate, or else the next smaller size.
+# A late leaf without a clock gate above it gets the next larger buffer, and
+# an early leaf that is already the slowest flavour the next smaller one.
 proc resize {inst direction} {
   set master [[$inst getMaster] getName]
-  set sizes {BUFx6f BUFx12f BUFx16f BUFx24}
+  set sizes {BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
   if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size rest]} {
     return 0
   }
@@ -500,10 +487,7 @@ proc balance_branches {limit} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lappend registers [list $name [$inst findITerm CLK]]
   }
-  for {set round 0} {$round <= 8} {incr round} {
-    # a cell of another size drops its nets' parasitics, which then read as
-    # bare pins: a leaf resized in trial 17e read 32 ps early until estimated
-    estimate_parasitics -placement
+  for {set round 0} {$round <= 4} {incr round} {
     set times [lmap register $registers {arrival [lindex $register 0] slow}]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set late {}
@@ -524,7 +508,7 @@ proc balance_branches {limit} {
     }
     puts [format "branch balance: registers from %.1f to +%.1f ps about the mean at the slow corner" \
       [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
-    if {(![dict size $late] && ![dict size $late_leaves] && ![dict size $early]) || $round == 8} {
+    if {(![dict size $late] && ![dict size $late_leaves] && ![dict size $early]) || $round == 4} {
       return
     }
     foreach gate [dict keys $late] {
@@ -542,12 +526,7 @@ proc balance_branches {limit} {
       if {$gate ne "" && [swap_flavour $gate slower]} {
         dict set slowed $gate 1
       } elseif {$leaf ne "" && ![swap_flavour $leaf slower]} {
-        set above [branch_buffer $leaf $gate]
-        if {$above ne "" && ![dict exists $slowed $above] && [swap_flavour $above slower]} {
-          dict set slowed $above 1
-        } else {
-          resize $leaf smaller
-        }
+        resize $leaf smaller
       }
     }
   }
