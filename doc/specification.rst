@@ -407,6 +407,17 @@ needs them. At SS the same sum gives about 39 ps, which covers the window.
 Setup does not bind, because each crossing has a whole ``clk`` period
 against its 52 ps of uncertainty.
 
+The tree builder is given its buffers by level. Its leaves, which drive
+clusters of up to 30 registers within 20 um, are ``BUFx6f_ASAP7_75t_SL``.
+The largest leaf loads read about 25 fF in run 16, which a BUFx6f drives
+at 47 ps of slew at SS and 32 ps at TT, for a quarter of a BUFx24's internal
+energy. The root, the upper levels, the balancing delay buffers and the
+levels of the gated trees that drive registers directly are
+``BUFx12f_ASAP7_75t_SL``, which drive 5 to 20 fF. Left to choose, the
+builder had put a BUFx24 on every level, and the clock network then drew a
+third of the standard cells' power. In LVT the gated branches could not be
+brought within the tree stage's limit below, so the tree stays SLVT.
+
 Every macro input needs 50 ps of hold at every corner, more than a scan
 flip-flop next to it gives at FF, so each macro is clocked ahead of the
 registers that launch into it. Each macro has a leaf buffer of its own
@@ -421,7 +432,8 @@ Once ``cfg_clk`` is balanced, the branch is tapped about 50 ps (FF) ahead
 of the macro's launching registers. The macro's setup into its inputs and
 out of its clock pins is then measured at SS, and the hold of each input at
 FF. The branch moves later by what the inputs' hold leaves over the hold
-repair margin (see Repair margins), counted past the eight least inputs
+repair margin and a further 15 ps (``MACRO_HOLD_ALLOWANCE_PS``, see Repair
+margins), counted past the eight least inputs
 (``MACRO_HOLD_PINS``), which may take hold buffers of their own before the
 clock is moved earlier for them. It never moves past that limit, and no
 further than balances setup into and out of the macro. The tree stage
@@ -436,8 +448,11 @@ balances gated branches only coarsely, so the tree stage brings every
 ``clk`` register to within 18 ps of the mean at SS (``CTS_PORT_SKEW_PS``),
 estimated from placement. A late branch gets a faster flavour of its clock
 gate, and an early one a slower flavour of its gate or, where the gate is
-already the slowest, of its leaf buffers. Only threshold voltages change,
-so no cell moves. The ECO stage checks the same spread again on the routed
+already the slowest, of its leaf buffers. A late leaf with no clock gate
+above it gets a faster flavour or, where it is already SLVT, the next
+larger buffer, and an early leaf that is already the slowest flavour gets
+the next smaller one. No cell is added, and a larger leaf is legalized
+with the repair's cells. The ECO stage checks the same spread again on the routed
 database, with a limit of 25 ps (``ECO_PORT_SKEW_PS``).
 
 The sample input ports' minimum input delay is 0 at the mean ``clk``
@@ -599,7 +614,7 @@ freeze and added 5% of cells (52,156 synthesized in run 9), so the frozen
 outline started at 47.08%. The butterfly then gave up 686 flip-flops
 (commit 39998c2): stage 3 keeps one set of product rows for both lanes, and
 stage 2 takes one more carry-save level. The frozen outline now starts at
-45.28% (6,813 um2 of cells, run 16). ``flow/outline.tcl`` still sizes a core
+45.28% (6,813 um2 of cells, runs 16 and 17). ``flow/outline.tcl`` still sizes a core
 at 46% from each run's netlist and reports it in ``2_outline.txt``, but the
 die and core are taken from ``flow/cdeq_engine.outline``.
 
@@ -653,6 +668,11 @@ and at global route             and was routed at 7.8 ps, so about 7 ps is lost
 setup, after the tree   25 ps   Run 11 lost 27 ps of setup from the global
 and at global route             route estimate to extraction (-14.7 ps before
                                 the repair there, -41.3 ps routed).
+macro input hold,       25 ps   Global route read macro input hold 13.4 ps
+at the tree stage               worse than the tree stage on average (25 ps at
+                                worst) in run 16, and added 184 hold buffers
+                                on macro inputs there. The macro clocks keep
+                                15 ps over the hold margin.
 slew, at placement      20%     Run 6 read 68 pins over the Liberty limit after
                                 extraction, where the repair at global route
                                 had seen 2.

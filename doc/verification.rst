@@ -100,9 +100,9 @@ which is enough at B = 4 only; at B = 2 the check would have to grow with B.
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants. The whole sign-off of run 16 caught 28 of 30
+``signoff`` draws the mutants. The whole sign-off of run 17 caught 28 of 30
 over all modules (93.3%) and 18 of 20 in control logic (90%), against bars
-of 26 and 14, as run 13 did. Runs 9e and 11 caught 29 and 18, and run 9b, before block 4
+of 26 and 14, as runs 13 and 16 did. Runs 9e and 11 caught 29 and 18, and run 9b, before block 4
 of the ``saturation`` case, caught 28 and 18.
 Its bench is ``tb/cdeq_engine_tb.sv`` without the clock gate checks below,
 because sign-off's bench may not reach inside the design. With them
@@ -138,7 +138,7 @@ Half select equivalence).
   result in a cycle in which the write crossbar takes it. Both proofs start
   from zeros and take any inputs. The three run side by side. On run 9's
   build they passed in 1,517 s for the sequencer and about 660 s for each
-  pair, and on run 16's in 591 s for the sequencer and 244 s and 246 s for
+  pair, and on run 17's in 583 s for the sequencer and 195 s and 196 s for
   the pairs. ``tests/bad/gap_pass_proof_bad.sh`` shows both steps failing on
   a faulty input.
 - ``prefix_adder`` generate term stuck at 0 at bit 19 of level 0, in the
@@ -170,18 +170,18 @@ Half select equivalence).
   it writes from the compute port, must write a whole word, and a cover
   shows compute writes to banks 4 to 7 reached.
   ``tests/bad/write_mask_proof_bad.sh`` shows the proof failing on a
-  sequencer that writes a lone half-word in stage 1. In run 16 the
+  sequencer that writes a lone half-word in stage 1. In run 17 the
   induction closed at k = 2 in 1 s, and the cover reached compute writes
   to banks 4 to 7 by step 13. At B = 2 the mutant would not be equivalent, since the bank proof
   counts 1,024 half-word compute writes there, so the script runs at B = 4
   only. The testbench is locked and was not changed for this mutant.
 
 Line and branch coverage of all runs together was 99.8% (1,076 of 1,078
-lines) and 99.3% (448 of 451 branches) in the sign-off of run 16, against
+lines) and 99.3% (448 of 451 branches) in the sign-off of run 17, against
 bars of 90%. Five points in constant functions are not counted.
 
 Gate-level runs of sign-off start from three random states and from all
-ones. All 96 passed in run 16, as in runs 9b, 9e, 11 and 13. In run 8 every
+ones. All 96 passed in run 17, as in runs 9b, 9e, 11, 13 and 16. In run 8 every
 run from all ones stopped at the first edge, where a bank saw a read and a
 write of one row before the core reset reached its port registers;
 ``bank_ram`` now holds the macro enables low while reset is asserted.
@@ -202,10 +202,10 @@ have no reset, both copies start from zeros. SymbiYosys with ``abc pdr``
 proves that ``y_valid``, ``y0``, ``y1`` and ``product_valid`` are equal in
 every cycle, and ``product`` in every cycle in which ``product_valid`` is
 high. The partner adds the product only in those cycles, and after an
-inverse operation the new ``product`` is not cleared as it was. In run 16
-the proofs passed in 43 s (``TAKES_PRODUCT`` = 1) and 36 s (0).
+inverse operation the new ``product`` is not cleared as it was. In run 17
+the proofs passed in 31 s (``TAKES_PRODUCT`` = 1) and 31 s (0).
 ``tests/bad/butterfly_equivalence_bad.sh`` shows both proofs failing at
-``y0`` when the inverse lane adds a product row, in cycle 5 in run 16.
+``y0`` when the inverse lane adds a product row, in cycle 5 in run 17.
 
 Half select equivalence
 -----------------------
@@ -236,9 +236,9 @@ both designs share, and the script stops unless the butterfly's and the
 clock gate wrapper's files are the same in both. It fails unless all 17
 copies are among the signals proven. ``tests/bad/half_select_equivalence_bad.sh`` shows it
 failing on a drain port copy that resets to the other half and on bank 5
-writing by the drain port copy. In run 16 it passed at both values of B. At
+writing by the drain port copy. In run 17 it passed at both values of B. At
 B = 4 it proved 632 bits of ``pass_sequencer`` in 2 s and 9,857 of
-``cdeq_engine`` in 17 s, and at B = 2 434 bits in 1 s and 8,365 in 11 s.
+``cdeq_engine`` in 15 s, and at B = 2 434 bits in 1 s and 8,365 in 8 s.
 
 Unit tests
 ----------
@@ -278,7 +278,7 @@ cut link, on two swapped SI pins, on a ``cfg_clk`` flip-flop stitched into a
 the LVT and SLVT cells take the RVT model under their own names. The timing
 part of the models is left out, and the scan flip-flops get 10 ps on QN so
 that a zero-delay clock through gates and buffers cannot race the data. On
-run 16's final layout all 16 chains shifted with their listed lengths and
+run 17's final layout all 16 chains shifted with their listed lengths and
 inversions and held their bits while the other clock shifted. The check has
 these limits:
 
@@ -290,7 +290,7 @@ these limits:
   link by link.
 
 ``scripts/four_state.sh --netlist`` runs the four-state reset check on a
-layout netlist as well as on the RTL. On run 16's final netlist it checked
+layout netlist as well as on the RTL. On run 17's final netlist it checked
 535 ``clk`` cycles and found no control output unknown after the resets.
 
 Clock-pin window
@@ -311,9 +311,26 @@ clock pin is driven otherwise than stated, when an input is missing or
 empty, and when a crossing has no finite slack.
 ``tests/bad/pin_window_bad.sh`` (in ``make checks-bad``) shows it failing
 on a missing SPEF, on constraints with another window and on a crossing
-that misses. In run 16 it passed at SS, TT and FF in both modes, and every
-window contained -36.3 to +31.1 ps. The integration notes give the windows
+that misses. In run 17 it passed at SS, TT and FF in both modes, and every
+window contained -30.3 to +27.9 ps. The integration notes give the windows
 in their section Clocks. On run 11's layout, routed before the window was
 constrained, it failed at every corner, by up to 35 ps of hold into
 ``cfg_clk`` at ideal pins.
 
+
+Clock network power
+-------------------
+
+``scripts/clock_power.tcl`` (``make clock-power``, not in CI or ``make
+signoff``) walks each clock's network from its port through buffers,
+inverters and clock gates on a sign-off run's final layout, with the
+corner's extracted parasitics, the functional mode's clocks and the
+workload's activity, and gives each cell's power, load and output slew by
+part of the tree. ``scripts/clock_power_table.py`` sums them by part and by
+level. The walk must account for the timer's whole clock group to within
+1%, and the check fails when the clock group draws nothing or an input is
+missing. With ``CLOCK_POWER_DB`` it reads a flow database with the
+placement estimate instead, which is how the tree stage's trials were
+compared. ``tests/bad/clock_power_no_clocks.sh`` (in ``make checks-bad``)
+shows it failing on a mode without its clocks. On run 17 it gave 3.507 mW
+at TT, equal to sign-off's ``clock_power_mw``, and on run 16 5.601 mW.

@@ -83,6 +83,20 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 16   bb0815c      detailed route, ECO         +30.0     0         +3.0               0
 16   bb0815c      GDS, sign-off passed        +30.0     0         +3.3     none      0      50,905       7,540
 16r  bb0815c      release run, passed         +30.0     0         +3.3     none      0      50,905       7,540
+17a  0e7d0c3      clock tree and repair       +24.5     0         +9.8
+17b  7a97397      clock tree and repair       +24.4     0         +9.5
+17c  d83e12d      clock tree, stopped
+17d  9b6a28e      clock tree and repair       +24.9     0         +9.6
+17d  9b6a28e      global route and repair     +23.1     0                  none
+17   9b6a28e      detailed placement          -30.3     -138.2                              51,541       7,187
+17   9b6a28e      clock tree and repair       +24.9     0         +9.6
+17   9b6a28e      global route and repair     +23.1     0                  none
+17   9b6a28e      detailed route, ECO         +35.8     0         +4.8               0
+17   9b6a28e      GDS, sign-off passed        +35.8     0         +3.1     none      0      50,487       7,400
+17r  9b6a28e      release run, passed         +35.8     0         +3.1     none      0      50,487       7,400
+17e  462e4d9      clock tree and repair       +23.4     0         +9.7
+18   462e4d9      detailed route, stopped
+17f  1d04a18      clock tree and repair       +24.5     0         +9.6
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and
@@ -130,7 +144,8 @@ estimate.
 Records: ``trial-netlist.rst`` (runs 1 to 5), ``first-pass-6.rst`` (run 6),
 ``full-pass-8.rst`` (runs 7 and 8), ``closure-9.rst`` (run 9),
 ``recovery-10.rst`` (runs 10 and 11), ``timing-12.rst`` (runs 12 and 13),
-``taps-14.rst`` (runs 14 to 16) and ``butterflies.rst`` (the choice of B).
+``taps-14.rst`` (runs 14 to 16), ``power-17.rst`` (runs 17 and 18) and
+``butterflies.rst`` (the choice of B).
 
 Runs 12a to 12c ran the flow's stages by hand from scratch folders with
 the hooks of release 1.2 as they were being written (12a on run 11's
@@ -155,3 +170,14 @@ failed. Run 15, at commit c6767b6, was stopped in the tree stage once run
 a clean checkout of commit bb0815c, the pass of release 1.3, and run 16r
 its release run. The whole ``make signoff`` took 1 hour 56 minutes, 88
 minutes of them the flow. ``runs/taps-14.rst`` is their record.
+
+Runs 17a to 17f ran the flow's tree stage (``do-cts``) of the commit named
+in scratch folders at 4 threads on run 16's placement, 17d the global
+route stage as well, and 17c was stopped in its tree stage. Run 17 is
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+9b6a28e, the pass of release 1.4, and run 17r its release run. Its
+placement was identical to run 16's, and its tree stage and global route
+gave 17d's figures. The whole ``make signoff`` took 1 hour 42 minutes,
+80 minutes of them the flow. Run 18, the same command at commit 462e4d9,
+was stopped in detailed routing once trial 17e had shown its tree stage.
+``runs/power-17.rst`` is their record.

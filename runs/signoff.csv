@@ -4,15 +4,15 @@ cdeq_engine,bench_butterflies,4
 cdeq_engine,bench_traffic_end_ns,47549
 cdeq_engine,bench_traffic_start_ns,26334
 cdeq_engine,block_interval_excess_cycles,-912
-cdeq_engine,cell_area_um2,7539.99
+cdeq_engine,cell_area_um2,7400.12
 cdeq_engine,core_area_um2,26211.3
 cdeq_engine,die_area_um2,28226.9
 cdeq_engine,excepted_endpoints,0
 cdeq_engine,exceptions,1
-cdeq_engine,hold_slack_ns,0.003317
+cdeq_engine,hold_slack_ns,0.003111
 cdeq_engine,period_ns,0.914
-cdeq_engine,power_mw,84.906
-cdeq_engine,setup_slack_ns,0.02998
+cdeq_engine,power_mw,82.814
+cdeq_engine,setup_slack_ns,0.035781
 cdeq_engine,synth_cells,49196
 cdeq_engine,timed_endpoints,36016
-cdeq_engine,wire_length_um,410252
+cdeq_engine,wire_length_um,408143

@@ -10,13 +10,14 @@ out 384 new samples per polarization. It is one flat block in ASAP7 at
 256x128 coefficient macros, an AXI4-Lite port on a half-rate configuration
 clock, and every pin on the north edge.
 
-Sign-off passes. Run 16, `make signoff` from a clean checkout of commit
-bb0815c, gave SIGNOFF PASS for `cdeq_engine` in both modes at SS, TT and
+Sign-off passes. Run 17, `make signoff` from a clean checkout of commit
+9b6a28e, gave SIGNOFF PASS for `cdeq_engine` in both modes at SS, TT and
 FF, and every one of the project's own checks passed. The floorplan starts
 at 45.28% in the outline frozen at RTL freeze (237.60 x 118.80 um,
-28,226.9 um2), within the 46% target. One target of release 1.3 is missed
-and stands in `signoff/pending`: the clock network draws 0.031 mW more at
-TT than in run 13 (see Status).
+28,226.9 um2), within the 46% target. Release 1.4 lowers the clock
+network's power at TT from 5.601 to 3.507 mW. One target of release 1.4 is
+missed and stands in `signoff/pending`: the port-register spread is
+27.9 ps against 25 ps, and the ECO swapped one clock gate (see Status).
 
 ## Releases
 
@@ -29,6 +30,7 @@ part of what this repository hands over.
 | 1.1 | commit 9ecf742 | run 11 (release run 11r) | butterfly keeps one set of product rows and four carry-save rows at stage 2 (686 fewer flip-flops, 45.35% starting utilization); placement without routability mode |
 | 1.2 | commit 4e01659 | run 13 (release run 13r) | 17 registered copies of the half select; macro clock leads set from each macro's own slacks; scan chains walked in tree order; a pad on `clk`; repair margins from run 11; a clock-pin window of 25 ps each way on every crossing, checked by `make pin-window`; ECO mends setup to +20 ps, slew by faster drivers and late gated branches by faster clock gates |
 | 1.3 | commit bb0815c | run 16 (release run 16r) | each macro clock through a branch buffer of its own, taps refused beyond 3 ps of shift on their net; gated branches balanced to 18 ps at the tree stage by clock-gate and leaf flavours; input port leaves led from one level up through BUFx8 SLVT buffers; the core grid 1 um off the macros' north edge |
+| 1.4 | commit 9b6a28e | run 17 (release run 17r) | the clock tree's leaves BUFx6f and its upper levels and delay buffers BUFx12f, all SLVT, in place of BUFx24 on every level; late ungated leaves made faster or larger; macro clocks keep 15 ps of input hold above the repair margin for global route |
 
 The RTL changed four times after the freeze, each for a reason named in
 its commit: the bank enables are held low in reset, the separation pass
@@ -38,35 +40,39 @@ select for each group of selects (release 1.2, proven equal to release 1.1
 at the ports by `make half-select-equivalence`). Release 1.1 was built and
 signed off from a clean checkout of its commit (run 11), and release 1.0's
 commit was last built through placement on the same machine. The records
-of releases 1.2 and 1.3 are `runs/timing-12.rst` and `runs/taps-14.rst`.
+of releases 1.2, 1.3 and 1.4 are `runs/timing-12.rst`, `runs/taps-14.rst`
+and `runs/power-17.rst`. Main holds flow changes after release 1.4 only as
+trials that its record names (commits 462e4d9 and 1d04a18), and commit
+102bd8f sets the flow back to release 1.4's.
 
-![layout of run 16 (final database)](runs/layout-16.png)
+![layout of run 17 (final database)](runs/layout-17.png)
 
 ## Targets
 
-Figures from run 16 (`make signoff` at commit bb0815c; see
-`runs/taps-14.rst`).
+Figures from run 17 (`make signoff` at commit 9b6a28e; see
+`runs/power-17.rst`).
 
 | target (requirements) | measured | source |
 |---|---|---|
-| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +30.0 ps at sign-off | run 16 |
-| hold met at FF, 8 ps uncertainty | hold slack +3.3 ps at FF | run 16 |
+| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +35.8 ps at sign-off | run 17 |
+| hold met at FF, 8 ps uncertainty | hold slack +3.1 ps at FF | run 17 |
 | one block in 11,264/B + 256 cycles (3,072 at B = 4) | 2,844 cycles | testbench workload run, `FIGURE block_cycles` |
-| about 50,000 cells | 49,196 after synthesis, B = 4 | run 16 |
+| about 50,000 cells | 49,196 after synthesis, B = 4 | run 17 |
 | bank read to write at most 9 cycles | 9 in every pass at B = 2 and B = 4 | `scripts/bank_proof.py` |
-| starting utilization 46%, 2:1 outline | 45.28% in the frozen 237.60 x 118.80 um outline | run 16, `scripts/check_floorplan.py` |
-| all pins north in the spine's order | met in the layout and the LEF view | run 16, `scripts/check_floorplan.py` |
-| static IR drop 3% per rail (1.5% the block's share; 1.20% at release 1.3) | 0.80% VSS (5.6 mV), 0.76% VDD; run 13: 1.4964% VSS | run 16 |
-| SLVT at most 35% of cells | 7.0% of 50,905 | run 16, `scripts/vt_mix.py` |
-| 16 scan chains, full scan | 6,554 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 16, `scripts/scan_shift.py` |
-| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 16 |
-| port registers within 30 ps of the mean arrival (25 ps at release 1.3, from the tree stage) | 23.0 ps, and no clock gate swapped by the ECO | run 16 |
-| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 17.4 ps and 3.5 ps | run 16, `scripts/clock_skew.tcl` |
-| `cfg_clk` pin within 25 ps of the `clk` pin (integration) | every crossing allows -38.2 to +31.1 ps at FF, wider at TT and SS, in both modes | run 16, `make pin-window` |
-| hold buffers at most 1,900 | 1,312 (588 on input ports; run 13: 1,366 and 642) | run 16, `make hold-buffers` |
-| macro clock taps move their net's other sinks by at most 3 ps at SS (release 1.3) | 0.22 ps at most, 0.52 to 0.67 fF added | run 16, `4_clock_tree.rpt` |
-| clock network power at TT no higher than run 13's 5.570 mW (release 1.3) | 5.601 mW, missed, in `signoff/pending` | run 16 |
-| `make ci` within 20 minutes at 8 threads on the idle machine | 13.8 minutes, 18 of 18 steps, nothing else running | CI at commit 937a78f |
+| starting utilization 46%, 2:1 outline | 45.28% in the frozen 237.60 x 118.80 um outline | run 17, `scripts/check_floorplan.py` |
+| all pins north in the spine's order | met in the layout and the LEF view | run 17, `scripts/check_floorplan.py` |
+| static IR drop 3% per rail (1.5% the block's share; 1.20% from release 1.3) | 0.79% VSS, 0.76% VDD | run 17 |
+| SLVT at most 35% of cells | 7.1% of 50,487 | run 17, `scripts/vt_mix.py` |
+| 16 scan chains, full scan | 6,554 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 17, `scripts/scan_shift.py` |
+| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 17 |
+| port registers within 30 ps of the mean arrival (25 ps from release 1.3, from the tree stage, no clock gate swapped by the ECO) | 27.9 ps, and the ECO swapped one clock gate: missed, in `signoff/pending` | run 17 |
+| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 11.9 ps and 2.6 ps | run 17, `scripts/clock_skew.tcl` |
+| `cfg_clk` pin within 25 ps of the `clk` pin (integration) | every crossing allows -32.0 to +28.1 ps at FF, wider at TT and SS, in both modes | run 17, `make pin-window` |
+| clock network power at TT at most 4.76 mW (release 1.4; run 16: 5.601 mW) | 3.507 mW | run 17, sign-off's `clock_power_mw` and `make clock-power` |
+| standard cells' power at TT at least 0.84 mW below run 16's 16.92 mW, and no higher at SS and FF (release 1.4) | 14.83 mW at TT (-2.09 mW); 12.71 mW at SS (run 16: 15.23) and 19.56 mW at FF (22.56) | run 17, `make power-corners` |
+| hold buffers at most 1,312 and at most 200 on macro inputs (release 1.4) | 909, 38 on macro inputs (run 16: 1,312 and 316) | run 17, `make hold-buffers` |
+| macro clock taps move their net's other sinks by at most 3 ps at SS (release 1.3) | 0.88 ps at most, 0.52 to 0.85 fF added | run 17, `4_clock_tree.rpt` |
+| `make ci` within 20 minutes at 8 threads on the idle machine | @CI@ | CI at commit @CICOMMIT@ |
 
 ## Layout of the repository
 
@@ -108,9 +114,10 @@ simulation and the checks' bad inputs side by side. Every step writes
 `build/ci/STEP.log` and runs even after another fails, and CI fails at the
 end if any did. `.ci/run` installs what is needed and calls it.
 
-The last CI run, `.ci/run` on a clean checkout of commit 937a78f with an
-empty home folder, passed all 18 steps in 13.8 minutes on the 15-core AMD
-EPYC machine of runs 11 to 16, with nothing else running. Beside sign-off
+The last CI run, `.ci/run` on a clean checkout of commit @CICOMMIT@ with an
+empty home folder, passed @CISTEPS@ in @CIMIN@ minutes on the 15-core AMD
+EPYC machine of runs 11 to 17, with nothing else running (13.8 minutes at
+commit 937a78f). Beside sign-off
 runs it took 19.8 and 20.1 minutes at release 1.2. On the
 machine of runs 9 and 10 CI took 34 to 40 minutes, so the time depends on
 the machine. Global placement is the longest step, and nearly all of it
@@ -126,7 +133,9 @@ hour of model checking), `make butterfly-equivalence`,
 changes), `make views` for the hand-off views, `make hold-buffers` (the
 hold buffers of a flow database by path class), `make pin-window` (the
 clock-pin window of a sign-off run), `make ir-map` (a drop map of one rail
-from a sign-off run), and `make signoff`, which
+from a sign-off run), `make clock-power` (the clock network's power by
+part and its buffers level by level, on a sign-off run or, with
+`CLOCK_POWER_DB`, on a flow database), and `make signoff`, which
 builds to GDS and the views, runs `signoff run signoff/cdeq_engine.toml`
 whole with the project's own checks beside it (four-state, scan shift, Vt
 mix, inter-tree skew, floorplan with the LEF view, the gap-end proof, the
@@ -135,32 +144,37 @@ corner, the clock-pin window, and the bad inputs of each).
 
 ## Status
 
-Closed at release 1.3: the specification, model, RTL and testbench (twelve
+Closed at release 1.4: the specification, model, RTL and testbench (twelve
 runs, 99.8% of lines and 99.3% of branches covered, every clock gate
 checked against the specification in `make gate-checks`); the bank-mapping
 proof at nine cycles in every pass; the gap-end mutant and the write-mask
 mutant proven equivalent (`make gap-proof`, `make write-mask-proof`); the
 butterfly proven equal to release 1.0's and the half select copies to
-release 1.1's at their ports; setup +30.0 ps at SS and hold at SS, TT and
-FF in both modes; 1,312 hold buffers; the clock-pin window of 25 ps each
-way at every corner; clock slew; static drop at 0.80% on VSS and 0.76% on
-VDD, under the 1.20% aimed at in release 1.3; the macro clock taps weighed
-by their load, every one moving its net by 0.22 ps at most; the
-port-register spread at 23.0 ps from the tree stage, with no clock gate
-swapped by the ECO; the input port registers clocked earlier (588 hold
-buffers on input ports, run 13: 642); DRC, LVS and routing clean;
-gate-level runs from random and all-ones starts; the hand-off views and the
-integration notes; the project's own checks on the final layout, each seen
-failing on a bad input; `runs/signoff.csv` (run 16).
+release 1.1's at their ports; setup +35.8 ps at SS and hold at SS, TT and
+FF in both modes; the clock network at 3.507 mW at TT (run 16: 5.601 mW),
+with the tree's buffers sized to their load; the standard cells at
+14.83 mW at TT, 2.09 mW under run 16, and lower at SS and FF; 909 hold
+buffers, 38 of them on macro inputs, since the macro clocks keep 15 ps of
+input hold for global route; the clock-pin window of 25 ps each way at
+every corner; clock slew (42.6 ps at TT against 60 ps); static drop at
+0.79% on VSS and 0.76% on VDD; the macro clock taps, every one moving its
+net by 0.88 ps at most; DRC, LVS and routing clean; gate-level runs from
+random and all-ones starts; the hand-off views and the integration notes;
+the project's own checks on the final layout, each seen failing on a bad
+input; `runs/signoff.csv` (run 17).
 
-Open: the clock network's power at TT is 5.601 mW against run 13's
-5.570 mW, so the release 1.3 target of no rise is missed by 0.031 mW. The
-ten macro branch buffers and five input port leads draw 0.115 mW, and the
-tree's own buffers 0.083 mW less than in run 13. Nothing was tried to lower
-it, and it stands in `signoff/pending`. Hold buffers on macro inputs rose
-from 190 to 316 in the final database. The port-register spread meets 25 ps
-by 2.0 ps, since the tree stage balances on placement estimates and lane
-3's early branch lost about 7 ps to extraction. Still open from before: the
+Open: the port-register spread is 27.9 ps at sign-off against the 25 ps
+target, within the specification's 30 ps, and the ECO swapped one clock
+gate. The latest registers sit on ungated leaves of the register tree. The
+tree stage's branch balance read leaves that it had resized without their
+wire parasitics (32 ps early in one measured case), so it stopped short.
+With the parasitics estimated again in every round (trial 17f, tree stage
+only), the balance reads +27.7 ps at SS with those leaves already BUFx24:
+their lateness lies on the register tree's trunk behind the builder's
+delay buffers, which the balance does not change. Balancing to 13 ps
+(trial 17e, run 18 stopped) did not help. The item stands in
+`signoff/pending`. The 39 delay buffers draw 0.41 mW and were not made
+smaller. Still open from before: the
 two clock-gate mutants are caught by the project's gate checks but survive
 sign-off's own mutant runs, whose bench may not reach inside the design;
 the one-cycle bound on a window access's wait is stated but not measured;
