@@ -80,7 +80,8 @@ From the kit's Liberty at 20 ps of input slew, a BUFx6f SLVT drives 25 fF
 at 47 ps of slew and 34 ps of delay at SS (32 and 25 ps at TT), against
 24 and 28 ps for the BUFx24, for 1.8 fJ a cycle of internal energy at TT
 instead of 7.7 fJ, and with 1.30 fF of input capacitance instead of 2.54.
-A BUFx12f drives the 5 to 20 fF of the upper levels at 19 to 28 ps. The
+A BUFx12f drives the 5 to 20 fF of the upper levels at 11 to 25 ps of
+slew at SS. The
 builder now takes ``BUFx6f_ASAP7_75t_SL`` for its leaves and
 ``BUFx12f_ASAP7_75t_SL`` for the root, the levels above and the delay
 buffers (``CTS_ARGS``, commit 0e7d0c3). The cluster size and diameter stay
@@ -88,9 +89,10 @@ at 30 registers and 20 um, since the largest leaf load of run 16 is within
 what the BUFx6f drives under the slew limit.
 
 The smaller leaves changed the balance of the gated branches. On run 16's
-placement the tree stage left seven ungated leaves of ``clk_regs``, most of
-them input port leaves with 25 to 31 registers, 22 to 25 ps late at SS, and
-no clock gate above them to make faster. A late leaf with no gate now gets
+placement (trial 17a) the branch balance left seven ungated leaves of
+``clk_regs``, two of them input port leaves, with 22 to 30 registers each,
+later than the 18 ps limit at SS and with no clock gate above them to make
+faster. A late leaf with no gate now gets
 a faster flavour or, where it is SLVT already, the next larger buffer, and
 an early leaf already in the slowest flavour the next smaller one (commits
 d83e12d and 9b6a28e). In run 17 the first made 12 leaves BUFx12f, and the
@@ -187,8 +189,8 @@ ECO clock gate swaps                                0               1
 sign-off goal ``port_skew_ns``                      23.0            27.9
 ==================================================  ==============  ==============
 
-The gap between the balance's last reading and the report that follows it
-is the fault. In run 17 the balance made 12 late ungated leaves BUFx12f.
+Most of the gap between the balance's last reading and the report that
+follows it comes from a fault in the balance. In run 17 the balance made 12 late ungated leaves BUFx12f.
 ``replace_cell`` to a cell of another size drops the parasitic estimate of
 the nets at its pins, and the balance estimated parasitics only once,
 before its first round, so it read each resized leaf with bare pins. On
@@ -205,8 +207,11 @@ agreed with the report (-17.8 to +27.7 ps at SS in both), and they show
 what the stale ones hid. The late side is four ungated leaves of
 ``clk_regs`` (``clkbuf_leaf_10``, ``_11``, ``_26`` and ``_27``), which the
 balance made BUFx24 without bringing them under +27.7 ps. Their lateness
-lies above the leaves, on the register tree's trunk behind the builder's
-delay buffers, which the balance does not change. Release 1.4 keeps run
+lies above the leaves. The whole register tree ``clk_regs`` hangs behind a
+chain of eight of the builder's delay buffers (``delaybuf_28_clk`` to
+``delaybuf_35_clk``, BUFx12f), which its latency balancing put there and
+which the balance does not change. Taking one of them out at the tree
+stage is the next trial. Release 1.4 keeps run
 17's balance, and the item stands in ``signoff/pending``
 (``port-spread``).
 
@@ -241,8 +246,8 @@ run  commit   what ran                     result
               SIGNOFF_ARGS=--record``,     its tree stage gave 17e's figures
               clean checkout
 17f  1d04a18  tree stage, parasitics       -17.8 to +27.7 ps at SS in the balance's own reading and in
-              estimated again in every      the report alike; the late ungated leaves made BUFx24 and
-              round of the balance          still late
+              estimated again in every     the report alike; the late ungated leaves made BUFx24 and
+              round of the balance         still late; 3.61 mW
 ===  =======  ===========================  =============================================================
 
 Every trial started from a commit on main. Runs 17a to 17f ran the
@@ -294,6 +299,10 @@ standard cells' power is ``make power-corners``' figure for the cells
 alone, and the engine's adds the requirements' macro power. Over 256
 engines, run 17's cells save 0.53 W at TT against run 16.
 
+CI (``.ci/run`` on a clean checkout of commit 4821bd7, with an empty home
+folder and nothing else running on the 15-core machine) passed all 18 steps
+in 839 s, 14.0 minutes (run 16's release: 13.8 minutes).
+
 Worst paths of run 17
 ---------------------
 
@@ -334,22 +343,23 @@ Not done
 --------
 
 - The port-register spread is 27.9 ps against the 25 ps target, and the
-  ECO swapped one clock gate (see Port-register spread). The fault in the
-  branch balance is found, and its fix was tried at the tree stage only.
-  It stands in ``signoff/pending``.
+  ECO swapped one clock gate (see Port-register spread). Trial 17f mended
+  the balance's reading at the tree stage only, and showed the late side
+  behind the register tree's chain of delay buffers, where nothing was
+  tried. It stands in ``signoff/pending``.
 - The 39 delay buffers are the builder's tree buffer, BUFx12f, and draw
   0.41 mW, the most of any part for each cell. The builder takes no
   buffer of its own for them, and nothing smaller was tried.
 - The 333 dummy loads draw 0.15 mW and add their input capacitance to the
   leaf nets. The builder's option to leave them out was not tried.
 - The tree stage's clock power reading uses run 16's workload, whose
-  activity names no cell of a new tree, so those cells take what their
-  inputs propagate. It read run 16's tree stage 0.045 mW over sign-off.
+  activity names a new tree's cells only where their names match run 16's,
+  so the others take what their inputs propagate. It read run 16's tree stage 0.045 mW over sign-off.
 - The tree stays in SLVT. LVT saved another 0.3 mW at the tree stage
   (trial 17b), but the gated branches could not then be balanced.
-- The input port leaves are late in the new tree (+18 to +22 ps at the tree
-  stage), and two of the five leads were undone. The input ports still
-  take 552 hold buffers.
+- The input port leaves are late in the new tree (+11 to +22 ps at the
+  tree stage before their leads), and three of the six leads were undone.
+  The input ports still take 552 hold buffers.
 - The integration notes' port slacks and timing view figures and the scan
   port slacks were not read again for run 17.
 - ``make clock-power`` is not part of ``make signoff``. Its figures in this

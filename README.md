@@ -72,7 +72,7 @@ Figures from run 17 (`make signoff` at commit 9b6a28e; see
 | standard cells' power at TT at least 0.84 mW below run 16's 16.92 mW, and no higher at SS and FF (release 1.4) | 14.83 mW at TT (-2.09 mW); 12.71 mW at SS (run 16: 15.23) and 19.56 mW at FF (22.56) | run 17, `make power-corners` |
 | hold buffers at most 1,312 and at most 200 on macro inputs (release 1.4) | 909, 38 on macro inputs (run 16: 1,312 and 316) | run 17, `make hold-buffers` |
 | macro clock taps move their net's other sinks by at most 3 ps at SS (release 1.3) | 0.88 ps at most, 0.52 to 0.85 fF added | run 17, `4_clock_tree.rpt` |
-| `make ci` within 20 minutes at 8 threads on the idle machine | @CI@ | CI at commit @CICOMMIT@ |
+| `make ci` within 20 minutes at 8 threads on the idle machine | 14.0 minutes (839 s), 18 of 18 steps, nothing else running | CI at commit 4821bd7 |
 
 ## Layout of the repository
 
@@ -114,8 +114,8 @@ simulation and the checks' bad inputs side by side. Every step writes
 `build/ci/STEP.log` and runs even after another fails, and CI fails at the
 end if any did. `.ci/run` installs what is needed and calls it.
 
-The last CI run, `.ci/run` on a clean checkout of commit @CICOMMIT@ with an
-empty home folder, passed @CISTEPS@ in @CIMIN@ minutes on the 15-core AMD
+The last CI run, `.ci/run` on a clean checkout of commit 4821bd7 with an
+empty home folder, passed all 18 steps in 14.0 minutes (839 s) on the 15-core AMD
 EPYC machine of runs 11 to 17, with nothing else running (13.8 minutes at
 commit 937a78f). Beside sign-off
 runs it took 19.8 and 20.1 minutes at release 1.2. On the
@@ -170,8 +170,8 @@ tree stage's branch balance read leaves that it had resized without their
 wire parasitics (32 ps early in one measured case), so it stopped short.
 With the parasitics estimated again in every round (trial 17f, tree stage
 only), the balance reads +27.7 ps at SS with those leaves already BUFx24:
-their lateness lies on the register tree's trunk behind the builder's
-delay buffers, which the balance does not change. Balancing to 13 ps
+their lateness lies on the register tree's trunk, behind a chain of eight
+of the builder's delay buffers, which the balance does not change. Balancing to 13 ps
 (trial 17e, run 18 stopped) did not help. The item stands in
 `signoff/pending`. The 39 delay buffers draw 0.41 mW and were not made
 smaller. Still open from before: the
