@@ -95,10 +95,11 @@ bits    content          bits    content
 XI and XQ are the real and imaginary parts of the X polarization's output, YI
 and YQ of the Y polarization's. A block gives 192 beats, and ``out_first`` is
 high on the first. Blocks leave in the order they arrived. ``in_ready`` falls
-when both halves are busy, and while the loading half's drain has not yet
-read the samples that the next beat would replace. ``out_valid`` holds with
-``out_ready`` low for as long as the receiver wants, and the engine then
-stops taking input once its halves are full, losing nothing.
+when both halves are busy, also while the packer waits for ``in_first``, and
+while the loading half's drain has not yet read the samples that the next beat
+would replace. ``out_valid`` holds with ``out_ready`` low for as long as the
+receiver wants, and the engine then stops taking input once its halves are
+full, losing nothing.
 
 Throughput
 ----------
@@ -135,10 +136,12 @@ Unused bits read 0 and ignore writes. A write to a read-only register is
 ignored and answered OKAY. An address outside this map is answered SLVERR,
 with read data 0.
 
-STATUS.CORE_ACTIVE is 0 while ``rst_n`` is asserted and for two ``clk``
-cycles after it ends. STATUS.BUSY is 1 while any half holds a block.
-BLOCKS_OUT and DROPPED belong to the ``clk`` domain and are cleared by
-``rst_n``, not by ``cfg_rst_n``.
+STATUS.CORE_ACTIVE is 0 while ``rst_n`` is asserted and for two ``clk`` cycles
+after it ends. STATUS.BUSY is 1 from the first beat of a block that the packer
+keeps until the drain has read the last samples of every block held. The last
+output beats may still wait at ``out_data`` after it falls. BLOCKS_OUT counts
+a block once its last beat has been transferred. BLOCKS_OUT and DROPPED belong
+to the ``clk`` domain and are cleared by ``rst_n``, not by ``cfg_rst_n``.
 
 Schedule fields: SCHEDULE_FWD bits 2s-1:2s-2 give the right shift (0 to 3)
 of forward stage s, for s from 1 to 9, and bits 19:18 the separation's.
@@ -161,8 +164,9 @@ AXI behaviour
 - Register accesses are answered in the cycle after acceptance or later.
 - Coefficient window accesses go through ``cfg_bridge`` to the ``clk`` side,
   which answers each exactly once. A write is a read-merge-write of the
-  128-bit macro word in two free slots. When a window read and a window write
-  are both waiting, the write goes first.
+  128-bit macro word in two free slots. The window takes one access at a time.
+  A window read and a window write that both wait for it are accepted write
+  first, unless the write still waits for the response to the previous write.
 - A reset acts from the second edge of its clock at which its pin is low
   (pin register, then distribution register). From then until it is
   released, ``cfg_rst_n`` keeps every ready output low and every response
@@ -203,14 +207,16 @@ Where requests meet
   would meet on one bank row in one cycle, the drain waits a cycle. Both can
   otherwise run every cycle.
 - Window read and write of one address: the access accepted first completes
-  first. Between a read and a write, the write goes first when both are
-  waiting (see above).
+  first. The window takes one access at a time. A window read and a window
+  write that both wait for it are accepted write first, unless the write still
+  waits for the response to the previous write.
 - ``rst_n`` during a window access: a write is answered OKAY if the macro's
-  write edge came before the core reset acted, and the word then holds the
-  new value; otherwise SLVERR, and the word holds its old value. This covers
-  an access that was accepted but not yet taken by the ``clk`` side. A read
-  cut by a core reset that acts after its acceptance and before ``rvalid``
-  rises is answered SLVERR with data 0.
+  write edge came before the core reset acted, and the word then holds the new
+  value; otherwise SLVERR, and the word holds its old value. This covers an
+  access that was accepted but not yet taken by the ``clk`` side. A window
+  read is answered SLVERR with data 0 when the core reset clears the ``clk``
+  side (at the third ``clk`` edge that samples ``rst_n`` low) after the read's
+  acceptance and before the ``cfg_clk`` edge at which ``rvalid`` is set.
 - ``cfg_rst_n`` during a window access: the ``clk`` side completes a write
   that it has taken, and no response is given. After the reset the word holds
   either its old value or the whole new one, never a mixture.

@@ -19,8 +19,9 @@ Sizing
 
 B is the package parameter ``BUTTERFLIES`` in ``cdeq_pkg``. Only 2 and 4 are
 legal, because the bank mapping places the two words of a quad in one cycle,
-and an elaboration check stops any other value. A block must complete within
-11,264/B + 256 core cycles.
+and an elaboration check stops any other value. On an idle engine with
+``out_ready`` high, the first output beat of a block follows its last input
+beat within 11,264/B + 256 core cycles.
 
 ===============================================  ===========  ================
 work per block                                   operations   cycles at B = 4
@@ -190,7 +191,8 @@ pre-adds (17 bits, exact):
 - the result is sat_16(rnd_h(R)), with h the separation's scheduled shift
 
 X(k, 512-k) is written to location l of z1 and Y(k, 512-k) to location l of
-z2. With CONTROL.BYPASS set, every coefficient reads as 8192 + j0.
+z2. With CONTROL.BYPASS set, the separation pass uses 8192 + j0 for every
+coefficient. Window reads and writes still reach the macros.
 
 Inverse pass
 ------------
@@ -240,12 +242,14 @@ t                   c            s
 Scheduled shifts
 ----------------
 
-SCHEDULE_FWD gives a 2-bit shift for each forward stage s in bits
-2s-1:2s-2 and the separation's shift in bits 19:18. SCHEDULE_INV gives a
-2-bit shift for each inverse stage s in bits 2s-1:2s-2. The reset values,
-0x0001_1111 and 0x0001_5400, shift five forward and four inverse stages by
-one, nine in all, so that with unity coefficients the output equals the
-overlap-save input at the same scale.
+SCHEDULE_FWD gives a 2-bit shift for each forward stage s in bits 2s-1:2s-2
+and the separation's shift in bits 19:18. SCHEDULE_INV gives a 2-bit shift for
+each inverse stage s in bits 2s-1:2s-2. The reset values, 0x0001_1111 and
+0x0001_5400, shift five forward and four inverse stages by one, nine in all,
+so that with unity coefficients the output equals the overlap-save input at
+the same scale. This holds while every stage's result fits 16 bits. Under the
+reset values a tone or DC above about a quarter of full scale can saturate the
+forward pass, and the schedules must then shift more.
 
 Output
 ------
@@ -358,12 +362,11 @@ on in the half that has then become the loading half. Every accepted block
 is therefore output without further input, and a block whose input pauses
 delays only its own computation.
 
-The packer's write and the drain's read also never meet on one bank row in
-one cycle, because the bank's read of a row that is written in the same
-cycle is undefined. This can only happen in the first 64 beats of a block,
-whose low halves share words with the drain's samples 256 and above, and the
-drain then waits a cycle. With ``out_ready`` held low the
-engine stops and loses nothing.
+The packer's write and the drain's read also never meet on one bank row in one
+cycle, because the bank's read of a row that is written in the same cycle is
+undefined. This can happen in the first 128 beats of a block, whose low halves
+share words with the drain's samples 256 and above, and the drain then waits a
+cycle. With ``out_ready`` held low the engine stops and loses nothing.
 
 Clocks
 ------
