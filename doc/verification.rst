@@ -87,9 +87,17 @@ input_end             two blocks and no more input, both must leave; then,
                       held within its first 64 beats, past them and just
                       before its last beat, the two blocks before it must
                       leave, then the rest
+rst_entry             each reset alone at swept cycles against input beats on
+                      offer, output beats with ``out_ready`` high and low, AXI
+                      writes and reads on offer and responses held, with every
+                      ready and valid output of its domain low from the third
+                      edge that samples it low until release
 ====================  ==============================================================
 
-All twelve runs take about 10 s after a Verilator build of 6 minutes on an idle machine (25 under load). Two
+Every run checks the ready and valid outputs of a domain from the fifth edge
+that samples its reset low, and ``rst_entry`` checks them from the third.
+
+All thirteen runs take about 10 s after a Verilator build of 6 minutes on an idle machine (25 under load). Two
 bounds are the testbench's own, because the specification gives none: a
 block's settings are taken within 128 cycles of its last input beat and
 once the block two before it has started to leave, and a block must be out

@@ -472,6 +472,43 @@ module cdeq_engine_tb;
     end
   end
 
+  // ready and valid outputs low from the third edge that samples a reset low
+  // until release, in runs that set entry_watch. The second edge only counts
+  // them, since the logic set their values before it saw the reset.
+  bit entry_watch = 0;
+  int core_entries = 0;
+  int in_ready_entries = 0;
+  int out_valid_entries = 0;
+  int cfg_entries = 0;
+  int awready_entries = 0;
+  int arready_entries = 0;
+  int bvalid_entries = 0;
+  int rvalid_entries = 0;
+
+  always @(negedge clk) begin
+    if (entry_watch && core_low_edges == 1) begin
+      core_entries++;
+      in_ready_entries += int'(in_ready === 1'b1);
+      out_valid_entries += int'(out_valid === 1'b1);
+    end
+    if (entry_watch && core_low_edges >= 2 && (in_ready !== 1'b0 || out_valid !== 1'b0)) begin
+      fail($sformatf("in_ready %b and out_valid %b at the edge after E%0d of rst_n", in_ready, out_valid,
+                     core_low_edges));
+    end
+    if (entry_watch && cfg_clk && cfg_low_edges == 1) begin
+      cfg_entries++;
+      awready_entries += int'(s_axi_awready === 1'b1 || s_axi_wready === 1'b1);
+      arready_entries += int'(s_axi_arready === 1'b1);
+      bvalid_entries += int'(s_axi_bvalid === 1'b1);
+      rvalid_entries += int'(s_axi_rvalid === 1'b1);
+    end
+    if (entry_watch && cfg_clk && cfg_low_edges >= 2
+        && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0) begin
+      fail($sformatf("awready %b, wready %b, arready %b, bvalid %b, rvalid %b at the edge after E%0d of cfg_rst_n",
+                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, cfg_low_edges));
+    end
+  end
+
 `ifdef CLOCK_GATE_CHECKS
   // clock gates against the specification's table, every cycle
   localparam int BANK_READ = 0;
@@ -938,7 +975,8 @@ module cdeq_engine_tb;
 
   // axi master
   task automatic axi_write(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           input bit abortable, output bit answered, output logic [1:0] response);
+                           input bit abortable, output bit answered, output logic [1:0] response,
+                           input bit keep_offer = 0);
     int waited;
     bit taken;
     bit held;
@@ -973,7 +1011,7 @@ module cdeq_engine_tb;
         break;
       end
       held_off = held_off || core_quiet;
-      if (abortable && !cfg_rst_n) begin
+      if (abortable && !keep_offer && !cfg_rst_n) begin
         break;
       end
       cfg_tick();
@@ -1025,7 +1063,7 @@ module cdeq_engine_tb;
   endtask
 
   task automatic axi_read(input logic [13:0] address, input bit abortable, output bit answered,
-                          output logic [31:0] data, output logic [1:0] response);
+                          output logic [31:0] data, output logic [1:0] response, input bit keep_offer = 0);
     int waited;
     bit taken;
     bit held;
@@ -1055,7 +1093,7 @@ module cdeq_engine_tb;
         break;
       end
       held_off = held_off || core_quiet;
-      if (abortable && !cfg_rst_n) begin
+      if (abortable && !keep_offer && !cfg_rst_n) begin
         break;
       end
       cfg_tick();
@@ -2398,6 +2436,168 @@ module cdeq_engine_tb;
     test_blocks("bypass");
   endtask
 
+  // rst_n with a beat on offer or one pending, swept over the cycles around it
+  task automatic core_entry_round(input int round);
+    longint target;
+    longint start;
+    int shift;
+    shift = (round / 2) % 4;
+    start = cycle;
+    phase = $sformatf("rst_n round %0d", round);
+    if (round % 2 == 0) begin
+      target = beats_sent + longint'($urandom_range(200, 1));
+      while (beats_sent < target || !(in_valid && in_ready)) begin
+        @(negedge clk);
+        if (cycle - start > 20000) begin
+          fail("no input beat on offer to reset against");
+        end
+      end
+    end else begin
+      ready_percent = (round / 2) % 3 == 0 ? 100 : 50;
+      target = longint'($urandom_range(OUT_BEATS - 8, 0));
+      while (!(out_valid && sink_beat >= target)) begin
+        @(negedge clk);
+        if (cycle - start > 20000) begin
+          fail("no output beat pending to reset against");
+        end
+      end
+    end
+    wait_cycles(shift);
+    $display("rst_n at input beat %0d, output beat %0d, in_ready %b, out_valid %b, out_ready %b, cycle %0d",
+             beats_sent, sink_beat, in_ready, out_valid, out_ready, cycle);
+    core_reset(8);
+    ready_percent = 100;
+  endtask
+
+  // cfg_rst_n some cycles after a write, a read or both are offered, with the
+  // responses held or taken and the offers dropped at the reset or kept over it
+  task automatic cfg_entry_round(input int access, input bit to_window, input bit held, input bit keep,
+                                 input int offset);
+    int word;
+    int other;
+    logic [13:0] write_address;
+    logic [13:0] read_address;
+    logic [31:0] old;
+    logic [31:0] value;
+    logic [31:0] want_read;
+    logic [31:0] data;
+    logic [31:0] after;
+    bit write_answered;
+    bit read_answered;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    string offered;
+    word = int'($urandom_range(COEF_WORDS - 1, 0));
+    other = (word + 1 + int'($urandom_range(COEF_WORDS - 2, 0))) % COEF_WORDS;
+    old = $urandom;
+    value = $urandom;
+    if (to_window) begin
+      window_write(word, old, 4'hF);
+      window_write(other, $urandom, 4'hF);
+      write_address = COEF_BASE + 14'(word * 4);
+      read_address = COEF_BASE + 14'(other * 4);
+      want_read = coefficient_shadow[other];
+    end else begin
+      write_address = offset % 2 == 0 ? CONTROL_ADDRESS : SCHEDULE_FWD_ADDRESS;
+      read_address = offset % 2 == 0 ? ID_ADDRESS : STATUS_ADDRESS;
+      want_read = offset % 2 == 0 ? {24'hCDE001, 8'(butterflies)} : 32'h1;
+    end
+    case (access)
+      0: offered = "a write";
+      1: offered = "a read";
+      default: offered = "a write and a read";
+    endcase
+    if (to_window) begin
+      offered = {offered, " to the window"};
+    end
+    phase = $sformatf("cfg_rst_n %0d cycles after %s, offers %s, responses %s", offset, offered,
+                      keep ? "kept" : "dropped", held ? "held" : "taken");
+    bready_percent = held ? 0 : 100;
+    rready_percent = held ? 0 : 100;
+    write_answered = 0;
+    read_answered = 0;
+    fork
+      begin
+        if (access != 1) begin
+          axi_write(write_address, value, 4'hF, 1, write_answered, write_response, keep);
+        end
+      end
+      begin
+        if (access != 0) begin
+          axi_read(read_address, 1, read_answered, data, read_response, keep);
+        end
+      end
+      begin
+        repeat (offset) begin
+          cfg_tick();
+        end
+        cfg_reset(4);
+        bready_percent = 100;
+        rready_percent = 100;
+      end
+    join
+
+    // outcome
+    if (write_answered && write_response !== OKAY) begin
+      fail($sformatf("write to %h answered %b", write_address, write_response));
+    end
+    if (read_answered && (read_response !== OKAY || data !== want_read)) begin
+      fail($sformatf("read of %h answered %b with %h, expected %h", read_address, read_response, data, want_read));
+    end
+    if (to_window) begin
+      read_expect(write_address, OKAY, after);
+      if (access == 1 && after !== old) begin
+        fail($sformatf("word %0d changed from %h to %h with no write", word, old, after));
+      end
+      if (after !== old && after !== value || (write_answered && after !== value)) begin
+        fail($sformatf("word %0d holds %h, written %h over %h, answered %b", word, after, value, old,
+                       write_answered));
+      end
+      coefficient_shadow[word] = after;
+      coefficient_known[word] = 4'hF;
+      loaded_coefficients = -1;
+      window_check(other);
+    end
+    check_settings_registers();
+  endtask
+
+  task automatic test_rst_entry();
+    load_case(0, "bypass");
+    plan_clear();
+    plan_blocks(0, 40);
+    entry_watch = 1;
+    fork
+      play(0, '0);
+      begin
+        while (!source_active) begin
+          @(negedge clk);
+        end
+        for (int round = 0; round < 20 && source_index < plan_count - 3; round++) begin
+          core_entry_round(round);
+        end
+      end
+    join
+    final_checks();
+
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int mode = 0; mode < 8; mode++) begin
+        cfg_entry_round((offset + mode) % 3, mode[0], mode[1], mode[2], offset);
+      end
+    end
+    phase = "";
+    final_checks();
+    entry_watch = 0;
+
+    $display("rst_n: %0d entries, in_ready high at E2 in %0d, out_valid in %0d", core_entries, in_ready_entries,
+             out_valid_entries);
+    $display("cfg_rst_n: %0d entries, awready high at E2 in %0d, arready in %0d, bvalid in %0d, rvalid in %0d",
+             cfg_entries, awready_entries, arready_entries, bvalid_entries, rvalid_entries);
+    if (in_ready_entries == 0 || out_valid_entries == 0 || awready_entries == 0 || arready_entries == 0
+        || bvalid_entries == 0 || rvalid_entries == 0) begin
+      fail("a ready or valid output was never high at E2");
+    end
+  endtask
+
   // main
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2545,9 +2745,17 @@ module cdeq_engine_tb;
     end
   end
 
+  initial begin : run_rst_entry
+    wait (tests_started);
+    if (test_name == "rst_entry") begin
+      test_rst_entry();
+      tests_finished = 1;
+    end
+  end
+
   initial begin : run_unknown
     wait (tests_started);
-    if (!(test_name inside {"smoke", "workload", "backpressure", "axi", "schedule", "tones", "rst_core", "rst_cfg", "rst_cfg_settings", "rst_both", "rst_transfer", "input_end"})) begin
+    if (!(test_name inside {"smoke", "workload", "backpressure", "axi", "schedule", "tones", "rst_core", "rst_cfg", "rst_cfg_settings", "rst_both", "rst_transfer", "input_end", "rst_entry"})) begin
       fail("unknown +test");
       tests_finished = 1;
     end
