@@ -75,7 +75,8 @@
       "+test=rst_both +seed=7",
       "+test=rst_transfer +seed=8",
       "+test=input_end +seed=9",
-      "+test=rst_entry +seed=12"
+      "+test=rst_entry +seed=12",
+      "+test=rst_withdraw +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

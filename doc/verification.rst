@@ -92,12 +92,18 @@ rst_entry             each reset alone at swept cycles against input beats on
                       writes and reads on offer and responses held, with every
                       ready and valid output of its domain low from the third
                       edge that samples it low until release
+rst_withdraw          ``cfg_rst_n`` alone as a window write, a register write
+                      or a window read is withdrawn and its address and data
+                      lines move elsewhere, at edges before and after the ready
+                      rises, with no response to it, the words at the moved-to
+                      address and at the register's window alias unchanged, and
+                      the offered word old or wholly new
 ====================  ==============================================================
 
 Every run checks the ready and valid outputs of a domain from the fifth edge
 that samples its reset low, and ``rst_entry`` checks them from the third.
 
-All thirteen runs take about 10 s after a Verilator build of 6 minutes on an idle machine (25 under load). Two
+All fourteen runs take about 10 s after a Verilator build of 6 minutes on an idle machine (25 under load). Two
 bounds are the testbench's own, because the specification gives none: a
 block's settings are taken within 128 cycles of its last input beat and
 once the block two before it has started to leave, and a block must be out

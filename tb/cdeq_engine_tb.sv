@@ -20,6 +20,26 @@ module cdeq_engine_tb;
   localparam logic [13:0] DROPPED_ADDRESS = 14'h0018;
   localparam logic [13:0] COEF_BASE = 14'h2000;
 
+  // withdrawn accesses
+  localparam int WINDOW_TO_WINDOW = 0;
+  localparam int WINDOW_TO_REGISTER = 1;
+  localparam int REGISTER_TO_REGISTER = 2;
+  localparam int REGISTER_TO_WINDOW = 3;
+  localparam int READ_TO_WINDOW = 4;
+  localparam int WITHDRAWALS = 5;
+  localparam logic [13:0] OFFERED_ADDRESS = 14'h2648;
+  localparam logic [31:0] OFFERED_OLD = 32'h1111_2222;
+  localparam logic [31:0] OFFERED_NEW = 32'hBEEF_0002;
+  localparam logic [13:0] MOVED_ADDRESS = 14'h32C4;
+  localparam logic [31:0] MOVED_OLD = 32'h3333_4444;
+  localparam logic [31:0] MOVED_DATA = 32'hDEAD_0002;
+
+  // A window write whose lines move to a register address would land, if the
+  // window decode took only the low address bits, on ALIAS_ADDRESS, so that
+  // word is watched as well.
+  localparam logic [13:0] ALIAS_ADDRESS = 14'h2010;
+  localparam logic [31:0] ALIAS_OLD = 32'h5555_6666;
+
   localparam logic [31:0] CONTROL_MASK = 32'h0000_0001;
   localparam logic [31:0] SCHEDULE_FWD_MASK = 32'h000F_FFFF;
   localparam logic [31:0] SCHEDULE_INV_MASK = 32'h0003_FFFF;
@@ -2598,6 +2618,187 @@ module cdeq_engine_tb;
     end
   endtask
 
+  // Offered for a given number of cfg_clk edges, then withdrawn as cfg_rst_n
+  // is asserted, with the lines moved to another address and other data.
+  // bready stays low so that a response stays in view.
+  task automatic withdrawn_write(input logic [13:0] address, input logic [31:0] data,
+                                 input logic [13:0] moved_address, input logic [31:0] moved_data, input int edges,
+                                 output bit accepted, output bit answered, output logic [1:0] response);
+    while (write_busy) begin
+      @(negedge clk);
+    end
+    write_busy = 1;
+    accepted = 0;
+    answered = 0;
+    response = 2'b11;
+    s_axi_bready = 0;
+    cfg_align();
+    cfg_tick();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    repeat (edges) begin
+      if (s_axi_awvalid && s_axi_awready && s_axi_wready) begin
+        accepted = 1;
+        write_accepted = 1;
+        note_register_write(address, data, 4'hF);
+      end
+      cfg_tick();
+      if (accepted) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+      end
+      if (s_axi_bvalid && !accepted) begin
+        fail($sformatf("response to the write to %h before it was accepted", address));
+      end
+      if (s_axi_bvalid) begin
+        answered = 1;
+        response = s_axi_bresp;
+      end
+    end
+
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_awaddr = moved_address;
+    s_axi_wdata = moved_data;
+    cfg_reset(4);
+    write_accepted = 0;
+    repeat (16) begin
+      cfg_tick();
+      if (s_axi_bvalid) begin
+        fail($sformatf("write response after cfg_rst_n, write to %h %s", address,
+                       accepted ? "accepted before it" : "withdrawn"));
+      end
+    end
+    write_busy = 0;
+  endtask
+
+  task automatic withdrawn_read(input logic [13:0] address, input logic [13:0] moved_address, input int edges,
+                                output bit accepted, output bit answered, output logic [31:0] data);
+    while (read_busy) begin
+      @(negedge clk);
+    end
+    read_busy = 1;
+    accepted = 0;
+    answered = 0;
+    data = '0;
+    s_axi_rready = 0;
+    cfg_align();
+    cfg_tick();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1;
+    repeat (edges) begin
+      if (s_axi_arvalid && s_axi_arready) begin
+        accepted = 1;
+        read_accepted = 1;
+      end
+      cfg_tick();
+      if (accepted) begin
+        s_axi_arvalid = 0;
+      end
+      if (s_axi_rvalid && !accepted) begin
+        fail($sformatf("response to the read of %h before it was accepted", address));
+      end
+      if (s_axi_rvalid && !answered) begin
+        answered = 1;
+        data = s_axi_rdata;
+      end
+    end
+
+    s_axi_arvalid = 0;
+    s_axi_araddr = moved_address;
+    cfg_reset(4);
+    read_accepted = 0;
+    repeat (16) begin
+      cfg_tick();
+      if (s_axi_rvalid) begin
+        fail($sformatf("read response after cfg_rst_n, read of %h %s", address,
+                       accepted ? "accepted before it" : "withdrawn"));
+      end
+    end
+    read_busy = 0;
+  endtask
+
+  function automatic int window_word(input logic [13:0] address);
+    return int'(address[12:2]);
+  endfunction
+
+  task automatic window_expect(input logic [13:0] address, input logic [31:0] want, input string label);
+    logic [31:0] data;
+    read_expect(address, OKAY, data);
+    if (data !== want) begin
+      fail($sformatf("%h reads %h %s, expected %h", address, data, label, want));
+    end
+  endtask
+
+  task automatic window_preset(input logic [13:0] address, input logic [31:0] value);
+    if (coefficient_shadow[window_word(address)] !== value || coefficient_known[window_word(address)] != 4'hF) begin
+      window_write(window_word(address), value, 4'hF);
+      window_expect(address, value, "after its write");
+    end
+  endtask
+
+  task automatic withdrawal(input int kind, input int edges);
+    logic [13:0] address;
+    logic [13:0] moved_address;
+    logic [31:0] data;
+    logic [31:0] after;
+    bit accepted;
+    bit answered;
+    logic [1:0] response;
+    logic [31:0] read_data;
+    window_preset(OFFERED_ADDRESS, OFFERED_OLD);
+    window_preset(MOVED_ADDRESS, MOVED_OLD);
+    window_preset(ALIAS_ADDRESS, ALIAS_OLD);
+    address = kind inside {REGISTER_TO_REGISTER, REGISTER_TO_WINDOW} ? SCHEDULE_FWD_ADDRESS : OFFERED_ADDRESS;
+    moved_address = kind inside {WINDOW_TO_REGISTER, REGISTER_TO_REGISTER} ? SCHEDULE_INV_ADDRESS : MOVED_ADDRESS;
+    data = address == OFFERED_ADDRESS ? OFFERED_NEW : 32'h000F_0F0F;
+
+    if (kind == READ_TO_WINDOW) begin
+      phase = $sformatf("read of %h withdrawn after %0d edges, address moved to %h", address, edges, moved_address);
+      withdrawn_read(address, moved_address, edges, accepted, answered, read_data);
+      if (answered && read_data !== OFFERED_OLD) begin
+        fail($sformatf("read of %h answered with %h, expected %h", address, read_data, OFFERED_OLD));
+      end
+      window_expect(OFFERED_ADDRESS, OFFERED_OLD, "after its read was withdrawn");
+      window_expect(MOVED_ADDRESS, MOVED_OLD, $sformatf("after a read of %h was withdrawn", address));
+    end else begin
+      phase = $sformatf("write to %h withdrawn after %0d edges, lines moved to %h", address, edges, moved_address);
+      withdrawn_write(address, data, moved_address, MOVED_DATA, edges, accepted, answered, response);
+      if (answered && response !== OKAY) begin
+        fail($sformatf("write to %h answered %b", address, response));
+      end
+      window_expect(MOVED_ADDRESS, MOVED_OLD, $sformatf("after a write to %h was withdrawn", address));
+      window_expect(ALIAS_ADDRESS, ALIAS_OLD, $sformatf("after a write to %h was withdrawn", address));
+      if (address == OFFERED_ADDRESS) begin
+        read_expect(OFFERED_ADDRESS, OKAY, after);
+        if (after !== OFFERED_OLD && after !== OFFERED_NEW || answered && after !== OFFERED_NEW) begin
+          fail($sformatf("%h reads %h after its write of %h over %h was withdrawn, answered %b", address, after,
+                         OFFERED_NEW, OFFERED_OLD, answered));
+        end
+        coefficient_shadow[window_word(OFFERED_ADDRESS)] = after;
+      end else begin
+        window_expect(OFFERED_ADDRESS, OFFERED_OLD, $sformatf("after a write to %h was withdrawn", address));
+      end
+    end
+    check_settings_registers();
+    $display("%s: %s, %s", phase, accepted ? "accepted" : "not accepted", answered ? "answered" : "no response");
+  endtask
+
+  // with the engine idle, a window write, a register write and a window read
+  // each withdrawn with cfg_rst_n at several edges before and after the ready
+  task automatic test_rst_withdraw();
+    for (int edges = 1; edges <= 6; edges++) begin
+      for (int kind = 0; kind < WITHDRAWALS; kind++) begin
+        withdrawal(kind, edges);
+      end
+    end
+    phase = "";
+    final_checks();
+  endtask
+
   // main
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2753,9 +2954,17 @@ module cdeq_engine_tb;
     end
   end
 
+  initial begin : run_rst_withdraw
+    wait (tests_started);
+    if (test_name == "rst_withdraw") begin
+      test_rst_withdraw();
+      tests_finished = 1;
+    end
+  end
+
   initial begin : run_unknown
     wait (tests_started);
-    if (!(test_name inside {"smoke", "workload", "backpressure", "axi", "schedule", "tones", "rst_core", "rst_cfg", "rst_cfg_settings", "rst_both", "rst_transfer", "input_end", "rst_entry"})) begin
+    if (!(test_name inside {"smoke", "workload", "backpressure", "axi", "schedule", "tones", "rst_core", "rst_cfg", "rst_cfg_settings", "rst_both", "rst_transfer", "input_end", "rst_entry", "rst_withdraw"})) begin
       fail("unknown +test");
       tests_finished = 1;
     end
