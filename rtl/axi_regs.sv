@@ -3,6 +3,7 @@ module axi_regs
 (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
+  input  logic        cfg_reset_pin,
   input  logic        scan_en,
 
   input  logic [13:0] s_axi_awaddr,
@@ -106,14 +107,15 @@ module axi_regs
   // the pin registers show valid one cycle late, so in the cycle after a ready
   // pulse they still hold the valid of the transfer just taken. write_taking
   // and read_taking mask that cycle.
-  assign window_free = window_idle & ~(s_axi_awready & write_to_window) & ~(s_axi_arready & read_to_window);
+  assign window_free = window_idle & ~((s_axi_awready | write_taking) & write_to_window)
+                       & ~((s_axi_arready | read_taking) & read_to_window);
 
   assign write_can_start = write_address_valid & write_data_valid & ~s_axi_awready & ~write_taking & ~s_axi_bvalid & ~write_waiting & (~write_address[13] | (status_core_active & window_free));
 
   assign read_can_start = read_address_valid & ~s_axi_arready & ~read_taking & ~s_axi_rvalid & ~read_waiting & (~read_address[13] | (status_core_active & window_free & ~(write_can_start & write_address[13])));
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (cfg_reset | cfg_reset_pin) begin
       s_axi_awready <= 1'b0;
       s_axi_arready <= 1'b0;
       write_taking <= 1'b0;
@@ -137,10 +139,12 @@ module axi_regs
     end
   end
 
-  // ready is only raised on a valid that is already up, so every ready cycle
-  // ends in a transfer.
-  assign write_accepted = s_axi_awready & ~cfg_reset;
-  assign read_accepted = s_axi_arready & ~cfg_reset;
+  // a transfer is taken at the edge that ends a ready cycle, if the valids are
+  // still high there. a master in reset drops them and may then move the other
+  // lines, so the slave acts in the cycle after, on the pin registers of that
+  // edge, and drops the transfer once the reset pin is seen low.
+  assign write_accepted = write_taking & write_address_valid & write_data_valid & ~cfg_reset_pin;
+  assign read_accepted = read_taking & read_address_valid & ~cfg_reset_pin;
 
   // window requests
   assign window_start = (write_accepted & write_to_window) | (read_accepted & read_to_window);
@@ -225,7 +229,7 @@ module axi_regs
   // bready and rready reach bvalid and rvalid through one gate, because a
   // response must drop in the cycle after it is taken.
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (cfg_reset | cfg_reset_pin) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
     end else if (write_accepted & ~write_to_window) begin
@@ -284,7 +288,7 @@ module axi_regs
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (cfg_reset | cfg_reset_pin) begin
       s_axi_rvalid <= 1'b0;
     end else if (read_load) begin
       s_axi_rvalid <= 1'b1;

@@ -57,6 +57,15 @@ module cdeq_engine
     cfg_reset <= ~cfg_rst_n_pin;
   end
 
+  // ready and valid outputs drop one edge ahead of the distribution register,
+  // so that none is still high at the edge at which the reset clears the logic
+  // behind it
+  logic reset_pin;
+  logic cfg_reset_pin;
+
+  assign reset_pin = ~rst_n_pin;
+  assign cfg_reset_pin = ~cfg_rst_n_pin;
+
   // sample port registers
   logic        in_valid_pin;
   logic        in_first_pin;
@@ -132,6 +141,7 @@ module cdeq_engine
   axi_regs axi_regs (
     .cfg_clk                   (cfg_clk),
     .cfg_reset                 (cfg_reset),
+    .cfg_reset_pin             (cfg_reset_pin),
     .scan_en                   (scan_en),
     .s_axi_awaddr              (s_axi_awaddr),
     .s_axi_awvalid             (s_axi_awvalid),
@@ -427,6 +437,7 @@ module cdeq_engine
   in_packer in_packer (
     .clk           (clk),
     .reset         (reset),
+    .reset_pin     (reset_pin),
     .scan_en       (scan_en),
     .in_valid      (in_valid_pin),
     .in_first      (in_first_pin),
@@ -450,6 +461,7 @@ module cdeq_engine
   out_stage out_stage (
     .clk           (clk),
     .reset         (reset),
+    .reset_pin     (reset_pin),
     .scan_en       (scan_en),
     .drain_start   (drain_start),
     .pending_valid (pending_valid & ~drain_ahead),

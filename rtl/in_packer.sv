@@ -1,6 +1,7 @@
 module in_packer (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_pin,
   input  logic             scan_en,
 
   input  logic             in_valid,
@@ -83,7 +84,7 @@ module in_packer (
     end
     else begin
       ready_seen <= in_ready;
-      in_ready <= ready_next;
+      in_ready <= ready_next & ~reset_pin;
       in_block <= in_block_next;
       count <= count_next;
       full <= full_next;

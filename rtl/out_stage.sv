@@ -3,6 +3,7 @@ module out_stage
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_pin,
   input  logic             scan_en,
 
   input  logic             drain_start,
@@ -211,7 +212,7 @@ module out_stage
   // the registered copy, a beat taken at an edge would still be shown in the
   // cycle after it and taken twice.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | reset_pin) begin
       out_valid <= 1'b0;
     end
     else if (out_ready || !out_valid) begin
