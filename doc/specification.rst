@@ -518,14 +518,14 @@ instance                                    registers                   open in
 ``out_stage.entry[e].entry_gate``           output buffer entry e,      cycle 3 of drain beat n where n mod 6
                                             e = 0 to 5                  = e, counting beats from 0 after the
                                                                         core reset
-``axi_regs.register_gate``                  CONTROL, SCHEDULE_FWD,      every ``cfg_clk`` cycle that ends with
-                                            SCHEDULE_INV and their      the acceptance of a write to an address
-                                            write records               of the register map
+``axi_regs.register_gate``                  CONTROL, SCHEDULE_FWD,      every ``cfg_clk`` cycle that begins
+                                            SCHEDULE_INV and their      with the acceptance of a write to an
+                                            write records               address of the register map
 ``axi_regs.read_gate``                      ``s_axi_rdata`` and         every ``cfg_clk`` cycle at whose end a
                                             ``s_axi_rresp``             read response is loaded and
                                                                         ``s_axi_rvalid`` rises
-``cfg_bridge.request_gate``                 write flag, bin, lane,      every ``cfg_clk`` cycle that ends with
-                                            data and strobe of a        the acceptance of a window access
+``cfg_bridge.request_gate``                 write flag, bin, lane,      every ``cfg_clk`` cycle that begins
+                                            data and strobe of a        with the acceptance of a window access
                                             window access
 ==========================================  ==========================  ========================================
 
@@ -540,6 +540,17 @@ Both resets are synchronous and active low. Each is registered next to its
 pin and distributed from there, so a reset acts one cycle after the pin is
 sampled low. Clock gates are held open while their domain's reset is
 asserted, except ``cfg_bridge.request_gate`` (see Clock gates).
+
+The ready and valid outputs (``in_ready``, ``out_valid``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``)
+are also cleared while the pin register holds the reset asserted. They are
+therefore low from the edge at which the distribution register is asserted,
+and no transfer is taken at the edge at which the reset clears the logic
+behind the port. The AXI slave acts on a transfer in the cycle after the
+edge at which it was taken, from the pin registers of that edge, and drops it
+when ``cfg_rst_n`` is low at that edge. A master in reset drops its valids
+and may then move the address, data and strobes, so the ready cycle alone
+never counts as a transfer.
 
 ==========  =======  ==========================  ===============================
 reset       clock    minimum length              clears

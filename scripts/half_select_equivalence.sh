@@ -66,6 +66,16 @@ if ! patch -s --fuzz=0 -p2 -d "$work/reference" < "$proof/half_select_release_po
   exit 1
 fi
 
+# the reset-entry change of commit 8b02731 alters the ports at reset entry, so
+# the release gets it too
+reset_entry=8b02731
+if ! git diff "$reset_entry^" "$reset_entry" -- rtl > "$work/reset_entry.patch" \
+   || ! [ -s "$work/reset_entry.patch" ] \
+   || ! patch -s --fuzz=0 -p2 -d "$work/reference" < "$work/reset_entry.patch"; then
+  echo "FAIL: the reset-entry change of commit $reset_entry does not apply at $reference"
+  exit 1
+fi
+
 # run_proof BUTTERFLIES proves both levels at one package value and prints a verdict for each
 run_proof() {
   local value=$1 directory=$work/b$1 failed=0 side level name start seconds result found unproven copies boxes first

@@ -164,6 +164,7 @@ module config_tb;
   axi_regs u_regs (
     .cfg_clk                   (cfg_clk),
     .cfg_reset                 (cfg_reset),
+    .cfg_reset_pin             (~cfg_rst_pin),
     .scan_en                   (1'b0),
     .s_axi_awaddr              (s_axi_awaddr),
     .s_axi_awvalid             (s_axi_awvalid),
