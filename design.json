@@ -74,9 +74,7 @@
       "+test=rst_cfg_settings +seed=11",
       "+test=rst_both +seed=7",
       "+test=rst_transfer +seed=8",
-      "+test=input_end +seed=9",
-      "+test=rst_entry +seed=12",
-      "+test=rst_withdraw +seed=13"
+      "+test=input_end +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

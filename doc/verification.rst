@@ -79,31 +79,32 @@ rst_cfg_settings      two ``cfg_rst_n`` pulses alone, then one register
                       CONTROL, SCHEDULE_FWD and SCHEDULE_INV, a write to
                       byte 3 alone after ``cfg_rst_n`` alone leaves the kept
                       copy in use, and a write to a field byte replaces it
-rst_both              both resets together and in each order
+rst_both              both resets together and in each order; then each reset
+                      alone at swept cycles against input beats on offer,
+                      output beats with ``out_ready`` high and low, AXI writes
+                      and reads on offer and responses held, with every ready
+                      and valid output of its domain low from the third edge
+                      that samples it low until release
 rst_transfer          each reset in each cycle of a window write and read, with
-                      the outcomes of the interface specification
-input_end             two blocks and no more input, both must leave; then,
-                      each time from both resets, the third block's input
-                      held within its first 64 beats, past them and just
-                      before its last beat, the two blocks before it must
-                      leave, then the rest
-rst_entry             each reset alone at swept cycles against input beats on
-                      offer, output beats with ``out_ready`` high and low, AXI
-                      writes and reads on offer and responses held, with every
-                      ready and valid output of its domain low from the third
-                      edge that samples it low until release
-rst_withdraw          ``cfg_rst_n`` alone as a window write, a register write
+                      the outcomes of the interface specification; then
+                      ``cfg_rst_n`` alone as a window write, a register write
                       or a window read is withdrawn and its address and data
                       lines move elsewhere, at edges before and after the ready
                       rises, with no response to it, the words at the moved-to
                       address and at the register's window alias unchanged, and
                       the offered word old or wholly new
+input_end             two blocks and no more input, both must leave; then,
+                      each time from both resets, the third block's input
+                      held within its first 64 beats, past them and just
+                      before its last beat, the two blocks before it must
+                      leave, then the rest
 ====================  ==============================================================
 
 Every run checks the ready and valid outputs of a domain from the fifth edge
-that samples its reset low, and ``rst_entry`` checks them from the third.
+that samples its reset low, and the second part of ``rst_both`` checks them
+from the third.
 
-All fourteen runs take about 10 s after a Verilator build of 6 minutes on an idle machine (25 under load). Two
+All twelve runs take about 10 s after a Verilator build of 6 minutes on an idle machine (25 under load). Two
 bounds are the testbench's own, because the specification gives none: a
 block's settings are taken within 128 cycles of its last input beat and
 once the block two before it has started to leave, and a block must be out

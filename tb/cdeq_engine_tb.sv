@@ -2846,7 +2846,7 @@ module cdeq_engine_tb;
     $finish;
   end
 
-  // one initial block a test, so that each compiles as a function of its own
+  // one initial block a run, so that each compiles as a function of its own
   bit tests_started;
   bit tests_finished;
 
@@ -2926,6 +2926,7 @@ module cdeq_engine_tb;
     wait (tests_started);
     if (test_name == "rst_both") begin
       test_rst_both();
+      test_rst_entry();
       tests_finished = 1;
     end
   end
@@ -2934,6 +2935,7 @@ module cdeq_engine_tb;
     wait (tests_started);
     if (test_name == "rst_transfer") begin
       test_rst_transfer();
+      test_rst_withdraw();
       tests_finished = 1;
     end
   end
@@ -2946,25 +2948,9 @@ module cdeq_engine_tb;
     end
   end
 
-  initial begin : run_rst_entry
-    wait (tests_started);
-    if (test_name == "rst_entry") begin
-      test_rst_entry();
-      tests_finished = 1;
-    end
-  end
-
-  initial begin : run_rst_withdraw
-    wait (tests_started);
-    if (test_name == "rst_withdraw") begin
-      test_rst_withdraw();
-      tests_finished = 1;
-    end
-  end
-
   initial begin : run_unknown
     wait (tests_started);
-    if (!(test_name inside {"smoke", "workload", "backpressure", "axi", "schedule", "tones", "rst_core", "rst_cfg", "rst_cfg_settings", "rst_both", "rst_transfer", "input_end", "rst_entry", "rst_withdraw"})) begin
+    if (!(test_name inside {"smoke", "workload", "backpressure", "axi", "schedule", "tones", "rst_core", "rst_cfg", "rst_cfg_settings", "rst_both", "rst_transfer", "input_end"})) begin
       fail("unknown +test");
       tests_finished = 1;
     end
