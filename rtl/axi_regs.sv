@@ -269,7 +269,7 @@ module axi_regs
     end
   end
 
-  assign read_load = (read_accepted & ~read_to_window) | (read_waiting & window_done);
+  assign read_load = (read_accepted & ~read_to_window) | (read_waiting & window_done & ~cfg_reset_pin);
 
   clock_gate read_gate (
     .clk         (cfg_clk),
