@@ -572,11 +572,12 @@ module cdeq_engine_tb;
   logic sampled_in_ready = 0;
   logic sampled_in_first = 0;
   logic sampled_scan_en = 0;
-  logic sampled_awready = 0;
-  logic [13:0] sampled_awaddr = '0;
-  logic sampled_arready = 0;
-  logic [13:0] sampled_araddr = '0;
   logic sampled_rvalid = 0;
+
+  // transfers taken at the cfg_clk edges, bit n from n edges back
+  bit [1:0] register_write_taken = '0;
+  bit [1:0] window_write_taken = '0;
+  bit [1:0] window_read_taken = '0;
 
   // events by age, bit n at the edge n edges back
   bit [HISTORY-1:0] computing_read = '0;
@@ -595,7 +596,7 @@ module cdeq_engine_tb;
   int output_entry = 0;
   bit block_half_known = 0;
   bit block_half = 0;
-  bit window_write_taken = 0;
+  bit last_window_write = 0;
   bit late_ready = 0;
   bit reset_before = 0;
   logic [3:0] write_enable_before = '0;
@@ -750,6 +751,16 @@ module cdeq_engine_tb;
     return address[13:2] <= 12'd6;
   endfunction
 
+  // A master in reset drops its valids, so a ready cycle alone is no transfer,
+  // and the slave drops a transfer taken while cfg_rst_n is low.
+  function automatic bit write_transfer();
+    return cfg_rst_n && s_axi_awready && s_axi_wready && s_axi_awvalid && s_axi_wvalid;
+  endfunction
+
+  function automatic bit read_transfer();
+    return cfg_rst_n && s_axi_arready && s_axi_arvalid;
+  endfunction
+
   function automatic string gate_state(input logic enable);
     if (enable) begin
       return "open";
@@ -788,11 +799,10 @@ module cdeq_engine_tb;
   always @(posedge cfg_clk) begin
     cfg_pins <= {cfg_pins[1:0], cfg_rst_n};
     cfg_pins_seen <= cfg_pins_seen < 3 ? cfg_pins_seen + 1 : 3;
-    sampled_awready <= s_axi_awready;
-    sampled_awaddr <= s_axi_awaddr;
-    sampled_arready <= s_axi_arready;
-    sampled_araddr <= s_axi_araddr;
     sampled_rvalid <= s_axi_rvalid;
+    register_write_taken <= {register_write_taken[0], write_transfer() && register_address(s_axi_awaddr)};
+    window_write_taken <= {window_write_taken[0], write_transfer() && window_address(s_axi_awaddr)};
+    window_read_taken <= {window_read_taken[0], read_transfer() && window_address(s_axi_araddr)};
   end
 
   // clk gates, for the cycle that ended at the last edge; the write crossbar
@@ -841,7 +851,7 @@ module cdeq_engine_tb;
       end
     end
     pair_now = coefficient_reads == 2'b11;
-    fetch_now = (coefficient_reads == 2'b01 || coefficient_reads == 2'b10) && !window_write_taken;
+    fetch_now = (coefficient_reads == 2'b01 || coefficient_reads == 2'b10) && !last_window_write;
 
     // packer write of the cycle that ended, then the beat taken at the last edge
     if (kept_beat[0] && !reset_now) begin
@@ -931,27 +941,25 @@ module cdeq_engine_tb;
     end
   endtask
 
-  // cfg_clk gates, just after each cfg_clk edge
+  // cfg_clk gates, just after each cfg_clk edge, for the cycle that ended
+  // there; that cycle begins at the edge before, whose transfers open the
+  // register and request gates
   task automatic judge_cfg_gates();
     bit reset_now;
-    bit register_taken;
-    bit window_taken;
     reset_now = !cfg_pins[2];
-    register_taken = sampled_awready && register_address(sampled_awaddr);
-    window_taken = (sampled_awready && window_address(sampled_awaddr)) || (sampled_arready && window_address(sampled_araddr));
     for (int i = 0; i < gate_watch::gate_count; i++) begin
       case (gate_kind[i])
-        REGISTER_WRITE: judge_gate(i, reset_now || register_taken);
+        REGISTER_WRITE: judge_gate(i, reset_now || register_write_taken[1]);
         RESPONSE_READ: judge_gate(i, reset_now || (s_axi_rvalid && !sampled_rvalid));
-        WINDOW_REQUEST: judge_gate(i, !reset_now && window_taken);
+        WINDOW_REQUEST: judge_gate(i, !reset_now && (window_write_taken[1] || window_read_taken[1]));
         default: begin
         end
       endcase
     end
-    if (!reset_now && sampled_awready && window_address(sampled_awaddr)) begin
-      window_write_taken = 1;
-    end else if (!reset_now && sampled_arready && window_address(sampled_araddr)) begin
-      window_write_taken = 0;
+    if (window_write_taken[0]) begin
+      last_window_write = 1;
+    end else if (window_read_taken[0]) begin
+      last_window_write = 0;
     end
   endtask
 
