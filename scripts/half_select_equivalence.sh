@@ -66,15 +66,16 @@ if ! patch -s --fuzz=0 -p2 -d "$work/reference" < "$proof/half_select_release_po
   exit 1
 fi
 
-# the reset-entry change of commit 8b02731 alters the ports at reset entry, so
-# the release gets it too
-reset_entry=8b02731
-if ! git diff "$reset_entry^" "$reset_entry" -- rtl > "$work/reset_entry.patch" \
-   || ! [ -s "$work/reset_entry.patch" ] \
-   || ! patch -s --fuzz=0 -p2 -d "$work/reference" < "$work/reset_entry.patch"; then
-  echo "FAIL: the reset-entry change of commit $reset_entry does not apply at $reference"
-  exit 1
-fi
+# the reset-entry changes of commits 8b02731 and 3072272 alter the ports at reset
+# entry, so the release gets them too
+for reset_entry in 8b02731 3072272; do
+  if ! git diff "$reset_entry^" "$reset_entry" -- rtl > "$work/reset_entry.patch" \
+     || ! [ -s "$work/reset_entry.patch" ] \
+     || ! patch -s --fuzz=0 -p2 -d "$work/reference" < "$work/reset_entry.patch"; then
+    echo "FAIL: the reset-entry change of commit $reset_entry does not apply at $reference"
+    exit 1
+  fi
+done
 
 # run_proof BUTTERFLIES proves both levels at one package value and prints a verdict for each
 run_proof() {
