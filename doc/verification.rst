@@ -189,7 +189,7 @@ Half select equivalence).
   induction closed at k = 2 in 1 s, and the cover reached compute writes
   to banks 4 to 7 by step 13. At B = 2 the mutant would not be equivalent, since the bank proof
   counts 1,024 half-word compute writes there, so the script runs at B = 4
-  only. The testbench is locked and was not changed for this mutant.
+  only. The testbench was not changed for this mutant.
 
 Line and branch coverage of all runs together was 99.8% (1,076 of 1,078
 lines) and 99.3% (448 of 451 branches) in the sign-off of run 17, against
