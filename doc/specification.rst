@@ -704,7 +704,11 @@ SLVT, one at a time, while that brings the trees closer. It then takes the drive
 a faster flavour where hold allows, and swaps cells on the worst paths until
 hold is 3 ps or more (``ECO_HOLD_MARGIN_PS``) and setup 20 ps or more
 (``ECO_SETUP_TARGET_PS``), keeping 40 ps of setup slack on any cell that it
-slows down. The walk along a worst path skips top-level ports.
+slows down. The walk along a worst path skips top-level ports. Where every
+cell of a hold path is already in the slowest flavour, as on an input port
+behind its hold buffers, the capturing flip-flop goes to a slower flavour,
+whose hold requirement is about 1 ps lower. The stage fails on a setup or
+hold miss, and reports hold that is met but under 3 ps.
 
 Power grid
 ----------

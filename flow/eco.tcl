@@ -37,7 +37,10 @@ proc misses {label} {
     $label $setup $hold $slew $capacitance]
   puts $line
   puts $report $line
-  return [expr {$setup < 0 || $hold < $hold_margin || $slew > 0 || $capacitance > 0}]
+  if {$hold >= 0 && $hold < $hold_margin} {
+    puts $report [format "hold %.1f ps is met but under the %s ps that the swaps aim at" $hold $hold_margin]
+  }
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
 }
 
 # The extraction drops the router's patches from the database in memory, so
@@ -191,9 +194,11 @@ if {$mode eq "func"} {
   balance_gates
 }
 
-# setup is mended up to its own target, above the zero that fails the stage
+# setup and hold are mended up to targets of their own, above the zero that
+# fails the stage
 set setup_target $::env(ECO_SETUP_TARGET_PS)
-if {![misses "$mode, routed"] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_target} {
+if {![misses "$mode, routed"] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_target
+    && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin} {
   puts $report "nothing to mend"
   close $report
   close $swap_list
@@ -202,7 +207,7 @@ if {![misses "$mode, routed"] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >
 report_checks -path_delay min_max -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_4_eco_${mode}_before.rpt
 
 # the worst path of one kind: its cells, from the endpoint back, with the
-# path's slack
+# path's slack and the capturing cell
 proc worst_path {kind} {
   set ends [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
@@ -215,7 +220,12 @@ proc worst_path {kind} {
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
     lappend cells [get_cells -of_objects $pin]
   }
-  return [list [get_property $end slack] $cells]
+  set capture ""
+  set end_pin [get_property $end pin]
+  if {![$end_pin is_top_level_port]} {
+    set capture [get_cells -of_objects $end_pin]
+  }
+  return [list [get_property $end slack] $cells $capture]
 }
 
 # a cell may slow down only where setup keeps its guard band, and speed up
@@ -296,11 +306,29 @@ for {set round 0} {$round < 2 && [sta::max_slew_violation_count] > 0} {incr roun
   }
 }
 
+# An input port's hold path may hold only buffers that are already in the
+# slowest flavour. Its capturing flip-flop then goes to the next slower
+# flavour, whose hold requirement is lower (1.2 ps for SDFHx1 from LVT to RVT
+# at FF).
+proc capture_candidate {capture} {
+  if {$capture eq "" || ![regexp {^(SDF|DFF)} [get_property $capture ref_name]]} {
+    return {}
+  }
+  set swap [flavour [get_property $capture ref_name] slower]
+  if {$swap eq "" || ![pins_allow $capture slower]} {
+    return {}
+  }
+  return [list $capture $swap]
+}
+
 foreach {kind direction goal} [list min slower $hold_margin max faster $setup_target] {
   for {set round 0} {$round < $::env(ECO_MAX_SWAPS)} {incr round} {
-    lassign [worst_path $kind] slack cells
+    lassign [worst_path $kind] slack cells capture
     if {$slack eq "" || $slack >= $goal} break
     lassign [candidate $cells $direction] cell swap
+    if {$cell eq "" && $kind eq "min"} {
+      lassign [capture_candidate $capture] cell swap
+    }
     if {$cell eq ""} {
       puts $report [format "no cell to swap on the worst %s path, slack %.1f ps" $kind $slack]
       break
