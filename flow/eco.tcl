@@ -221,7 +221,7 @@ proc worst_path {kind} {
     lappend cells [get_cells -of_objects $pin]
   }
   set capture ""
-  set end_pin [get_property $end pin]
+  set end_pin [get_property [lindex [get_property $end points] end] pin]
   if {![$end_pin is_top_level_port]} {
     set capture [get_cells -of_objects $end_pin]
   }
