@@ -26,11 +26,22 @@ set_propagated_clock [all_clocks]
 set report [open $::env(REPORTS_DIR)/5_4_eco_$mode.rpt w]
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
+# The worst slack of a kind, from the worst path that a search finds. After
+# a flip-flop had been swapped, the timer's own worst slack read -2,436 ps of
+# setup in the shift mode while no path had negative slack.
+proc worst_slack {kind} {
+  set ends [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return 1e6
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
 # worst setup, worst hold, and pins over their slew or capacitance limit
 proc misses {label} {
   global report hold_margin
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup [worst_slack max]
+  set hold [worst_slack min]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
   set line [format "%s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
@@ -197,8 +208,7 @@ if {$mode eq "func"} {
 # setup and hold are mended up to targets of their own, above the zero that
 # fails the stage
 set setup_target $::env(ECO_SETUP_TARGET_PS)
-if {![misses "$mode, routed"] && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_target
-    && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_margin} {
+if {![misses "$mode, routed"] && [worst_slack max] >= $setup_target && [worst_slack min] >= $hold_margin} {
   puts $report "nothing to mend"
   close $report
   close $swap_list
