@@ -115,9 +115,9 @@ which is enough at B = 4 only; at B = 2 the check would have to grow with B.
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants. The whole sign-off of run 17 caught 28 of 30
+``signoff`` draws the mutants. The whole sign-off of run 19 caught 28 of 30
 over all modules (93.3%) and 18 of 20 in control logic (90%), against bars
-of 26 and 14, as runs 13 and 16 did. Runs 9e and 11 caught 29 and 18, and run 9b, before block 4
+of 26 and 14, as runs 13, 16 and 17 did. Runs 9e and 11 caught 29 and 18, and run 9b, before block 4
 of the ``saturation`` case, caught 28 and 18.
 Its bench is ``tb/cdeq_engine_tb.sv`` without the clock gate checks below,
 because sign-off's bench may not reach inside the design. With them
@@ -153,8 +153,8 @@ Half select equivalence).
   result in a cycle in which the write crossbar takes it. Both proofs start
   from zeros and take any inputs. The three run side by side. On run 9's
   build they passed in 1,517 s for the sequencer and about 660 s for each
-  pair, and on run 17's in 583 s for the sequencer and 195 s and 196 s for
-  the pairs. ``tests/bad/gap_pass_proof_bad.sh`` shows both steps failing on
+  pair, and on run 19's in 824 s for the sequencer and 417 s and 413 s for
+  the pairs, beside the rest of the sign-off. ``tests/bad/gap_pass_proof_bad.sh`` shows both steps failing on
   a faulty input.
 - ``prefix_adder`` generate term stuck at 0 at bit 19 of level 0, in the
   imaginary y0 adder of butterfly 3, came with the reworked butterflies.
@@ -185,18 +185,18 @@ Half select equivalence).
   it writes from the compute port, must write a whole word, and a cover
   shows compute writes to banks 4 to 7 reached.
   ``tests/bad/write_mask_proof_bad.sh`` shows the proof failing on a
-  sequencer that writes a lone half-word in stage 1. In run 17 the
-  induction closed at k = 2 in 1 s, and the cover reached compute writes
+  sequencer that writes a lone half-word in stage 1. In run 19 the
+  induction closed at k = 2 in 3 s, and the cover reached compute writes
   to banks 4 to 7 by step 13. At B = 2 the mutant would not be equivalent, since the bank proof
   counts 1,024 half-word compute writes there, so the script runs at B = 4
   only. The testbench was not changed for this mutant.
 
 Line and branch coverage of all runs together was 99.8% (1,076 of 1,078
-lines) and 99.3% (448 of 451 branches) in the sign-off of run 17, against
+lines) and 99.3% (448 of 451 branches) in the sign-off of run 19, against
 bars of 90%. Five points in constant functions are not counted.
 
 Gate-level runs of sign-off start from three random states and from all
-ones. All 96 passed in run 17, as in runs 9b, 9e, 11, 13 and 16. In run 8 every
+ones. All 96 passed in run 19, as in runs 9b, 9e, 11, 13, 16 and 17. In run 8 every
 run from all ones stopped at the first edge, where a bank saw a read and a
 write of one row before the core reset reached its port registers;
 ``bank_ram`` now holds the macro enables low while reset is asserted.
@@ -217,10 +217,11 @@ have no reset, both copies start from zeros. SymbiYosys with ``abc pdr``
 proves that ``y_valid``, ``y0``, ``y1`` and ``product_valid`` are equal in
 every cycle, and ``product`` in every cycle in which ``product_valid`` is
 high. The partner adds the product only in those cycles, and after an
-inverse operation the new ``product`` is not cleared as it was. In run 17
-the proofs passed in 31 s (``TAKES_PRODUCT`` = 1) and 31 s (0).
-``tests/bad/butterfly_equivalence_bad.sh`` shows both proofs failing at
-``y0`` when the inverse lane adds a product row, in cycle 5 in run 17.
+inverse operation the new ``product`` is not cleared as it was. In run 19
+the proofs passed in 59 s (``TAKES_PRODUCT`` = 1) and 58 s (0), beside the
+rest of the sign-off. ``tests/bad/butterfly_equivalence_bad.sh`` shows
+both proofs failing at ``y0`` when the inverse lane adds a product row, in
+cycle 5 in run 19.
 
 Half select equivalence
 -----------------------
@@ -242,7 +243,9 @@ copy                    count   selects
 CI and ``make signoff``) proves ``pass_sequencer`` and ``cdeq_engine`` equal
 to release 1.1 (commit 9ecf742) at their ports, at B = 4 and B = 2. The
 release's sequencer is patched to bring out the selects that its
-``cdeq_engine`` formed (``tests/proof/half_select_release_ports.patch``).
+``cdeq_engine`` formed (``tests/proof/half_select_release_ports.patch``),
+and the release gets the reset-entry changes of commits 8b02731 and 3072272,
+taken from the repository's history, which alter the ports at reset entry.
 Yosys ``equiv_simple -seq 1`` proves every signal named alike in both
 designs, each copy against the select it replaces among them, equal given
 that all were equal a cycle before, which is an induction from any common
@@ -251,9 +254,9 @@ both designs share, and the script stops unless the butterfly's and the
 clock gate wrapper's files are the same in both. It fails unless all 17
 copies are among the signals proven. ``tests/bad/half_select_equivalence_bad.sh`` shows it
 failing on a drain port copy that resets to the other half and on bank 5
-writing by the drain port copy. In run 17 it passed at both values of B. At
-B = 4 it proved 632 bits of ``pass_sequencer`` in 2 s and 9,857 of
-``cdeq_engine`` in 15 s, and at B = 2 434 bits in 1 s and 8,365 in 8 s.
+writing by the drain port copy. In run 19 it passed at both values of B. At
+B = 4 it proved 632 bits of ``pass_sequencer`` in 4 s and 9,859 of
+``cdeq_engine`` in 27 s, and at B = 2 434 bits in 2 s and 8,367 in 19 s.
 
 Unit tests
 ----------
@@ -293,7 +296,7 @@ cut link, on two swapped SI pins, on a ``cfg_clk`` flip-flop stitched into a
 the LVT and SLVT cells take the RVT model under their own names. The timing
 part of the models is left out, and the scan flip-flops get 10 ps on QN so
 that a zero-delay clock through gates and buffers cannot race the data. On
-run 17's final layout all 16 chains shifted with their listed lengths and
+run 19's final layout all 16 chains shifted with their listed lengths and
 inversions and held their bits while the other clock shifted. The check has
 these limits:
 
@@ -305,8 +308,8 @@ these limits:
   link by link.
 
 ``scripts/four_state.sh --netlist`` runs the four-state reset check on a
-layout netlist as well as on the RTL. On run 17's final netlist it checked
-535 ``clk`` cycles and found no control output unknown after the resets.
+layout netlist as well as on the RTL. On run 19's final netlist it checked
+539 ``clk`` cycles and found no control output unknown after the resets.
 
 Clock-pin window
 ----------------
@@ -326,8 +329,8 @@ clock pin is driven otherwise than stated, when an input is missing or
 empty, and when a crossing has no finite slack.
 ``tests/bad/pin_window_bad.sh`` (in ``make checks-bad``) shows it failing
 on a missing SPEF, on constraints with another window and on a crossing
-that misses. In run 17 it passed at SS, TT and FF in both modes, and every
-window contained -30.3 to +27.9 ps. The integration notes give the windows
+that misses. In run 19 it passed at SS, TT and FF in both modes, and every
+window contained -30.4 to +31.2 ps. The integration notes give the windows
 in their section Clocks. On run 11's layout, routed before the window was
 constrained, it failed at every corner, by up to 35 ps of hold into
 ``cfg_clk`` at ideal pins.
@@ -347,5 +350,6 @@ level. The walk must account for the timer's whole clock group to within
 missing. With ``CLOCK_POWER_DB`` it reads a flow database with the
 placement estimate instead, which is how the tree stage's trials were
 compared. ``tests/bad/clock_power_no_clocks.sh`` (in ``make checks-bad``)
-shows it failing on a mode without its clocks. On run 17 it gave 3.507 mW
-at TT, equal to sign-off's ``clock_power_mw``, and on run 16 5.601 mW.
+shows it failing on a mode without its clocks. On run 19 it gave 3.379 mW
+at TT, equal to sign-off's ``clock_power_mw``, on run 17 3.507 mW and on
+run 16 5.601 mW.

@@ -97,6 +97,14 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 17e  462e4d9      clock tree and repair       +23.4     0         +9.7
 18   462e4d9      detailed route, stopped
 17f  1d04a18      clock tree and repair       +24.5     0         +9.6
+19a  see record   clock tree, stopped
+19b  8b02731      clock tree, stopped
+19   1a48510      detailed placement          -31.1     -236.4                              48,677       7,108
+19   1a48510      clock tree and repair       -4.1      -10.5
+19   1a48510      global route and repair     -10.6     -18.5              none                          7,430
+19   1a48510      detailed route, ECO stopped                    -2.3               0
+19   8fefea1      detailed route, ECO         +8.1      0         +1.3               0
+19   8fefea1      GDS, sign-off failed        +8.1      0         -0.7     none      0      50,903       7,430
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and
@@ -181,3 +189,15 @@ gave 17d's figures. The whole ``make signoff`` took 1 hour 42 minutes,
 80 minutes of them the flow. Run 18, the same command at commit 462e4d9,
 was stopped in detailed routing once trial 17e had shown its tree stage.
 ``runs/power-17.rst`` is their record.
+
+Runs 19a and 19b ran ``make views`` from clean checkouts, 19a on a first
+version of the reset-entry change that never reached main, and both were
+stopped in the tree stage once the testbench had shown a fault in that RTL.
+Run 19 ran ``make views`` from a clean checkout of commit 1a48510 and
+stopped in its ECO stage. ``make signoff SIGNOFF_ARGS=--record`` then ran
+in the same checkout at commit 8fefea1, which changes only the ECO stage,
+so the stages up to detailed routing were kept by their content keys.
+The tree stage's and global route's rows are their repair's final
+figures, with 280 and 174 endpoints still under the 25 ps setup margin.
+The ECO row before the change is the shift mode's at FF.
+``runs/reset-19.rst`` is their record.

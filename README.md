@@ -10,14 +10,17 @@ out 384 new samples per polarization. It is one flat block in ASAP7 at
 256x128 coefficient macros, an AXI4-Lite port on a half-rate configuration
 clock, and every pin on the north edge.
 
-Sign-off passes. Run 17, `make signoff` from a clean checkout of commit
-9b6a28e, gave SIGNOFF PASS for `cdeq_engine` in both modes at SS, TT and
-FF, and every one of the project's own checks passed. The floorplan starts
-at 45.28% in the outline frozen at RTL freeze (237.60 x 118.80 um,
-28,226.9 um2), within the 46% target. Release 1.4 lowers the clock
-network's power at TT from 5.601 to 3.507 mW. One target of release 1.4 is
-missed and stands in `signoff/pending`: the port-register spread is
-27.9 ps against 25 ps, and the ECO swapped one clock gate (see Status).
+Main is not signed off. Its RTL mends two faults at reset entry (release
+1.5): the ready and valid outputs are low from the edge at which a reset's
+distribution register is asserted, and the AXI slave acts on a transfer in
+the cycle after its edge, so a request withdrawn at `cfg_rst_n` is never
+carried out. Run 19, `make signoff` at commit 8fefea1, gave SIGNOFF FAIL
+with three checks missed: hold by 0.7 ps at FF on four input port paths,
+clock slew of 96.6 ps at TT against 60 ps on two butterfly registers, and
+the port-register spread of 51.6 ps against 30 ps. The last signed-off
+release is 1.4 (run 17, SIGNOFF PASS at commit 9b6a28e), whose RTL still
+has both faults. The floorplan starts at 45.21% in the outline frozen at
+RTL freeze (237.60 x 118.80 um, 28,226.9 um2), within the 46% target.
 
 ## Releases
 
@@ -31,47 +34,51 @@ part of what this repository hands over.
 | 1.2 | commit 4e01659 | run 13 (release run 13r) | 17 registered copies of the half select; macro clock leads set from each macro's own slacks; scan chains walked in tree order; a pad on `clk`; repair margins from run 11; a clock-pin window of 25 ps each way on every crossing, checked by `make pin-window`; ECO mends setup to +20 ps, slew by faster drivers and late gated branches by faster clock gates |
 | 1.3 | commit bb0815c | run 16 (release run 16r) | each macro clock through a branch buffer of its own, taps refused beyond 3 ps of shift on their net; gated branches balanced to 18 ps at the tree stage by clock-gate and leaf flavours; input port leaves led from one level up through BUFx8 SLVT buffers; the core grid 1 um off the macros' north edge |
 | 1.4 | commit 9b6a28e | run 17 (release run 17r) | the clock tree's leaves BUFx6f and its upper levels and delay buffers BUFx12f, all SLVT, in place of BUFx24 on every level; late ungated leaves made faster or larger; macro clocks keep 15 ps of input hold above the repair margin for global route |
+| 1.5, not signed off | commit 8fefea1 | run 19 failed hold, clock slew and the port-register spread | ready and valid outputs cleared from the reset pin registers; the AXI slave acts on a transfer in the cycle after its edge and drops one taken with `cfg_rst_n` low; the ECO slows an input port's capturing flip-flop where its hold path has nothing left to slow, and fails only on a miss |
 
-The RTL changed four times after the freeze, each for a reason named in
+The RTL changed five times after the freeze, each for a reason named in
 its commit: the bank enables are held low in reset, the separation pass
 keeps the nine-cycle bound, the butterfly keeps one set of product rows
-(release 1.1), and the pass sequencer keeps a registered copy of the half
+(release 1.1), the pass sequencer keeps a registered copy of the half
 select for each group of selects (release 1.2, proven equal to release 1.1
-at the ports by `make half-select-equivalence`). Release 1.1 was built and
+at the ports by `make half-select-equivalence`), and the ready and valid
+outputs drop from the reset pin registers while the AXI slave acts on a
+transfer in the cycle after its edge (release 1.5). Release 1.1 was built and
 signed off from a clean checkout of its commit (run 11), and release 1.0's
 commit was last built through placement on the same machine. The records
 of releases 1.2, 1.3 and 1.4 are `runs/timing-12.rst`, `runs/taps-14.rst`
-and `runs/power-17.rst`. Main holds flow changes after release 1.4 only as
-trials that its record names (commits 462e4d9 and 1d04a18), and commit
-102bd8f sets the flow back to release 1.4's.
+and `runs/power-17.rst`, and that of run 19 is `runs/reset-19.rst`. The
+trials after release 1.4 (commits 462e4d9 and 1d04a18) are named in its
+record, and commit 102bd8f set the flow back to release 1.4's.
 
-![layout of run 17 (final database)](runs/layout-17.png)
+![layout of run 19 (final database)](runs/layout-19.png)
 
 ## Targets
 
-Figures from run 17 (`make signoff` at commit 9b6a28e; see
-`runs/power-17.rst`).
+Figures from run 19 (`make signoff` at commit 8fefea1, not signed off; see
+`runs/reset-19.rst`).
 
 | target (requirements) | measured | source |
 |---|---|---|
-| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +35.8 ps at sign-off | run 17 |
-| hold met at FF, 8 ps uncertainty | hold slack +3.1 ps at FF | run 17 |
+| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +8.1 ps at sign-off | run 19 |
+| hold met at FF, 8 ps uncertainty | hold slack -0.7 ps at FF in both modes, 4 input port endpoints: missed, in `signoff/pending` | run 19 |
 | one block in 11,264/B + 256 cycles (3,072 at B = 4) | 2,844 cycles | testbench workload run, `FIGURE block_cycles` |
-| about 50,000 cells | 49,196 after synthesis, B = 4 | run 17 |
+| about 50,000 cells | 49,048 after synthesis, B = 4 | run 19 |
 | bank read to write at most 9 cycles | 9 in every pass at B = 2 and B = 4 | `scripts/bank_proof.py` |
-| starting utilization 46%, 2:1 outline | 45.28% in the frozen 237.60 x 118.80 um outline | run 17, `scripts/check_floorplan.py` |
-| all pins north in the spine's order | met in the layout and the LEF view | run 17, `scripts/check_floorplan.py` |
-| static IR drop 3% per rail (1.5% the block's share; 1.20% from release 1.3) | 0.79% VSS, 0.76% VDD | run 17 |
-| SLVT at most 35% of cells | 7.1% of 50,487 | run 17, `scripts/vt_mix.py` |
-| 16 scan chains, full scan | 6,554 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 17, `scripts/scan_shift.py` |
-| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 17 |
-| port registers within 30 ps of the mean arrival (25 ps from release 1.3, from the tree stage, no clock gate swapped by the ECO) | 27.9 ps, and the ECO swapped one clock gate: missed, in `signoff/pending` | run 17 |
-| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 11.9 ps and 2.6 ps | run 17, `scripts/clock_skew.tcl` |
-| `cfg_clk` pin within 25 ps of the `clk` pin (integration) | every crossing allows -32.0 to +28.1 ps at FF, wider at TT and SS, in both modes | run 17, `make pin-window` |
-| clock network power at TT at most 4.76 mW (release 1.4; run 16: 5.601 mW) | 3.507 mW | run 17, sign-off's `clock_power_mw` and `make clock-power` |
-| standard cells' power at TT at least 0.84 mW below run 16's 16.92 mW, and no higher at SS and FF (release 1.4) | 14.83 mW at TT (-2.09 mW); 12.71 mW at SS (run 16: 15.23) and 19.56 mW at FF (22.56) | run 17, `make power-corners` |
-| hold buffers at most 1,312 and at most 200 on macro inputs (release 1.4) | 909, 38 on macro inputs (run 16: 1,312 and 316) | run 17, `make hold-buffers` |
-| macro clock taps move their net's other sinks by at most 3 ps at SS (release 1.3) | 0.88 ps at most, 0.52 to 0.85 fF added | run 17, `4_clock_tree.rpt` |
+| starting utilization 46%, 2:1 outline | 45.21% in the frozen 237.60 x 118.80 um outline | run 19, `scripts/check_floorplan.py` |
+| all pins north in the spine's order | met in the layout and the LEF view | run 19, `scripts/check_floorplan.py` |
+| static IR drop 3% per rail (1.5% the block's share; 1.20% from release 1.3) | 0.78% VSS, 0.76% VDD | run 19 |
+| SLVT at most 35% of cells | 7.1% of 50,903 | run 19, `scripts/vt_mix.py` |
+| 16 scan chains, full scan | 6,554 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 19, `scripts/scan_shift.py` |
+| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 19 |
+| port registers within 30 ps of the mean arrival (25 ps from release 1.3, from the tree stage, no clock gate swapped by the ECO) | 51.6 ps at SS, after six clock-gate swaps by the ECO on four gates: missed, in `signoff/pending` | run 19 |
+| clock slew at most 60 ps at TT | 96.6 ps on two butterfly registers: missed, in `signoff/pending` | run 19 |
+| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 6.9 ps and -5.9 ps | run 19, `scripts/clock_skew.tcl` |
+| `cfg_clk` pin within 25 ps of the `clk` pin (integration) | every crossing allows -32.7 to +31.2 ps at FF, wider at TT and SS, in both modes | run 19, `make pin-window` |
+| clock network power at TT at most 4.76 mW (release 1.4; run 16: 5.601 mW) | 3.379 mW | run 19, sign-off's `clock_power_mw` |
+| standard cells' power at TT at least 0.84 mW below run 16's 16.92 mW, and no higher at SS and FF (release 1.4) | 14.06 mW at TT (-2.86 mW); 12.13 mW at SS (run 16: 15.23) and 18.54 mW at FF (22.56) | run 19, `make power-corners` |
+| hold buffers at most 1,312 and at most 200 on macro inputs (release 1.4) | 938, 16 on macro inputs (run 16: 1,312 and 316) | run 19, `make hold-buffers` |
+| macro clock taps move their net's other sinks by at most 3 ps at SS (release 1.3) | 1.24 ps at most, 0.52 to 1.45 fF added | run 19, the tree stage's log |
 | `make ci` within 20 minutes at 8 threads on the idle machine | 14.0 minutes (839 s), 18 of 18 steps, nothing else running | CI at commit 4821bd7 |
 
 ## Layout of the repository
@@ -144,40 +151,38 @@ corner, the clock-pin window, and the bad inputs of each).
 
 ## Status
 
-Closed at release 1.4: the specification, model, RTL and testbench (twelve
-runs, 99.8% of lines and 99.3% of branches covered, every clock gate
-checked against the specification in `make gate-checks`); the bank-mapping
-proof at nine cycles in every pass; the gap-end mutant and the write-mask
-mutant proven equivalent (`make gap-proof`, `make write-mask-proof`); the
+Closed on main: the specification, model, RTL and testbench (twelve runs,
+99.8% of lines and 99.3% of branches covered in run 19, every clock gate
+checked against the specification in `make gate-checks`), with the
+reset-entry checks of `rst_both` and the withdrawal checks of
+`rst_transfer` seen failing on release 1.4's RTL; the bank-mapping proof
+at nine cycles in every pass; the gap-end mutant and the write-mask mutant
+proven equivalent (`make gap-proof`, `make write-mask-proof`); the
 butterfly proven equal to release 1.0's and the half select copies to
-release 1.1's at their ports; setup +35.8 ps at SS and hold at SS, TT and
-FF in both modes; the clock network at 3.507 mW at TT (run 16: 5.601 mW),
-with the tree's buffers sized to their load; the standard cells at
-14.83 mW at TT, 2.09 mW under run 16, and lower at SS and FF; 909 hold
-buffers, 38 of them on macro inputs, since the macro clocks keep 15 ps of
-input hold for global route; the clock-pin window of 25 ps each way at
-every corner; clock slew (42.6 ps at TT against 60 ps); static drop at
-0.79% on VSS and 0.76% on VDD; the macro clock taps, every one moving its
-net by 0.88 ps at most; DRC, LVS and routing clean; gate-level runs from
-random and all-ones starts; the hand-off views and the integration notes;
-the project's own checks on the final layout, each seen failing on a bad
-input; `runs/signoff.csv` (run 17).
+release 1.1's with the reset-entry changes at their ports. Run 19 passed
+every sign-off check but three, among them DRC, LVS, routing, equivalence,
+gate-level runs, power and IR drop, and every one of the project's own
+checks on its layout: four-state, scan shift, Vt mix, the trees at
+`cfg_bridge`, the floorplan with the LEF view, the proofs, power at every
+corner, the clock-pin window and the bad inputs of each.
 
-Open: the port-register spread is 27.9 ps at sign-off against the 25 ps
-target, within the specification's 30 ps, and the ECO swapped one clock
-gate. The latest registers sit on ungated leaves of the register tree. The
-tree stage's branch balance read leaves that it had resized without their
-wire parasitics (32 ps early in one measured case), so it stopped short.
-With the parasitics estimated again in every round (trial 17f, tree stage
-only), the balance reads +27.7 ps at SS with those leaves already BUFx24:
-their lateness lies on the register tree's trunk, behind a chain of eight
-of the builder's delay buffers, which the balance does not change. Balancing to 13 ps
-(trial 17e, run 18 stopped) did not help. The item stands in
-`signoff/pending`. The 39 delay buffers draw 0.41 mW and were not made
-smaller. Still open from before: the
-two clock-gate mutants are caught by the project's gate checks but survive
+Open: release 1.5 has no signed-off layout. Run 19 missed hold by 0.7 ps
+at FF on four input port paths, clock slew with 96.6 ps at TT on two
+butterfly registers, and the port-register spread with 51.6 ps at SS, each
+listed in `signoff/pending`. The tree stage's branch balance slowed the
+buffer above lane 0's gated butterfly branch three times, down to BUFx4f
+RVT, because it read each resized buffer without its wire parasitics. The
+fix of trial 17f, which estimates them again in every round, was not taken
+onto main, and no second layout was made. The input port leaves of the
+register tree arrive about 40 ps after the input delays' reference at FF,
+behind the chain of eight delay buffers of release 1.4's record, and
+their hold paths have no cell left to slow. The 39 delay buffers draw
+0.41 mW and were not made smaller. `make clock-power` is not a step of
+`make signoff`. The integration notes' figures are those of runs 13 to
+17, and were not read again from run 19. Still open from before: the two
+clock-gate mutants are caught by the project's gate checks but survive
 sign-off's own mutant runs, whose bench may not reach inside the design;
 the one-cycle bound on a window access's wait is stated but not measured;
 the scan shift check has no timing and does not exercise capture;
-sign-off's power counts the macros twice, so `make power-corners` gives the
-chip figure.
+sign-off's power counts the macros twice, so `make power-corners` gives
+the chip figure.
