@@ -102,7 +102,7 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 19   1a48510      detailed placement          -31.1     -236.4                              48,677       7,108
 19   1a48510      clock tree and repair       -4.1      -10.5
 19   1a48510      global route and repair     -10.6     -18.5              none                          7,430
-19   1a48510      detailed route, ECO stopped                    -2.3               0
+19   1a48510      ECO stage, stopped                              -2.3               0
 19   8fefea1      detailed route, ECO         +8.1      0         +1.3               0
 19   8fefea1      GDS, sign-off failed        +8.1      0         -0.7     none      0      50,903       7,430
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
