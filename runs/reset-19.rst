@@ -192,4 +192,5 @@ equivalences, the write mask proof, power at every corner (cells 12.13,
 
 What was not done: the tree stage's fix of trial 17f was not taken onto
 main and no new layout was run, so release 1.5 has no signed-off layout.
-The integration notes' figures were not read again from run 19.
+The integration notes now give run 19's figures, with its port slacks and
+timing views measured again.

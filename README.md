@@ -176,10 +176,9 @@ fix of trial 17f, which estimates them again in every round, was not taken
 onto main, and no second layout was made. The input port leaves of the
 register tree arrive about 40 ps after the input delays' reference at FF,
 behind the chain of eight delay buffers of release 1.4's record, and
-their hold paths have no cell left to slow. The 39 delay buffers draw
-0.41 mW and were not made smaller. `make clock-power` is not a step of
-`make signoff`. The integration notes' figures are those of runs 13 to
-17, and were not read again from run 19. Still open from before: the two
+their hold paths have no cell left to slow. The 39 delay buffers drew
+0.41 mW in run 17 and were not made smaller. `make clock-power` is not a step of
+`make signoff`. Still open from before: the two
 clock-gate mutants are caught by the project's gate checks but survive
 sign-off's own mutant runs, whose bench may not reach inside the design;
 the one-cycle bound on a window access's wait is stated but not measured;
