@@ -147,7 +147,11 @@ times, from BUFx12f LVT to RVT, then to BUFx6f and to BUFx4f RVT::
 A cell of another size loses its nets' parasitic estimate, so each round
 read the resized buffer without its wire and found the branch still early.
 This is the fault that trial 17f mended, with the parasitics estimated
-again in every round, and that main did not take. The input port hold
+again in every round, and that main did not take. On the final database
+with sign-off's SS parasitics, that buffer gives its registers 146.6 ps of
+slew at SS as built, 119.7 ps as LVT and 103.7 ps as SLVT, and SLVT also
+takes hold to -1.7 ps. A flavour swap by the ECO therefore cannot meet the
+limit, and the buffer needs its size back from the tree stage. The input port hold
 misses come from the register tree's late port leaves, as in the
 port-register spread of release 1.4. The three misses stand in
 ``signoff/pending``. No second layout of release 1.5 was made in this
