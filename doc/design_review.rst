@@ -92,8 +92,9 @@ hold clear of global route, again without a unit or interface change. Run
      - Gates are held open while their domain's reset is asserted, which adds
        a cycle to the minimum reset length. The flow leaves ``scan_en`` free.
      - ``scripts/four_state.sh`` (no control output unknown after reset) on
-       the RTL in CI and on the final netlist of run 17; sign-off slack in
-       mode ``shift`` at FF (run 17: hold +3.1 ps)
+       the RTL in CI and on the final netlist of run 19; sign-off slack in
+       mode ``shift`` at FF (run 19: hold missed by 0.7 ps on four input
+       ports, listed as pending; run 17: hold +3.1 ps)
    * - R7
      - The AXI slave accepted coefficient accesses while the core was in
        reset.
@@ -113,12 +114,14 @@ hold clear of global route, again without a unit or interface change. Run
        over the repair margin past eight pins (``MACRO_HOLD_PINS``), which
        may take hold buffers, and no further than balances setup into and out
        of the macro (see R25).
-     - sign-off timing at FF (run 17: hold met, +3.1 ps; run 13: +4.2 ps, and
+     - sign-off timing at FF (run 19: hold missed by 0.7 ps on four input
+       ports, none at a macro; run 17: hold met, +3.1 ps; run 13: +4.2 ps, and
        +5.7 ps at a bank's write data; run 8's bank leaves 42.0 to 59.4 ps ahead of their
        registers at FF), the hold-buffer count of each run (run 6: 3,037
        after the tree, 382 after global route; run 16: 1,312 in the final
        database, 316 of them on macro inputs; run 17: 840 after the tree, 909
-       in the final database, 38 on macro inputs), and each macro's lead and
+       in the final database, 38 on macro inputs; run 19: 938 in the final
+       database, 16 on macro inputs), and each macro's lead and
        slacks in the clock tree report of run 17 (leads at FF from -23.3 to
        +30.8 ps, least input hold +11.5 ps at FF after repair)
    * - R9
@@ -137,7 +140,8 @@ hold clear of global route, again without a unit or interface change. Run
      - ``scan_en`` is held at 0 in ``func`` only, and is a timed input in
        ``shift``.
      - ``signoff --early`` (sdc and constrained checks) in mode ``shift`` on
-       every CI run; slack in mode ``shift`` at SS and FF (run 17: setup
+       every CI run; slack in mode ``shift`` at SS and FF (run 19: setup
+       +0.71 ns at SS, hold -0.7 ps at FF on four input ports; run 17: setup
        +0.73 ns at SS, hold +3.1 ps at FF)
    * - R11
      - With about 300 ps of insertion on ``clk`` and 120 ps on ``cfg_clk``, a
@@ -148,20 +152,23 @@ hold clear of global route, again without a unit or interface change. Run
        drives its tree through one pad of the same master, and every
        crossing is timed with the chip's window of 25 ps either way between
        the pins (see R27).
-     - ``scripts/clock_skew.tcl`` against the specification's limit (run 17:
-       11.9 ps at SS against 30, -2.6 ps at FF against 15; run 9a had 34.5 ps
+     - ``scripts/clock_skew.tcl`` against the specification's limit (run 19:
+       6.9 ps at SS against 30, -5.9 ps at FF against 15; run 17: 11.9 ps
+       and -2.6 ps; run 9a had 34.5 ps
        at SS, and run 9b 27.4 ps after the ECO stage moved two pads to SLVT),
-       sign-off slack on the crossings (run 17: met), and ``make pin-window``
-       (run 17: passed at SS, TT and FF in both modes)
+       sign-off slack on the crossings (runs 17 and 19: met), and ``make
+       pin-window`` (runs 17 and 19: passed at SS, TT and FF in both modes)
    * - R12
      - A macro clock pin on a shared register leaf gave 92 ps of clock slew
        against the 60 ps limit.
      - moderate
      - Each macro has a leaf buffer of its own, driven by a branch buffer of
        its own beside its tap net's driver (release 1.3).
-     - sign-off clocks check (run 17: worst clock slew 42.6 ps at TT, with
-       register leaves held to 20 um and BUFx6f leaf buffers; run 16: 33.8 ps
-       with BUFx24; run 8 had 61.4 ps on a 96 um leaf)
+     - sign-off clocks check (run 19: 96.6 ps at TT on two butterfly registers
+       behind a branch buffer that the tree stage had made BUFx4f RVT, listed
+       as pending; run 17: worst clock slew 42.6 ps at TT, with register
+       leaves held to 20 um and BUFx6f leaf buffers; run 16: 33.8 ps with
+       BUFx24; run 8 had 61.4 ps on a 96 um leaf)
    * - R13
      - The crossbar wire is 150 to 200 um from the farthest bank, not 100.
      - minor
@@ -175,7 +182,8 @@ hold clear of global route, again without a unit or interface change. Run
      - No change to the limit. The integration notes state the split and the
        M8 pitch, and the block keeps its own drop well under 3%.
      - sign-off ``ir`` with sources at the stated M8 crossings, judged at the
-       block's 1.5% share (run 17: 0.79% on VSS and 0.76% on VDD; run 13:
+       block's 1.5% share (run 19: 0.78% on VSS and 0.76% on VDD; run 17:
+       0.79% and 0.76%; run 13:
        1.4964% on VSS, from a row over a bank column that the grid reached
        only at the column's ends; run 8: 2.62%)
    * - R15
@@ -198,9 +206,9 @@ hold clear of global route, again without a unit or interface change. Run
      - minor
      - Port registers are held to 30 ps of the mean arrival.
      - a goal of 30 ps on sign-off's own port-register skew figure, and the
-       sign-off clocks check (run 17: 27.9 ps, with one clock gate swapped by
-       the ECO; run 16: 23.0 ps; run 13: 27.2 ps; run 12 failed the goal with
-       36.0 ps)
+       sign-off clocks check (run 19: 51.6 ps at SS, missed and listed as
+       pending; run 17: 27.9 ps, with one clock gate swapped by the ECO; run
+       16: 23.0 ps; run 13: 27.2 ps; run 12 failed the goal with 36.0 ps)
    * - R18
      - The bank's clock-to-output was read as 0.227 ns.
      - none
