@@ -109,6 +109,11 @@ export MACRO_TAP_SHIFT_PS = 3
 # gated branches are balanced to this much about the mean at the slow corner,
 # which leaves room below the ECO's limit for the change to routed wires
 export CTS_PORT_SKEW_PS = 18
+# a slowed branch cell is put back when its loads' slew passes this at the
+# slow corner, about 47 ps at TT before routing against the 60 ps limit
+export CTS_BRANCH_SLEW_PS = 70
+# extra hold on the core's input ports from the tree stage on
+export FLOW_INPUT_HOLD_PS = 10
 # leaves of input port registers move one level up the tree (1) or stay (0)
 export INPUT_PORT_LEAD = 1
 export POST_CTS_TCL = $(BLOCK_FLOW_DIR)/cts_repair.tcl

@@ -479,7 +479,34 @@ proc resize {inst direction} {
   return 1
 }
 
-proc balance_branches {limit} {
+# the worst slew at the pins that a cell's output drives, either edge, at the
+# slow corner
+proc load_slew {inst} {
+  set worst 0.0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [pin_name $iterm]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+proc set_master {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [$inst getName]] $master
+  $inst setDoNotTouch $held
+}
+
+# parasitics are estimated again each round, because a resized cell drops
+# those of its nets and its loads then read as bare pins, far early. A cell
+# sped up in a round is not slowed in the same round. A slowed cell whose
+# loads exceed the slew limit at the slow corner is put back and left alone,
+# since a shrunk branch buffer can break the clock slew limit once routed.
+proc balance_branches {limit slew_limit} {
   set registers {}
   foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock"] {
     set name [get_full_name $pin]
@@ -487,7 +514,9 @@ proc balance_branches {limit} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lappend registers [list $name [$inst findITerm CLK]]
   }
+  set held {}
   for {set round 0} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
     set times [lmap register $registers {arrival [lindex $register 0] slow}]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set late {}
@@ -511,22 +540,45 @@ proc balance_branches {limit} {
     if {(![dict size $late] && ![dict size $late_leaves] && ![dict size $early]) || $round == 4} {
       return
     }
+    set sped {}
     foreach gate [dict keys $late] {
       swap_flavour $gate faster
+      dict set sped $gate 1
     }
     foreach leaf [dict keys $late_leaves] {
       if {![swap_flavour $leaf faster]} {
         resize $leaf larger
       }
+      dict set sped $leaf 1
     }
     set slowed {}
     foreach pair [dict keys $early] {
       lassign $pair leaf gate
-      if {$gate ne "" && [dict exists $slowed $gate]} continue
-      if {$gate ne "" && [swap_flavour $gate slower]} {
-        dict set slowed $gate 1
-      } elseif {$leaf ne "" && ![swap_flavour $leaf slower]} {
-        resize $leaf smaller
+      if {$gate ne "" && ([dict exists $slowed $gate] || [dict exists $sped $gate])} continue
+      if {$gate ne "" && ![dict exists $held $gate]} {
+        set master [[$gate getMaster] getName]
+        if {[swap_flavour $gate slower]} {
+          dict set slowed $gate $master
+          continue
+        }
+      }
+      if {$leaf eq "" || [dict exists $slowed $leaf] || [dict exists $sped $leaf] || [dict exists $held $leaf]} continue
+      set master [[$leaf getMaster] getName]
+      if {[swap_flavour $leaf slower] || [resize $leaf smaller]} {
+        dict set slowed $leaf $master
+      }
+    }
+    if {[dict size $slowed]} {
+      estimate_parasitics -placement
+    }
+    dict for {inst master} $slowed {
+      set slew [load_slew $inst]
+      if {$slew > $slew_limit} {
+        set slower [[$inst getMaster] getName]
+        set_master $inst $master
+        dict set held $inst 1
+        puts [format "branch balance: [plain [$inst getName]] %s -> %s, back for %.1f ps of slew at its loads" $slower $master $slew]
+        lappend ::branch_swaps "[plain [$inst getName]] $slower $master"
       }
     }
   }
@@ -648,7 +700,7 @@ if {$::env(INPUT_PORT_LEAD)} {
 lappend leaves {*}$::lead_buffers
 
 set ::branch_swaps {}
-balance_branches $::env(CTS_PORT_SKEW_PS)
+balance_branches $::env(CTS_PORT_SKEW_PS) $::env(CTS_BRANCH_SLEW_PS)
 
 # supplies first: global_connect skips cells marked dont_touch (ODB-0383)
 global_connect
@@ -658,6 +710,13 @@ set_dont_touch [get_cells $leaves]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The core's input ports are repaired for more hold than sign-off asks,
+# because their paths lose up to 11 ps of hold at the fast corner between the
+# global route estimate and the routed layout. The later stages take this
+# from the tree stage's constraints.
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(FLOW_INPUT_HOLD_PS)}] \
+  [get_ports {rst_n in_valid in_first in_data[*] out_ready}]
 estimate_parasitics -placement
 source $::env(BLOCK_FLOW_DIR)/scan_restitch.tcl
 check_constraints 4_1_cts

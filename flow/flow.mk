@@ -58,7 +58,7 @@ place: floorplan
 	$(call flow_stage,place,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/floorplan.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/3_place.odb,do-place,$(call FLOW_MODE_CHECKS,3_place.odb,3_6))
 
 cts: place
-	$(call flow_stage,cts,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/place.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC_FILE MACRO_HOLD_PINS MACRO_HOLD_ALLOWANCE_PS MACRO_TAP_SHIFT_PS CTS_PORT_SKEW_PS INPUT_PORT_LEAD TC_VOLTAGE" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_DIR)/scan_restitch.tcl,$(FLOW_RESULTS)/4_cts.odb,do-cts)
+	$(call flow_stage,cts,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/place.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC_FILE MACRO_HOLD_PINS MACRO_HOLD_ALLOWANCE_PS MACRO_TAP_SHIFT_PS CTS_PORT_SKEW_PS CTS_BRANCH_SLEW_PS FLOW_INPUT_HOLD_PS INPUT_PORT_LEAD TC_VOLTAGE" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_DIR)/scan_restitch.tcl,$(FLOW_RESULTS)/4_cts.odb,do-cts)
 
 route: cts
 	$(call flow_stage,route,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/cts.key --with-stages grt --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/5_route.odb,do-route)
