@@ -133,3 +133,6 @@ export ECO_TREE_SKEW_FAST_PS = 15
 # registers on port paths within 30 ps of the mean (the specification's), with
 # room for sign-off's own reading of the mean
 export ECO_PORT_SKEW_PS = 25
+# a clock cell slowed for an early branch keeps its loads' slew under this at
+# the slow corner, about 55 ps at TT against the 60 ps limit
+export ECO_CLOCK_SLEW_PS = 80

@@ -67,7 +67,7 @@ route: cts
 # 5_4_routed.odb, mends shift and then func, and writes 5_route.odb for the
 # finish stage.
 eco: route
-	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS ECO_SETUP_TARGET_PS ECO_SETUP_GUARD_PS ECO_MAX_SWAPS ECO_TREE_SKEW_SLOW_PS ECO_TREE_SKEW_FAST_PS ECO_PORT_SKEW_PS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.py $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
+	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS ECO_SETUP_TARGET_PS ECO_SETUP_GUARD_PS ECO_MAX_SWAPS ECO_TREE_SKEW_SLOW_PS ECO_TREE_SKEW_FAST_PS ECO_PORT_SKEW_PS ECO_CLOCK_SLEW_PS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.py $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
 	if [ -f $(FLOW_WORK)/eco.key ] && [ "$$(cat $(FLOW_WORK)/eco.key)" = "$$key" ] && [ -f $(FLOW_RESULTS)/5_4_routed.odb ]; then \
 	  echo "eco: inputs unchanged, 5_route.odb kept"; \
 	else \
