@@ -105,6 +105,13 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 19   1a48510      ECO stage, stopped                              -2.3               0
 19   8fefea1      detailed route, ECO         +8.1      0         +1.3               0
 19   8fefea1      GDS, sign-off failed        +8.1      0         -0.7     none      0      50,903       7,430
+20   f2aa3ac      clock tree and repair       +23.6     0         +9.6
+20   f2aa3ac      global route and repair     +13.2                        none
+20   f2aa3ac      detailed route, ECO         +25.6     0         +4.6               0
+20   f2aa3ac      GDS, sign-off failed        +25.6     0         +4.6     none      0      50,896       7,431
+21   a83fe81      detailed route, ECO         +25.6     0         +4.6               0
+21   a83fe81      GDS, sign-off passed        +25.6     0         +4.6     none      0      50,896       7,431
+21r  a83fe81      release run, passed         +25.6     0         +4.6     none      0      50,896       7,431
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and
@@ -152,7 +159,8 @@ estimate.
 Records: ``trial-netlist.rst`` (runs 1 to 5), ``first-pass-6.rst`` (run 6),
 ``full-pass-8.rst`` (runs 7 and 8), ``closure-9.rst`` (run 9),
 ``recovery-10.rst`` (runs 10 and 11), ``timing-12.rst`` (runs 12 and 13),
-``taps-14.rst`` (runs 14 to 16), ``power-17.rst`` (runs 17 and 18) and
+``taps-14.rst`` (runs 14 to 16), ``power-17.rst`` (runs 17 and 18),
+``reset-19.rst`` (run 19), ``tree-21.rst`` (runs 20 and 21) and
 ``butterflies.rst`` (the choice of B).
 
 Runs 12a to 12c ran the flow's stages by hand from scratch folders with
@@ -201,3 +209,14 @@ The tree stage's and global route's rows are their repair's final
 figures, with 280 and 174 endpoints still under the 25 ps setup margin.
 The ECO row before the change is the shift mode's at FF.
 ``runs/reset-19.rst`` is their record.
+
+Run 20 is ``make signoff SIGNOFF_ARGS=--record`` in run 19's checkout at
+commit f2aa3ac, which changes the tree stage, so synthesis, the floorplan
+and placement were kept by their content keys. Its tree stage's row is the
+stage's report after repair, and its global route's row is the repair's
+final setup figure. Sign-off failed only on pending rows of checks that
+now passed and on the port-register goal. Run 21 ran ``make eco`` and then
+the same command in the same checkout at commit 9ae7c22, whose ECO stage
+slows early gated branches, with the pending list of commit a83fe81 in
+place before its sign-off step began. It is the pass of release 1.5, and
+run 21r its release run. ``runs/tree-21.rst`` is their record.

@@ -10,17 +10,13 @@ out 384 new samples per polarization. It is one flat block in ASAP7 at
 256x128 coefficient macros, an AXI4-Lite port on a half-rate configuration
 clock, and every pin on the north edge.
 
-Main is not signed off. Its RTL mends two faults at reset entry (release
-1.5): the ready and valid outputs are low from the edge at which a reset's
-distribution register is asserted, and the AXI slave acts on a transfer in
-the cycle after its edge, so a request withdrawn at `cfg_rst_n` is never
-carried out. Run 19, `make signoff` at commit 8fefea1, gave SIGNOFF FAIL
-with three checks missed: hold by 0.7 ps at FF on four input port paths,
-clock slew of 96.6 ps at TT against 60 ps on two butterfly registers, and
-the port-register spread of 51.6 ps against 30 ps. The last signed-off
-release is 1.4 (run 17, SIGNOFF PASS at commit 9b6a28e), whose RTL still
-has both faults. The floorplan starts at 45.21% in the outline frozen at
-RTL freeze (237.60 x 118.80 um, 28,226.9 um2), within the 46% target.
+Main is release 1.5, signed off by run 21 (`make signoff` at commit
+a83fe81, SIGNOFF PASS). Its RTL mends two faults at reset entry: the ready
+and valid outputs are low from the edge at which a reset's distribution
+register is asserted, and the AXI slave acts on a transfer in the cycle
+after its edge, so a request withdrawn at `cfg_rst_n` is never carried
+out. The floorplan starts at 45.21% in the outline frozen at RTL freeze
+(237.60 x 118.80 um, 28,226.9 um2), within the 46% target.
 
 ## Releases
 
@@ -34,7 +30,7 @@ part of what this repository hands over.
 | 1.2 | commit 4e01659 | run 13 (release run 13r) | 17 registered copies of the half select; macro clock leads set from each macro's own slacks; scan chains walked in tree order; a pad on `clk`; repair margins from run 11; a clock-pin window of 25 ps each way on every crossing, checked by `make pin-window`; ECO mends setup to +20 ps, slew by faster drivers and late gated branches by faster clock gates |
 | 1.3 | commit bb0815c | run 16 (release run 16r) | each macro clock through a branch buffer of its own, taps refused beyond 3 ps of shift on their net; gated branches balanced to 18 ps at the tree stage by clock-gate and leaf flavours; input port leaves led from one level up through BUFx8 SLVT buffers; the core grid 1 um off the macros' north edge |
 | 1.4 | commit 9b6a28e | run 17 (release run 17r) | the clock tree's leaves BUFx6f and its upper levels and delay buffers BUFx12f, all SLVT, in place of BUFx24 on every level; late ungated leaves made faster or larger; macro clocks keep 15 ps of input hold above the repair margin for global route |
-| 1.5, not signed off | commit 8fefea1 | run 19 failed hold, clock slew and the port-register spread | ready and valid outputs cleared from the reset pin registers; the AXI slave acts on a transfer in the cycle after its edge and drops one taken with `cfg_rst_n` low; the ECO slows an input port's capturing flip-flop where its hold path has nothing left to slow, and fails only on a miss |
+| 1.5 | commit a83fe81 | run 21 (release run 21r) | ready and valid outputs cleared from the reset pin registers; the AXI slave acts on a transfer in the cycle after its edge and drops one taken with `cfg_rst_n` low; the tree stage estimates parasitics in every round of its branch balance and keeps a slowed clock cell only under 70 ps of slew at SS; the core's input ports repaired for 10 ps more hold from the tree stage on; the ECO slows the lowest clock cell above an early gated branch, and an input port's capturing flip-flop where its hold path has nothing left to slow |
 
 The RTL changed five times after the freeze, each for a reason named in
 its commit: the bank enables are held low in reset, the separation pass
@@ -47,38 +43,41 @@ transfer in the cycle after its edge (release 1.5). Release 1.1 was built and
 signed off from a clean checkout of its commit (run 11), and release 1.0's
 commit was last built through placement on the same machine. The records
 of releases 1.2, 1.3 and 1.4 are `runs/timing-12.rst`, `runs/taps-14.rst`
-and `runs/power-17.rst`, and that of run 19 is `runs/reset-19.rst`. The
-trials after release 1.4 (commits 462e4d9 and 1d04a18) are named in its
-record, and commit 102bd8f set the flow back to release 1.4's.
+and `runs/power-17.rst`. Release 1.5's are `runs/reset-19.rst`, for the
+RTL change and run 19, whose layout missed sign-off, and `runs/tree-21.rst`,
+for the flow changes and runs 20 and 21. The trials after release 1.4
+(commits 462e4d9 and 1d04a18) are named in release 1.4's record, and commit
+102bd8f set the flow back to release 1.4's. The flow's ECO is a stage of
+`make`, so no script or patch is tied to one layout.
 
-![layout of run 19 (final database)](runs/layout-19.png)
+![layout of run 21 (final database)](runs/layout-21.png)
 
 ## Targets
 
-Figures from run 19 (`make signoff` at commit 8fefea1, not signed off; see
-`runs/reset-19.rst`).
+Figures from run 21 (`make signoff` at commit a83fe81, SIGNOFF PASS; see
+`runs/tree-21.rst`).
 
 | target (requirements) | measured | source |
 |---|---|---|
-| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +8.1 ps at sign-off | run 19 |
-| hold met at FF, 8 ps uncertainty | hold slack -0.7 ps at FF in both modes, 4 input port endpoints: missed, in `signoff/pending` | run 19 |
+| core clock 914 ps at SS, 0.63 V, 100 C | setup slack +25.6 ps at sign-off | run 21 |
+| hold met at FF, 8 ps uncertainty | hold slack +4.6 ps at FF in both modes | run 21 |
 | one block in 11,264/B + 256 cycles (3,072 at B = 4) | 2,844 cycles | testbench workload run, `FIGURE block_cycles` |
-| about 50,000 cells | 49,048 after synthesis, B = 4 | run 19 |
+| about 50,000 cells | 49,048 after synthesis, B = 4 | run 21 |
 | bank read to write at most 9 cycles | 9 in every pass at B = 2 and B = 4 | `scripts/bank_proof.py` |
-| starting utilization 46%, 2:1 outline | 45.21% in the frozen 237.60 x 118.80 um outline | run 19, `scripts/check_floorplan.py` |
-| all pins north in the spine's order | met in the layout and the LEF view | run 19, `scripts/check_floorplan.py` |
-| static IR drop 3% per rail (1.5% the block's share; 1.20% from release 1.3) | 0.78% VSS, 0.76% VDD | run 19 |
-| SLVT at most 35% of cells | 7.1% of 50,903 | run 19, `scripts/vt_mix.py` |
-| 16 scan chains, full scan | 6,554 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 19, `scripts/scan_shift.py` |
-| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 19 |
-| port registers within 30 ps of the mean arrival (25 ps from release 1.3, from the tree stage, no clock gate swapped by the ECO) | 51.6 ps at SS, after six clock-gate swaps by the ECO on four gates: missed, in `signoff/pending` | run 19 |
-| clock slew at most 60 ps at TT | 96.6 ps on two butterfly registers: missed, in `signoff/pending` | run 19 |
-| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 6.9 ps and -5.9 ps | run 19, `scripts/clock_skew.tcl` |
-| `cfg_clk` pin within 25 ps of the `clk` pin (integration) | every crossing allows -32.7 to +31.2 ps at FF, wider at TT and SS, in both modes | run 19, `make pin-window` |
-| clock network power at TT at most 4.76 mW (release 1.4; run 16: 5.601 mW) | 3.379 mW | run 19, sign-off's `clock_power_mw` |
-| standard cells' power at TT at least 0.84 mW below run 16's 16.92 mW, and no higher at SS and FF (release 1.4) | 14.06 mW at TT (-2.86 mW); 12.13 mW at SS (run 16: 15.23) and 18.54 mW at FF (22.56) | run 19, `make power-corners` |
-| hold buffers at most 1,312 and at most 200 on macro inputs (release 1.4) | 938, 16 on macro inputs (run 16: 1,312 and 316) | run 19, `make hold-buffers` |
-| macro clock taps move their net's other sinks by at most 3 ps at SS (release 1.3) | 1.24 ps at most, 0.52 to 1.45 fF added | run 19, the tree stage's log |
+| starting utilization 46%, 2:1 outline | 45.21% in the frozen 237.60 x 118.80 um outline | run 21, `scripts/check_floorplan.py` |
+| all pins north in the spine's order | met in the layout and the LEF view | run 21, `scripts/check_floorplan.py` |
+| static IR drop 3% per rail (1.5% the block's share; 1.20% from release 1.3) | 0.78% VSS, 0.76% VDD | run 21 |
+| SLVT at most 35% of cells | 7.0% of 50,896 | run 21, `scripts/vt_mix.py` |
+| 16 scan chains, full scan | 6,554 scan flip-flops in 16 chains, `cfg_clk` on its own; each clock's chains shift with the other held | run 21, `scripts/scan_shift.py` |
+| signals on M1 to M7 | routed on M2 to M7, no router or DRC violation | run 21 |
+| port registers within 30 ps of the mean arrival (25 ps from release 1.3, from the tree stage, no clock gate swapped by the ECO) | 29.1 ps at FF in the shift mode and 26.9 ps at SS in the functional mode, after the ECO slowed two branch buffers and no clock gate: 25 ps missed, in `signoff/pending` | run 21 |
+| clock slew at most 60 ps at TT | 49.4 ps | run 21 |
+| skew between the trees at `cfg_bridge` (30 ps SS, 15 ps FF) | 14.6 ps and -2.5 ps | run 21, `scripts/clock_skew.tcl` |
+| `cfg_clk` pin within 25 ps of the `clk` pin (integration) | every crossing allows -32.7 to +29.6 ps at FF with a BUFx2 on each pin and -30.5 to +30.4 ps at ideal pins, wider at TT and SS, in both modes | run 21, `make pin-window` |
+| clock network power at TT at most 4.76 mW (release 1.4; run 16: 5.601 mW) | 3.422 mW | run 21, sign-off's `clock_power_mw` |
+| standard cells' power at TT at least 0.84 mW below run 16's 16.92 mW, and no higher at SS and FF (release 1.4) | 14.09 mW at TT (-2.83 mW); 12.17 mW at SS (run 16: 15.23) and 18.59 mW at FF (22.56) | run 21, `make power-corners` |
+| hold buffers at most 1,312 and at most 200 on macro inputs (release 1.4) | 950, 18 on macro inputs (run 16: 1,312 and 316) | run 21, `make hold-buffers` |
+| macro clock taps move their net's other sinks by at most 3 ps at SS (release 1.3) | 1.24 ps at most, 0.52 to 1.45 fF added | run 20's tree stage, kept by run 21 |
 | `make ci` within 20 minutes at 8 threads on the idle machine | 14.0 minutes (839 s), 18 of 18 steps, nothing else running | CI at commit 4821bd7 |
 
 ## Layout of the repository
@@ -153,36 +152,33 @@ corner, the clock-pin window, and the bad inputs of each).
 ## Status
 
 Closed on main: the specification, model, RTL and testbench (twelve runs,
-99.8% of lines and 99.3% of branches covered in run 19, every clock gate
+99.8% of lines and 99.3% of branches covered in run 21, every clock gate
 checked against the specification in `make gate-checks`), with the
 reset-entry checks of `rst_both` and the withdrawal checks of
 `rst_transfer` seen failing on release 1.4's RTL; the bank-mapping proof
 at nine cycles in every pass; the gap-end mutant and the write-mask mutant
 proven equivalent (`make gap-proof`, `make write-mask-proof`); the
 butterfly proven equal to release 1.0's and the half select copies to
-release 1.1's with the reset-entry changes at their ports. Run 19 passed
-every sign-off check but three, among them DRC, LVS, routing, equivalence,
-gate-level runs, power and IR drop, and every one of the project's own
+release 1.1's with the reset-entry changes at their ports. Run 21 passed
+every sign-off check, among them DRC, LVS, routing, equivalence, gate-level
+runs, timing, clocks, power and IR drop, and every one of the project's own
 checks on its layout: four-state, scan shift, Vt mix, the trees at
 `cfg_bridge`, the floorplan with the LEF view, the proofs, power at every
 corner, the clock-pin window and the bad inputs of each.
 
-Open: release 1.5 has no signed-off layout. Run 19 missed hold by 0.7 ps
-at FF on four input port paths, clock slew with 96.6 ps at TT on two
-butterfly registers, and the port-register spread with 51.6 ps at SS, each
-listed in `signoff/pending`. The tree stage's branch balance slowed the
-buffer above lane 0's gated butterfly branch three times, down to BUFx4f
-RVT, because it read each resized buffer without its wire parasitics. The
-fix of trial 17f, which estimates them again in every round, was not taken
-onto main, and no second layout was made. The input port leaves of the
-register tree arrive about 40 ps after the input delays' reference at FF,
-behind the chain of eight delay buffers of release 1.4's record, and
-their hold paths have no cell left to slow. The 39 delay buffers drew
-0.41 mW in run 17 and were not made smaller. `make clock-power` is not a step of
-`make signoff`. Still open from before: the two
-clock-gate mutants are caught by the project's gate checks but survive
-sign-off's own mutant runs, whose bench may not reach inside the design;
-the one-cycle bound on a window access's wait is stated but not measured;
-the scan shift check has no timing and does not exercise capture;
-sign-off's power counts the macros twice, so `make power-corners` gives
-the chip figure.
+Open: the port-register spread of 29.1 ps meets the specification's 30 ps
+but not the project's own 25 ps, and the ECO slowed two gated branches'
+buffers to reach it (`signoff/pending`). The input port leaves of the
+register tree arrive after the input delays' reference at FF, behind a
+chain of the tree builder's delay buffers, so the input ports take 594 of
+the 950 hold buffers, and the extra hold repair on them leaves `out_ready`
+46.2 ps of setup slack at SS. The 34 delay buffers draw 0.36 mW at TT
+(run 21, `runs/clock-power-21.txt`) and were not made smaller. The tree stage's slew guard and the ECO's early-branch
+step were each seen acting in runs 20 and 21, but no layout was made with
+either one left out. `make clock-power` is not a step of `make signoff`.
+Still open from before: the two clock-gate mutants are caught by the
+project's gate checks but survive sign-off's own mutant runs, whose bench
+may not reach inside the design; the one-cycle bound on a window access's
+wait is stated but not measured; the scan shift check has no timing and
+does not exercise capture; sign-off's power counts the macros twice, so
+`make power-corners` gives the chip figure.
