@@ -5,24 +5,21 @@ The plan was reviewed once before design work, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown with a failing case. The last column
-names the test or run that covers it; where that test has not run yet, the
-row says so. A second review of the plan, by reading only, added R19 and
-R20. R21 was found by the bank proof after the first full pass, and the
-separation pass was redesigned; a review of that change against the
-requirements and the specification, by working its cycles at B = 2 and
-B = 4, added R22 and R23. R24 to R27 were found in the results of run 11,
-the sign-off of release 1.1, and are fixed in release 1.2. Release 1.2 was
-tried in runs 12a to 12d. Run 12, its first ``make signoff`` (commit
-dfb1ef4), failed on the port-register skew goal with 36.0 ps against 30 ps,
-because three macro leaves tapped on one tree net slowed bank 2's read
-branch. Run 13 (commit 4e01659) passed. Release 1.3 changed the clock
-tree's structure (a branch buffer for each macro, branch balance by
-flavour, leads for the input port leaves) and the grid at the macros' north
-edges; the changes fix faults already in the table (R8, R12, R14, R17) and
-add no unit or interface. Run 16 (commit bb0815c) passed. Release 1.4
-sized the tree's buffers to their load and kept the macro clocks' input
-hold clear of global route, again without a unit or interface change. Run
-17 (commit 9b6a28e) passed, and the rows give its figures.
+names the test or run that covers it, and a row whose test has not run says
+so. A second review of the plan, by reading only, added R19 and R20. R21 was
+found by the bank proof after the first full pass, and the separation pass
+was redesigned. A review of that change against the requirements and the
+specification, by working its cycles at B = 2 and B = 4, added R22 and R23.
+R24 to R27 were found in the results of the sign-off of release 1.1 (run 11)
+and are fixed in release 1.2.
+
+Release 1.3 changed the clock tree's structure (a branch buffer for each
+macro, branch balance by flavour, leads for the input port leaves) and the
+grid at the macros' north edges, which mends faults already in the table
+(R8, R12, R14, R17). Release 1.4 sized the tree's buffers to their load and
+kept the macro clocks' input hold clear of global route. Neither adds a unit
+or interface. Release 1.5 is commit a83fe81, signed off by run 21, and the
+last column gives that run's layout and sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +89,8 @@ hold clear of global route, again without a unit or interface change. Run
      - Gates are held open while their domain's reset is asserted, which adds
        a cycle to the minimum reset length. The flow leaves ``scan_en`` free.
      - ``scripts/four_state.sh`` (no control output unknown after reset) on
-       the RTL in CI and on the final netlist of run 19; sign-off slack in
-       mode ``shift`` at FF (run 19: hold missed by 0.7 ps on four input
-       ports, listed as pending; run 17: hold +3.1 ps)
+       the RTL in CI and on the final netlist of run 21; sign-off slack in
+       mode ``shift`` at FF (run 21: hold +4.6 ps)
    * - R7
      - The AXI slave accepted coefficient accesses while the core was in
        reset.
@@ -114,16 +110,12 @@ hold clear of global route, again without a unit or interface change. Run
        over the repair margin past eight pins (``MACRO_HOLD_PINS``), which
        may take hold buffers, and no further than balances setup into and out
        of the macro (see R25).
-     - sign-off timing at FF (run 19: hold missed by 0.7 ps on four input
-       ports, none at a macro; run 17: hold met, +3.1 ps; run 13: +4.2 ps, and
-       +5.7 ps at a bank's write data; run 8's bank leaves 42.0 to 59.4 ps ahead of their
-       registers at FF), the hold-buffer count of each run (run 6: 3,037
-       after the tree, 382 after global route; run 16: 1,312 in the final
-       database, 316 of them on macro inputs; run 17: 840 after the tree, 909
-       in the final database, 38 on macro inputs; run 19: 938 in the final
-       database, 16 on macro inputs), and each macro's lead and
-       slacks in the clock tree report of run 17 (leads at FF from -23.3 to
-       +30.8 ps, least input hold +11.5 ps at FF after repair)
+     - sign-off timing at FF (run 21: hold +4.6 ps, and +17.1 ps at a macro
+       input, on bank 2's write mask), the hold-buffer count (run 21: 950 in
+       the final database, 18 of them on macro inputs), and each macro's lead
+       and slacks in the tree stage's clock tree report (run 20's, which run
+       21 kept: leads at FF from -14.3 to +36.4 ps, least input hold
+       +11.9 ps at FF after repair)
    * - R9
      - The rule for B ignores that every engine carries the macros, and B = 3
        was allowed although the mapping does not serve it.
@@ -140,9 +132,8 @@ hold clear of global route, again without a unit or interface change. Run
      - ``scan_en`` is held at 0 in ``func`` only, and is a timed input in
        ``shift``.
      - ``signoff --early`` (sdc and constrained checks) in mode ``shift`` on
-       every CI run; slack in mode ``shift`` at SS and FF (run 19: setup
-       +0.71 ns at SS, hold -0.7 ps at FF on four input ports; run 17: setup
-       +0.73 ns at SS, hold +3.1 ps at FF)
+       every CI run; slack in mode ``shift`` at SS and FF (run 21: setup
+       +0.72 ns at SS, hold +4.6 ps at FF)
    * - R11
      - With about 300 ps of insertion on ``clk`` and 120 ps on ``cfg_clk``, a
        crossing lost 200 ps of setup and missed hold by 75 ps at FF.
@@ -152,29 +143,26 @@ hold clear of global route, again without a unit or interface change. Run
        drives its tree through one pad of the same master, and every
        crossing is timed with the chip's window of 25 ps either way between
        the pins (see R27).
-     - ``scripts/clock_skew.tcl`` against the specification's limit (run 19:
-       6.9 ps at SS against 30, -5.9 ps at FF against 15; run 17: 11.9 ps
-       and -2.6 ps; run 9a had 34.5 ps
-       at SS, and run 9b 27.4 ps after the ECO stage moved two pads to SLVT),
-       sign-off slack on the crossings (runs 17 and 19: met), and ``make
-       pin-window`` (runs 17 and 19: passed at SS, TT and FF in both modes)
+     - ``scripts/clock_skew.tcl`` against the specification's limit (run 21:
+       14.6 ps at SS against 30, -2.5 ps at FF against 15), sign-off slack on
+       the crossings (run 21: met, with hold +4.6 ps at FF from
+       ``cfg_bridge.window_read_data`` to ``axi_regs.s_axi_rdata``), and
+       ``make pin-window`` (run 21: passed at SS, TT and FF in both modes)
    * - R12
      - A macro clock pin on a shared register leaf gave 92 ps of clock slew
        against the 60 ps limit.
      - moderate
      - Each macro has a leaf buffer of its own, driven by a branch buffer of
        its own beside its tap net's driver (release 1.3).
-     - sign-off clocks check (run 19: 96.6 ps at TT on two butterfly registers
-       behind a branch buffer that the tree stage had made BUFx4f RVT, listed
-       as pending; run 17: worst clock slew 42.6 ps at TT, with register
-       leaves held to 20 um and BUFx6f leaf buffers; run 16: 33.8 ps with
-       BUFx24; run 8 had 61.4 ps on a 96 um leaf)
+     - sign-off clocks check (run 21: worst clock slew 49.4 ps at TT, on a
+       butterfly register of lane 1, and no clock pin over 60 ps)
    * - R13
      - The crossbar wire is 150 to 200 um from the farthest bank, not 100.
      - minor
      - The hop is budgeted from 200 um and still closes at about 500 ps.
-     - placed timing at SS of the trial netlist, run 5 (no crossbar path
-       among the worst)
+     - sign-off setup at SS (run 21: +104.3 ps into the read crossbar's
+       operand registers and +179.7 ps into the write crossbar's data
+       registers, against +25.6 ps for the block)
    * - R14
      - Fed at the M8 crossings, the analysis shows only the block's drop, and
        the chip's grid adds its own.
@@ -182,33 +170,33 @@ hold clear of global route, again without a unit or interface change. Run
      - No change to the limit. The integration notes state the split and the
        M8 pitch, and the block keeps its own drop well under 3%.
      - sign-off ``ir`` with sources at the stated M8 crossings, judged at the
-       block's 1.5% share (run 19: 0.78% on VSS and 0.76% on VDD; run 17:
-       0.79% and 0.76%; run 13:
-       1.4964% on VSS, from a row over a bank column that the grid reached
-       only at the column's ends; run 8: 2.62%)
+       block's 1.5% share (run 21: 0.78% on VSS and 0.76% on VDD)
    * - R15
      - Sized before the scan swap, the floorplan would start at 48.8%, not
        46%.
      - moderate
      - The outline is taken at 46% from the cell area with scan flip-flops
        swapped in.
-     - ``scripts/check_floorplan.py`` in CI, figure in every run record
+     - ``scripts/check_floorplan.py`` in CI and ``make signoff`` (run 21:
+       45.21% at the floorplan, against 46% within one point), figure in
+       every run record
    * - R16
      - The coefficient read had no pipeline slot, and an edge macro is over
        110 um from the butterflies.
      - minor
      - The coefficient read is issued ahead and crosses in a registered hop of
        its own.
-     - placed timing at SS, run 5 (no coefficient hop among the worst)
+     - sign-off setup at SS (run 21: +547.8 ps into the registers that end
+       the coefficient hop, against +25.6 ps for the block)
    * - R17
      - The port-register window could be read as 5% of the period (45.7 ps)
        or 30 ps.
      - minor
      - Port registers are held to 30 ps of the mean arrival.
      - a goal of 30 ps on sign-off's own port-register skew figure, and the
-       sign-off clocks check (run 19: 51.6 ps at SS, missed and listed as
-       pending; run 17: 27.9 ps, with one clock gate swapped by the ECO; run
-       16: 23.0 ps; run 13: 27.2 ps; run 12 failed the goal with 36.0 ps)
+       sign-off clocks check (run 21: 29.1 ps, at
+       ``pass_sequencer.result_row[18]`` in mode ``shift`` at FF, and 26.9 ps
+       at SS in mode ``func``)
    * - R18
      - The bank's clock-to-output was read as 0.227 ns.
      - none
@@ -286,7 +274,8 @@ hold clear of global route, again without a unit or interface change. Run
      - ``make half-select-equivalence`` (``pass_sequencer`` and
        ``cdeq_engine`` equal to release 1.1 at their ports at B = 4 and 2,
        seen failing on a wrong copy), and setup at SS in the sign-off of
-       run 13 (+31.6 ps, and +56.8 ps on the worst path from a copy)
+       run 21 (+25.6 ps, and at least +104.3 ps at every endpoint whose
+       worst path starts at a copy)
    * - R25
      - The macro clock leaves, 50 ps ahead of their launching registers,
        cost setup into the macros (bank 0's write data), while the macros'
@@ -294,10 +283,11 @@ hold clear of global route, again without a unit or interface change. Run
      - moderate
      - Each macro's lead is set from its own setup in and out at SS and its
        inputs' hold at FF, as in R8.
-     - the clock tree report of run 13 (each macro's lead at SS and FF, and
-       its slacks before and after repair, with setup into the macros at
-       least +177.2 ps at SS after repair) and its sign-off timing (setup
-       +31.6 ps at SS, hold +4.2 ps at FF)
+     - the tree stage's clock tree report of run 20, which run 21 kept
+       (each macro's lead at SS and FF, and its slacks before and after
+       repair, with setup into the macros at least +162.2 ps at SS after
+       repair), and run 21's sign-off timing (setup +25.6 ps at SS, hold
+       +4.6 ps at FF)
    * - R26
      - Scan chains stitched by location ran links between clock leaves,
        which held 3,054 of the 3,803 hold buffers on run 11's tree. Links on
@@ -306,11 +296,11 @@ hold clear of global route, again without a unit or interface change. Run
      - Once the tree is built, each chain keeps its flip-flops and is walked
        again one leaf at a time, latest leaf first at FF, so that each link
        stays on its leaf or runs to a leaf clocked no later.
-     - ``make hold-buffers`` (``scripts/hold_buffers.tcl``) on run 13: 173
-       of the 1,188 hold buffers on its tree and 210 of the 1,366 in its
-       final database sit on scan links (run 11's final database held
-       4,131). The scan shift check of run 13's final layout, which reads
-       the chains of ``4_scan_chains.txt``, passed on all 16 chains.
+     - ``make hold-buffers`` (``scripts/hold_buffers.tcl``) on run 21: 168
+       of the 950 hold buffers in its final database sit on scan links. The
+       count on its tree was not taken. The scan shift check of run 21's
+       final layout, which reads the chains of ``4_scan_chains.txt``, passed
+       on all 16 chains.
    * - R27
      - At ideal clock pins, as the timing views read them, the crossing from
        ``cfg_bridge.window_read_data`` to ``axi_regs.s_axi_rdata`` missed
@@ -323,6 +313,6 @@ hold clear of global route, again without a unit or interface change. Run
        modes' constraints carry a window of 25 ps either way between the
        pins on every crossing, so the flow repairs the crossings for it. The
        chip need not time any crossing flat.
-     - ``make pin-window`` in run 13, at SS, TT and FF in both modes, with
+     - ``make pin-window`` in run 21, at SS, TT and FF in both modes, with
        a BUFx2 on each pin and at ideal pins (passed, and every window
-       contains -33.2 to +32.3 ps)
+       contains -30.5 to +29.6 ps)

@@ -104,7 +104,8 @@ Every run checks the ready and valid outputs of a domain from the fifth edge
 that samples its reset low, and the second part of ``rst_both`` checks them
 from the third.
 
-All twelve runs take about 10 s after a Verilator build of 6 minutes on an idle machine (25 under load). Two
+All twelve runs took 5.4 s together in the sign-off of run 21, after a
+Verilator build of about 6 minutes on an idle machine (25 under load). Two
 bounds are the testbench's own, because the specification gives none: a
 block's settings are taken within 128 cycles of its last input beat and
 once the block two before it has started to leave, and a block must be out
@@ -115,20 +116,15 @@ which is enough at B = 4 only; at B = 2 the check would have to grow with B.
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants. The whole sign-off of run 19 caught 28 of 30
-over all modules (93.3%) and 18 of 20 in control logic (90%), against bars
-of 26 and 14, as runs 13, 16 and 17 did. Runs 9e and 11 caught 29 and 18, and run 9b, before block 4
-of the ``saturation`` case, caught 28 and 18.
-Its bench is ``tb/cdeq_engine_tb.sv`` without the clock gate checks below,
-because sign-off's bench may not reach inside the design. With them
-(``make gate-checks``, in CI), a run of the mutants check alone caught 29 of
-30 and 19 of 20 before block 4 was added; that run has not been repeated
-since. The survivors of run 9b fare as follows, and run 11's three
-survivors are those of the first two items. The four survivors of runs 13
-and 16 are
-those three and the mutant of the last item, which is equivalent. That
-mutant first survived sign-off's mutant run on the half select copies (see
-Half select equivalence).
+``signoff`` draws the mutants. The sign-off of run 21 caught 28 of 30 over
+all modules (93.3%) and 18 of 20 in control logic (90%), against bars of 26
+and 14. Its bench is ``tb/cdeq_engine_tb.sv`` without the clock gate checks
+below, because sign-off's bench may not reach inside the design. With them
+(``make gate-checks``, in CI), the mutants check alone caught 29 of 30 and
+19 of 20 on the bench as it was before block 4 of the ``saturation`` case
+was added, and it has not been run on the present bench. The four survivors
+in the mutant list of run 21r are the mutants of the first, second and last items below. The
+mutant of the third item is caught, and that of the last is equivalent.
 
 - ``factor_stage`` operation valid reset to 1, and ``butterfly`` stage-1
   valid stuck at 1 under reset, change only clock gate activity. The
@@ -151,11 +147,10 @@ Half select equivalence).
   An X-propagation proof of the sequencer with each butterfly pair and its
   factor stages shows that such controls, taken as unknown, never reach a
   result in a cycle in which the write crossbar takes it. Both proofs start
-  from zeros and take any inputs. The three run side by side. On run 9's
-  build they passed in 1,517 s for the sequencer and about 660 s for each
-  pair, and on run 19's in 824 s for the sequencer and 417 s and 413 s for
-  the pairs, beside the rest of the sign-off. ``tests/bad/gap_pass_proof_bad.sh`` shows both steps failing on
-  a faulty input.
+  from zeros and take any inputs. The three run side by side. In run 21
+  they passed in 560 s for the sequencer and 268 s and 275 s for the pairs,
+  beside the rest of the sign-off. ``tests/bad/gap_pass_proof_bad.sh``
+  shows both steps failing on a faulty input.
 - ``prefix_adder`` generate term stuck at 0 at bit 19 of level 0, in the
   imaginary y0 adder of butterfly 3, came with the reworked butterflies.
   When both operands of the final adder have bit 18 set and exactly one of
@@ -169,8 +164,7 @@ Half select equivalence).
   a zero E.high at twiddle 240, eight times in each sequence. With the
   mutant on, sign-off's mutated netlist fails the ``schedule`` run at beat 0
   of that block, and it passes the other eleven runs. The clean design
-  passes all twelve. In the whole sign-offs of runs 9e, 11 and 13 the mutant
-  is caught.
+  passes all twelve.
 - ``write_xbar.port[0].half_enable[0]`` stuck at 1 on the compute side of
   bank 4's write mask (draw all, number 6) is equivalent at B = 4. There
   every compute write lands both half-words of a word in one cycle, and the
@@ -185,21 +179,21 @@ Half select equivalence).
   it writes from the compute port, must write a whole word, and a cover
   shows compute writes to banks 4 to 7 reached.
   ``tests/bad/write_mask_proof_bad.sh`` shows the proof failing on a
-  sequencer that writes a lone half-word in stage 1. In run 19 the
-  induction closed at k = 2 in 3 s, and the cover reached compute writes
+  sequencer that writes a lone half-word in stage 1. In run 21 the
+  induction closed at k = 2 in 2 s, and the cover reached compute writes
   to banks 4 to 7 by step 13. At B = 2 the mutant would not be equivalent, since the bank proof
   counts 1,024 half-word compute writes there, so the script runs at B = 4
   only. The testbench was not changed for this mutant.
 
 Line and branch coverage of all runs together was 99.8% (1,076 of 1,078
-lines) and 99.3% (448 of 451 branches) in the sign-off of run 19, against
+lines) and 99.3% (448 of 451 branches) in the sign-off of run 21, against
 bars of 90%. Five points in constant functions are not counted.
 
 Gate-level runs of sign-off start from three random states and from all
-ones. All 96 passed in run 19, as in runs 9b, 9e, 11, 13, 16 and 17. In run 8 every
-run from all ones stopped at the first edge, where a bank saw a read and a
-write of one row before the core reset reached its port registers;
-``bank_ram`` now holds the macro enables low while reset is asserted.
+ones, on the synthesized and the final netlist. All 96 passed in run 21.
+``bank_ram`` holds the macro enables low while reset is asserted. Otherwise
+a run from all ones would stop at the first edge, where a bank sees a read
+and a write of one row before the core reset reaches its port registers.
 
 Butterfly equivalence
 ---------------------
@@ -217,11 +211,11 @@ have no reset, both copies start from zeros. SymbiYosys with ``abc pdr``
 proves that ``y_valid``, ``y0``, ``y1`` and ``product_valid`` are equal in
 every cycle, and ``product`` in every cycle in which ``product_valid`` is
 high. The partner adds the product only in those cycles, and after an
-inverse operation the new ``product`` is not cleared as it was. In run 19
-the proofs passed in 59 s (``TAKES_PRODUCT`` = 1) and 58 s (0), beside the
+inverse operation the new ``product`` is not cleared as it was. In run 21
+the proofs passed in 44 s (``TAKES_PRODUCT`` = 1) and 40 s (0), beside the
 rest of the sign-off. ``tests/bad/butterfly_equivalence_bad.sh`` shows
-both proofs failing at ``y0`` when the inverse lane adds a product row, in
-cycle 5 in run 19.
+both proofs failing at ``y0`` in cycle 5 when the inverse lane adds a
+product row.
 
 Half select equivalence
 -----------------------
@@ -254,9 +248,9 @@ both designs share, and the script stops unless the butterfly's and the
 clock gate wrapper's files are the same in both. It fails unless all 17
 copies are among the signals proven. ``tests/bad/half_select_equivalence_bad.sh`` shows it
 failing on a drain port copy that resets to the other half and on bank 5
-writing by the drain port copy. In run 19 it passed at both values of B. At
-B = 4 it proved 632 bits of ``pass_sequencer`` in 4 s and 9,859 of
-``cdeq_engine`` in 27 s, and at B = 2 434 bits in 2 s and 8,367 in 19 s.
+writing by the drain port copy. In run 21 it passed at both values of B. At
+B = 4 it proved 632 bits of ``pass_sequencer`` in 2 s and 9,859 of
+``cdeq_engine`` in 20 s, and at B = 2 434 bits in 1 s and 8,367 in 13 s.
 
 Unit tests
 ----------
@@ -296,7 +290,7 @@ cut link, on two swapped SI pins, on a ``cfg_clk`` flip-flop stitched into a
 the LVT and SLVT cells take the RVT model under their own names. The timing
 part of the models is left out, and the scan flip-flops get 10 ps on QN so
 that a zero-delay clock through gates and buffers cannot race the data. On
-run 19's final layout all 16 chains shifted with their listed lengths and
+run 21's final layout all 16 chains shifted with their listed lengths and
 inversions and held their bits while the other clock shifted. The check has
 these limits:
 
@@ -308,7 +302,7 @@ these limits:
   link by link.
 
 ``scripts/four_state.sh --netlist`` runs the four-state reset check on a
-layout netlist as well as on the RTL. On run 19's final netlist it checked
+layout netlist as well as on the RTL. On run 21's final netlist it checked
 539 ``clk`` cycles and found no control output unknown after the resets.
 
 Clock-pin window
@@ -329,11 +323,9 @@ clock pin is driven otherwise than stated, when an input is missing or
 empty, and when a crossing has no finite slack.
 ``tests/bad/pin_window_bad.sh`` (in ``make checks-bad``) shows it failing
 on a missing SPEF, on constraints with another window and on a crossing
-that misses. In run 19 it passed at SS, TT and FF in both modes, and every
-window contained -30.4 to +31.2 ps. The integration notes give the windows
-in their section Clocks. On run 11's layout, routed before the window was
-constrained, it failed at every corner, by up to 35 ps of hold into
-``cfg_clk`` at ideal pins.
+that misses. In run 21 it passed at SS, TT and FF in both modes, and every
+window contained -30.5 to +29.6 ps. The integration notes give the windows
+in their section Clocks.
 
 
 Clock network power
@@ -350,6 +342,6 @@ level. The walk must account for the timer's whole clock group to within
 missing. With ``CLOCK_POWER_DB`` it reads a flow database with the
 placement estimate instead, which is how the tree stage's trials were
 compared. ``tests/bad/clock_power_no_clocks.sh`` (in ``make checks-bad``)
-shows it failing on a mode without its clocks. On run 19 it gave 3.379 mW
-at TT, equal to sign-off's ``clock_power_mw``, on run 17 3.507 mW and on
-run 16 5.601 mW.
+shows it failing on a mode without its clocks. On the files of run 21r,
+whose layout is run 21's, it gave 3.422 mW at TT, equal to sign-off's
+``clock_power_mw`` (``runs/clock-power-21.txt``).
