@@ -455,8 +455,18 @@ already the slowest, of its leaf buffers. A late leaf with no clock gate
 above it gets a faster flavour or, where it is already SLVT, the next
 larger buffer, and an early leaf that is already the slowest flavour gets
 the next smaller one. No cell is added, and a larger leaf is legalized
-with the repair's cells. The ECO stage checks the same spread again on the routed
-database, with a limit of 25 ps (``ECO_PORT_SKEW_PS``).
+with the repair's cells. Parasitics are estimated again before each round,
+because a cell of another size drops the estimate of its nets. A cell sped
+up in a round is not slowed in the same round, and a slowed cell whose
+loads then exceed 70 ps of slew at SS (``CTS_BRANCH_SLEW_PS``) is put back
+and left alone, to keep the clock slew limit once routed.
+
+The ECO stage checks the same spread again on the routed database, with a
+limit of 25 ps at SS (``ECO_PORT_SKEW_PS``). A late gated branch gets a
+faster flavour of its clock gate. An early branch gets the next slower
+flavour of the lowest clock cell above its registers that has one. That
+swap is undone where the cell's loads exceed 80 ps of slew at SS
+(``ECO_CLOCK_SLEW_PS``) or the latest register moves past the limit.
 
 The sample input ports' minimum input delay is 0 at the mean ``clk``
 arrival, so an input port register clocked late needs hold buffers on its
@@ -679,6 +689,11 @@ and at global route             and was routed at 7.8 ps, so about 7 ps is lost
                                 to extraction, and the ECO mends the rest.
                                 Those 15 ps had cost 2,986 of run 11's 3,803
                                 hold buffers.
+input port hold, from   10 ps   Run 19's input port paths were repaired to
+the tree stage          more    the 10 ps margin at global route and missed
+                                hold by 0.7 ps at FF once routed. Their
+                                minimum input delay is 10 ps lower in the
+                                flow (``FLOW_INPUT_HOLD_PS``) than at sign-off.
 setup, after the tree   25 ps   Run 11 lost 27 ps of setup from the global
 and at global route             route estimate to extraction (-14.7 ps before
                                 the repair there, -41.3 ps routed).
