@@ -120,11 +120,10 @@ simulation and the checks' bad inputs side by side. Every step writes
 `build/ci/STEP.log` and runs even after another fails, and CI fails at the
 end if any did. `.ci/run` installs what is needed and calls it.
 
-The last CI run, `.ci/run` on a clean checkout of commit f0f85aa with an
-empty home folder, passed all 18 steps in 17.6 minutes (1,055 s) on a
-15-core machine, with timing sessions of up to 4 threads running beside it
-for part of that time. On the idle machine of runs 11 to 17 it took 14.0
-minutes (839 s) at commit 4821bd7. Beside sign-off
+The last CI run, `.ci/run` on a clean checkout of commit 1edc0f9 with an
+empty home folder, passed all 18 steps in 18.9 minutes (1,134 s) on a
+15-core machine with no other run beside it. On the idle machine of runs 11
+to 17 it took 14.0 minutes (839 s) at commit 4821bd7. Beside sign-off
 runs it took 19.8 and 20.1 minutes at release 1.2. On the
 machine of runs 9 and 10 CI took 34 to 40 minutes, so the time depends on
 the machine. Global placement is the longest step, and nearly all of it
