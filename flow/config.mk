@@ -15,6 +15,9 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# the typical list serves the tree stage and the ECO, which read registers'
+# clock arrivals at every corner that sign-off reads, and the timing views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(BLOCK_FLOW_DIR)/session.tcl
 
 # the fakeregfile has no layout, only an abstract
@@ -106,7 +109,7 @@ export MACRO_HOLD_ALLOWANCE_PS = 15
 # a macro's clock branch may move the other sinks of its tap net by this much
 # at the slow corner
 export MACRO_TAP_SHIFT_PS = 3
-# gated branches are balanced to this much about the mean at the slow corner,
+# clock branches are balanced to this much about the mean at every corner,
 # which leaves room below the ECO's limit for the change to routed wires
 export CTS_PORT_SKEW_PS = 18
 # a slowed branch cell is put back when its loads' slew passes this at the
@@ -130,9 +133,10 @@ export ECO_MAX_SWAPS = 200
 # the specification's skew limits between the two trees at cfg_bridge
 export ECO_TREE_SKEW_SLOW_PS = 30
 export ECO_TREE_SKEW_FAST_PS = 15
-# registers on port paths within 30 ps of the mean (the specification's), with
-# room for sign-off's own reading of the mean
+# registers on port paths within 30 ps of the mean (the specification's); the
+# ECO aims at 25 ps and fails above 30
 export ECO_PORT_SKEW_PS = 25
+export PORT_SKEW_LIMIT_PS = 30
 # a clock cell slowed for an early branch keeps its loads' slew under this at
 # the slow corner, about 55 ps at TT against the 60 ps limit
 export ECO_CLOCK_SLEW_PS = 80

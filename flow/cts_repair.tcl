@@ -1,4 +1,5 @@
 source $::env(BLOCK_FLOW_DIR)/checks.tcl
+source $::env(BLOCK_FLOW_DIR)/clock_spread.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -403,12 +404,14 @@ dict for {macro entries} $::macro_clock_pins {
 }
 puts "macro clocks: [dict size $macro_lines] branch and leaf buffer pairs"
 
-# Registers on port paths must lie within 30 ps of the mean clock arrival
-# (the specification's), and in the shift mode every register is on one. The
-# builder balances gated branches coarsely, so a branch whose registers lie
-# beyond the tree stage's own limit at the slow corner gets its clock gate in
-# a faster or slower flavour. An early branch whose gate is already the
-# slowest gets slower leaf buffers instead. Only threshold voltages change.
+# Registers on port paths must lie within 30 ps of the mean clock arrival at
+# every corner (the specification's), and in the shift mode every register
+# is on one. The builder balances gated branches coarsely, so each register
+# of clk beyond the tree stage's own limit at any loaded corner moves with
+# the highest cell above it whose registers all lie on its side of the mean
+# at every corner, or else with its own driver where that leans to its side.
+# Sizing up each leaf under a late buffer instead would load that buffer
+# further and make all of its leaves later.
 proc flavour {master direction} {
   set order {SL L R}
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
@@ -421,62 +424,90 @@ proc flavour {master direction} {
   return $stem[lindex $order $index]
 }
 
-proc swap_flavour {inst direction} {
-  set master [[$inst getMaster] getName]
-  set other [flavour $master $direction]
-  if {$other eq ""} {
-    return 0
-  }
+proc set_master {inst master} {
+  set before [[$inst getMaster] getName]
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  replace_cell [get_cells [$inst getName]] $other
+  replace_cell [get_cells [$inst getName]] $master
   $inst setDoNotTouch $held
-  puts "branch balance: [plain [$inst getName]] $master -> $other"
-  lappend ::branch_swaps "[plain [$inst getName]] $master $other"
-  return 1
+  puts "branch balance: [plain [$inst getName]] $before -> $master"
+  lappend ::branch_swaps "[plain [$inst getName]] $before $master"
 }
 
-# leaf buffer and clock gate above a register's clock pin
-proc branch_cells {iterm} {
-  set leaf ""
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [list $leaf $inst]
-    }
-    if {![string match BUF* $master]} break
-    if {$leaf eq ""} {
-      set leaf $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  list $leaf ""
-}
-
-# A late leaf without a clock gate above it gets the next larger buffer, and
-# an early leaf that is already the slowest flavour the next smaller one.
-proc resize {inst direction} {
-  set master [[$inst getMaster] getName]
+proc other_size {master direction} {
   set sizes {BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
   if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size rest]} {
-    return 0
+    return ""
   }
-  set index [expr {[lsearch $sizes $size] + ($direction eq "larger" ? 1 : -1)}]
+  set index [expr {[lsearch $sizes $size] + ($direction eq "faster" ? 1 : -1)}]
   if {[lsearch $sizes $size] < 0 || $index < 0 || $index >= [llength $sizes]} {
+    return ""
+  }
+  return [lindex $sizes $index]$rest
+}
+
+# a buffer that drives one other buffer and nothing else only delays the
+# clock, and the builder adds chains of them to match insertion
+proc delay_stage {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
     return 0
   }
-  set other [lindex $sizes $index]$rest
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  replace_cell [get_cells [$inst getName]] $other
-  $inst setDoNotTouch $held
-  puts "branch balance: [plain [$inst getName]] $master -> $other"
-  lappend ::branch_swaps "[plain [$inst getName]] $master $other"
-  return 1
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  expr {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}
+}
+
+proc bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set load [lindex [lmap iterm [$output getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}] 0]
+  set record [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] $input [$output getName] $load]
+  $load disconnect
+  $load connect $input
+  puts "branch balance: [plain [$inst getName]] [[$inst getMaster] getName] removed"
+  lappend ::branch_swaps "[plain [$inst getName]] [[$inst getMaster] getName] removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return $record
+}
+
+proc restore {name master location input output_name load} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $load disconnect
+  $load connect $output
+  puts "branch balance: [plain $name] $master put back"
+  lappend ::branch_swaps "[plain $name] removed $master"
+}
+
+# One step of a clock cell towards an earlier or a later arrival: another
+# flavour, then for an earlier one a delay stage taken out or a larger
+# buffer, for a later one a smaller buffer. Clock gates only change flavour.
+# Returns how to undo the step, or nothing where no step is left.
+proc step {inst direction} {
+  set master [[$inst getMaster] getName]
+  set other [flavour $master $direction]
+  if {$other ne ""} {
+    set_master $inst $other
+    return [list set_master $inst $master]
+  }
+  if {[string match ICG* $master]} {
+    return ""
+  }
+  if {$direction eq "faster" && [delay_stage $inst]} {
+    return [list restore {*}[bypass $inst]]
+  }
+  set other [other_size $master $direction]
+  if {$other ne ""} {
+    set_master $inst $other
+    return [list set_master $inst $master]
+  }
+  return ""
 }
 
 # the worst slew at the pins that a cell's output drives, either edge, at the
@@ -494,79 +525,71 @@ proc load_slew {inst} {
   return $worst
 }
 
-proc set_master {inst master} {
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  replace_cell [get_cells [$inst getName]] $master
-  $inst setDoNotTouch $held
-}
-
-# parasitics are estimated again each round, because a resized cell drops
+# Parasitics are estimated again each round, because a resized cell drops
 # those of its nets and its loads then read as bare pins, far early. A cell
-# sped up in a round is not slowed in the same round. A slowed cell whose
-# loads exceed the slew limit at the slow corner is put back and left alone,
-# since a shrunk branch buffer can break the clock slew limit once routed.
-proc balance_branches {limit slew_limit} {
-  set registers {}
-  foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock"] {
-    set name [get_full_name $pin]
-    if {![string match */CLK $name]} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lappend registers [list $name [$inst findITerm CLK]]
-  }
+# moves at most once a round, and never together with a cell above or below
+# it. A slowed cell whose loads exceed the slew limit at the slow corner is
+# put back and left alone, since a shrunk branch buffer can break the clock
+# slew limit once routed. A round that leaves the worst register further
+# from the mean is undone, and the balance ends there.
+proc balance_branches {limit slew_limit fixed_names} {
+  set fixed [lmap name $fixed_names {[ord::get_db_block] findInst $name}]
   set held {}
+  set undo {}
+  set best 1e9
   for {set round 0} {$round <= 4} {incr round} {
     estimate_parasitics -placement
-    set times [lmap register $registers {arrival [lindex $register 0] slow}]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set late {}
-    set late_leaves {}
-    set early {}
-    foreach register $registers time $times {
-      if {$time - $mean > $limit} {
-        lassign [branch_cells [lindex $register 1]] leaf gate
-        if {$gate ne ""} {
-          dict set late $gate 1
-        } elseif {$leaf ne ""} {
-          dict set late_leaves $leaf 1
-        }
-      } elseif {$mean - $time > $limit} {
-        lassign [branch_cells [lindex $register 1]] leaf gate
-        dict set early [list $leaf $gate] 1
+    set registers [clock_registers clk]
+    set offsets [clock_offsets $registers clk]
+    lassign [offset_range $registers $offsets] earliest latest
+    set worst [expr {max(-[lindex $earliest 0], [lindex $latest 0])}]
+    puts [format "branch balance: registers from %+.1f ps (%s, %s) to %+.1f ps (%s, %s) about the mean" \
+      {*}$earliest {*}$latest]
+    if {$worst > $best} {
+      foreach change [lreverse $undo] {
+        {*}$change
       }
-    }
-    puts [format "branch balance: registers from %.1f to +%.1f ps about the mean at the slow corner" \
-      [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
-    if {(![dict size $late] && ![dict size $late_leaves] && ![dict size $early]) || $round == 4} {
+      estimate_parasitics -placement
+      puts [format "branch balance: the last round left %.1f ps against %.1f ps before it, and is undone" $worst $best]
       return
     }
-    set sped {}
-    foreach gate [dict keys $late] {
-      swap_flavour $gate faster
-      dict set sped $gate 1
+    set best $worst
+    set undo {}
+    if {$worst <= $limit || $round == 4} {
+      return
     }
-    foreach leaf [dict keys $late_leaves] {
-      if {![swap_flavour $leaf faster]} {
-        resize $leaf larger
-      }
-      dict set sped $leaf 1
-    }
+
+    set sides [branch_sides $registers $offsets]
+    set moved {}
     set slowed {}
-    foreach pair [dict keys $early] {
-      lassign $pair leaf gate
-      if {$gate ne "" && ([dict exists $slowed $gate] || [dict exists $sped $gate])} continue
-      if {$gate ne "" && ![dict exists $held $gate]} {
-        set master [[$gate getMaster] getName]
-        if {[swap_flavour $gate slower]} {
-          dict set slowed $gate $master
-          continue
+    foreach register $registers times $offsets {
+      if {[tcl::mathfunc::max {*}$times] > $limit} {
+        set direction faster
+        set side late
+      } elseif {[tcl::mathfunc::min {*}$times] < -$limit} {
+        set direction slower
+        set side early
+      } else {
+        continue
+      }
+      set cells [lindex $register 1]
+      if {[llength [lmap cell $cells {if {[dict exists $moved $cell]} {set cell} else continue}]]} continue
+      foreach cell [movers $cells $sides $side] {
+        if {$cell in $fixed} continue
+        if {$direction eq "slower" && [dict exists $held $cell]} continue
+        set master [[$cell getMaster] getName]
+        set change [step $cell $direction]
+        if {$change eq ""} continue
+        lappend undo $change
+        dict set moved $cell 1
+        if {$direction eq "slower"} {
+          dict set slowed $cell $master
         }
+        break
       }
-      if {$leaf eq "" || [dict exists $slowed $leaf] || [dict exists $sped $leaf] || [dict exists $held $leaf]} continue
-      set master [[$leaf getMaster] getName]
-      if {[swap_flavour $leaf slower] || [resize $leaf smaller]} {
-        dict set slowed $leaf $master
-      }
+    }
+    if {![llength $undo]} {
+      return
     }
     if {[dict size $slowed]} {
       estimate_parasitics -placement
@@ -574,11 +597,9 @@ proc balance_branches {limit slew_limit} {
     dict for {inst master} $slowed {
       set slew [load_slew $inst]
       if {$slew > $slew_limit} {
-        set slower [[$inst getMaster] getName]
         set_master $inst $master
         dict set held $inst 1
-        puts [format "branch balance: [plain [$inst getName]] %s -> %s, back for %.1f ps of slew at its loads" $slower $master $slew]
-        lappend ::branch_swaps "[plain [$inst getName]] $slower $master"
+        puts [format "branch balance: [plain [$inst getName]] back to %s for %.1f ps of slew at its loads" $master $slew]
       }
     }
   }
@@ -591,9 +612,9 @@ proc balance_branches {limit slew_limit} {
 # driver of that net like a macro's branch. Trial 14d hung the leaf buffers
 # on that net directly, and each moved the net's other sinks by 4.5 to 6.1 ps;
 # trial 14e's BUFx4 leads, LVT, were slower than the level they skipped. A
-# lead is kept where it brings its registers earlier, they stay within the
-# tree stage's limit of the mean, and the other sinks of its net move by no
-# more than a macro tap may.
+# lead is kept where it brings its registers earlier at every corner, they
+# stay within the tree stage's limit of the mean at every corner, and the
+# other sinks of its net move by no more than a macro tap may.
 proc input_port_registers {} {
   set block [ord::get_db_block]
   set found {}
@@ -627,8 +648,26 @@ proc input_port_registers {} {
   return $found
 }
 
-proc clk_mean {} {
-  mean_arrival [clock_pins clk] slow
+# offsets of clk's registers from their mean at each loaded corner, by pin
+proc clk_offsets {} {
+  set registers [clock_registers clk]
+  set result {}
+  foreach register $registers times [clock_offsets $registers clk] {
+    dict set result [get_full_name [lindex $register 0]] $times
+  }
+  return $result
+}
+
+# mean offset of some clock pins (ODB names) at each corner, and the earliest
+# over every pin and corner
+proc pins_offset {offsets names} {
+  set found [lmap name $names {plain $name}]
+  set found [lmap name $found {if {[dict exists $offsets $name]} {dict get $offsets $name} else continue}]
+  set means {}
+  for {set index 0} {$index < [llength $::env(CORNERS)]} {incr index} {
+    lappend means [expr {[tcl::mathop::+ {*}[lmap times $found {lindex $times $index}]] / [llength $found]}]
+  }
+  list $means [tcl::mathfunc::min {*}[concat {*}$found]]
 }
 
 proc lead_input_leaves {limit allowed} {
@@ -650,8 +689,7 @@ proc lead_input_leaves {limit allowed} {
     if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
     set grandparent [[[$above getInst] findITerm A] getNet]
     set pins [lmap iterm $sinks {pin_name $iterm}]
-    set mean [clk_mean]
-    set before [expr {[mean_arrival $pins slow] - $mean}]
+    set before [lindex [pins_offset [clk_offsets] $pins] 0]
     set others {}
     foreach iterm [$grandparent getITerms] {
       if {[$iterm isInputSignal]} {
@@ -669,15 +707,17 @@ proc lead_input_leaves {limit allowed} {
     $leaf_input disconnect
     $leaf_input connect $lead_net
     estimate_parasitics -placement
-    set after [expr {[mean_arrival $pins slow] - [clk_mean]}]
-    set earliest [expr {[tcl::mathfunc::min {*}[lmap pin $pins {arrival $pin slow}]] - [clk_mean]}]
+    lassign [pins_offset [clk_offsets] $pins] after earliest
     set shift 0.0
     dict for {pin time} $others {
       set shift [expr {max($shift, abs([arrival $pin slow] - $time))}]
     }
-    set kept [expr {$after < $before && $earliest >= -$limit && $shift <= $allowed}]
-    puts [format "input ports: %s, %d of %d sinks, %+.1f to %+.1f ps about the mean, %.1f ps shift on %s, %s" \
-      [$net getName] $count [llength $sinks] $before $after $shift [$grandparent getName] [expr {$kept ? "kept" : "undone"}]]
+    set earlier [expr {[llength [lmap a $after b $before {if {$a < $b} {set a} else continue}]] == [llength $after]}]
+    set kept [expr {$earlier && $earliest >= -$limit && $shift <= $allowed}]
+    set before [tcl::mathfunc::max {*}$before]
+    set after [tcl::mathfunc::max {*}$after]
+    puts [format "input ports: %s, %d of %d sinks, %+.1f to %+.1f ps about the mean at the latest corner, earliest %+.1f ps, %.1f ps shift on %s, %s" \
+      [$net getName] $count [llength $sinks] $before $after $earliest $shift [$grandparent getName] [expr {$kept ? "kept" : "undone"}]]
     lappend ::input_leads [format "%s %d %d %.1f %.1f %.2f %s" [$net getName] $count [llength $sinks] $before $after $shift [expr {$kept ? "kept" : "undone"}]]
     if {$kept} {
       lappend ::lead_buffers $name
@@ -700,7 +740,7 @@ if {$::env(INPUT_PORT_LEAD)} {
 lappend leaves {*}$::lead_buffers
 
 set ::branch_swaps {}
-balance_branches $::env(CTS_PORT_SKEW_PS) $::env(CTS_BRANCH_SLEW_PS)
+balance_branches $::env(CTS_PORT_SKEW_PS) $::env(CTS_BRANCH_SLEW_PS) $leaves
 
 # supplies first: global_connect skips cells marked dont_touch (ODB-0383)
 global_connect
@@ -730,6 +770,8 @@ foreach clock {clk cfg_clk} {
     puts $clock_report [format "%s %s %.1f %.1f %.1f" $clock $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
 }
+puts $clock_report "\nregisters about their clock's mean, as sign-off reads them (ps): clock, corner, earliest, latest"
+report_spread $clock_report {clk cfg_clk}
 puts $clock_report "\nclock tree cells by master, from the clock port through buffers and clock gates: clock, master, count"
 foreach clock {clk cfg_clk} {
   set masters {}
@@ -761,7 +803,7 @@ puts $clock_report "\ninput port leaves led from one level up: leaf net, input p
 foreach lead $::input_leads {
   puts $clock_report $lead
 }
-puts $clock_report "\nbranch balance, flavour swaps: cell, from, to"
+puts $clock_report "\nbranch balance: cell, from, to"
 foreach swap $::branch_swaps {
   puts $clock_report $swap
 }

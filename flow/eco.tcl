@@ -1,4 +1,5 @@
 source $::env(BLOCK_FLOW_DIR)/checks.tcl
+source $::env(BLOCK_FLOW_DIR)/clock_spread.tcl
 source $::env(BLOCK_FLOW_DIR)/query_guard.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -143,75 +144,76 @@ proc flavour {master direction} {
   return $name
 }
 
-# registers of clk, their clock gate, and how far the latest lies over the
-# mean arrival at the slow corner (ps)
-proc late_gates {limit} {
-  set times {}
-  foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock"] {
-    if {![string match */CLK [get_full_name $pin]]} continue
-    lappend times [list $pin [get_property $pin arrival_max_rise]]
+# Registers on port paths must lie within 30 ps of the mean clock arrival at
+# every corner (the specification's), and in the shift mode every register
+# is on one, so each mode's session holds every register of clk to the
+# ECO's own limit at every corner. A register beyond it gets the next
+# flavour of the highest cell above it whose registers all lie on its side
+# of the mean at every corner, or else of its own driver where that leans to
+# its side. Where no such cell has a flavour left, a cell
+# whose registers all lie on the other side moves towards the mean instead,
+# the largest first, which shifts the mean. A swap is kept only where the
+# worst register comes closer to the mean and, for a slowed cell, its loads
+# stay under the clock slew limit at the slow corner.
+proc spread_candidates {registers offsets limit held} {
+  set sides [branch_sides $registers $offsets]
+  set sizes {}
+  foreach register $registers {
+    foreach cell [lindex $register 1] {
+      dict incr sizes $cell
+    }
   }
-  set mean [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]] / [llength $times]}]
-  set gates {}
-  set over 0.0
-  foreach time $times {
-    lassign $time pin arrival
-    set over [expr {max($over, $arrival - $mean)}]
-    if {$arrival - $mean <= $limit} continue
-    set net [get_nets -of_objects $pin]
-    for {set depth 0} {$depth < 8} {incr depth} {
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {$driver eq ""} break
-      set cell [get_cells -of_objects $driver]
-      set master [get_property $cell ref_name]
-      if {[string match ICG* $master]} {
-        dict set gates $cell 1
+  set direct {}
+  set beyond {}
+  foreach register $registers times $offsets {
+    if {[tcl::mathfunc::max {*}$times] > $limit} {
+      set side late
+      set direction faster
+    } elseif {[tcl::mathfunc::min {*}$times] < -$limit} {
+      set side early
+      set direction slower
+    } else {
+      continue
+    }
+    dict set beyond $side 1
+    foreach cell [movers [lindex $register 1] $sides $side] {
+      if {[dict exists $held $cell] || [flavour [[$cell getMaster] getName] $direction] eq ""} continue
+      dict set direct $cell $direction
+      break
+    }
+  }
+  if {[dict size $direct]} {
+    return $direct
+  }
+
+  # the other side: the highest cell above each register, most registers first
+  set indirect {}
+  dict for {side unused} $beyond {
+    set other [expr {$side eq "late" ? "early" : "late"}]
+    set direction [expr {$side eq "late" ? "slower" : "faster"}]
+    set taken {}
+    foreach register $registers {
+      foreach cell [lreverse [lindex $register 1]] {
+        if {[lindex [dict get $sides $cell] 0] ne $other} continue
+        if {![dict exists $held $cell] && [flavour [[$cell getMaster] getName] $direction] ne ""} {
+          dict set taken $cell $direction
+        }
         break
       }
-      if {![string match BUF* $master]} break
-      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    set ranked [lmap cell [dict keys $taken] {list [dict get $sizes $cell] $cell}]
+    foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+      dict set indirect [lindex $entry 1] [dict get $taken [lindex $entry 1]]
     }
   }
-  list $over [dict keys $gates]
+  return $indirect
 }
 
-# Registers on port paths must stay within 30 ps of the mean clock arrival,
-# and in the shift mode scan_en puts every register on a port path. A gated
-# branch that the tree left late gets a faster flavour of its clock gate,
-# one step at a time: run 12's macro leaves loaded the tree net above bank
-# 2's read gate, and its registers arrived 36 ps after the mean at SS.
-proc balance_gates {} {
-  global report
-  set limit $::env(ECO_PORT_SKEW_PS)
-  for {set round 0} {$round < 2} {incr round} {
-    lassign [late_gates $limit] over gates
-    puts $report [format "latest clk register %.1f ps over the mean at the slow corner" $over]
-    if {$over <= $limit} {
-      return
-    }
-    foreach gate $gates {
-      set faster [flavour [get_property $gate ref_name] faster]
-      if {$faster ne ""} {
-        swap $gate $faster
-      }
-    }
-  }
-  lassign [late_gates $limit] over gates
-  puts $report [format "latest clk register %.1f ps over the mean at the slow corner" $over]
-}
-
-# clock pins of clk's registers and their late arrivals at the slow corner
-proc register_arrivals {} {
-  set times {}
-  foreach pin [get_pins -of_objects [all_registers -clock clk -cells] -filter "is_clock"] {
-    if {![string match */CLK [get_full_name $pin]]} continue
-    lappend times [list $pin [get_property $pin arrival_max_rise]]
-  }
-  return $times
-}
-
-proc mean_of {times} {
-  expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]] / [llength $times]}
+proc spread_worst {} {
+  set registers [clock_registers clk]
+  set offsets [clock_offsets $registers clk]
+  lassign [offset_range $registers $offsets] earliest latest
+  list [expr {max(-[lindex $earliest 0], [lindex $latest 0])}] $earliest $latest $registers $offsets
 }
 
 proc load_slew {cell} {
@@ -224,78 +226,53 @@ proc load_slew {cell} {
   return $worst
 }
 
-# buffers and the clock gate above a register, from its leaf up
-proc clock_cells {pin} {
-  set cells {}
-  set net [get_nets -of_objects $pin]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} break
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![string match BUF* $master] && ![string match ICG* $master]} break
-    lappend cells $cell
-    if {[string match ICG* $master]} break
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-  }
-  return $cells
-}
-
-# An early branch gets the next slower flavour of the lowest cell above its
-# registers that has one. The swap is undone when that cell's loads pass the
-# clock slew limit at the slow corner or the latest register moves past the
-# port limit, since a shared cell also delays late registers.
-proc balance_early {} {
+proc balance_spread {} {
   global report
   set limit $::env(ECO_PORT_SKEW_PS)
   set held {}
+  lassign [spread_worst] worst earliest latest registers offsets
   for {set round 0} {$round < 3} {incr round} {
-    set times [register_arrivals]
-    set mean [mean_of $times]
-    set under [expr {$mean - [tcl::mathfunc::min {*}[lmap time $times {lindex $time 1}]]}]
-    puts $report [format "earliest clk register %.1f ps under the mean at the slow corner" $under]
-    if {$under <= $limit} {
-      return
-    }
-    set slowed {}
-    foreach time $times {
-      lassign $time pin arrival
-      if {$mean - $arrival <= $limit} continue
-      set cells [clock_cells $pin]
-      if {[llength [lmap cell $cells {if {[dict exists $slowed [get_full_name $cell]]} {set cell} else continue}]]} continue
-      foreach cell $cells {
-        set name [get_full_name $cell]
-        if {[dict exists $held $name]} continue
-        set master [get_property $cell ref_name]
-        set slower [flavour $master slower]
-        if {$slower eq ""} continue
-        set latest_before [expr {[tcl::mathfunc::max {*}[lmap time [register_arrivals] {lindex $time 1}]] - $mean}]
-        swap $cell $slower
-        set after [register_arrivals]
-        set latest [expr {[tcl::mathfunc::max {*}[lmap time $after {lindex $time 1}]] - [mean_of $after]}]
-        set slew [load_slew $cell]
-        if {$slew > $::env(ECO_CLOCK_SLEW_PS) || $latest > max($limit, $latest_before)} {
-          swap $cell $master
-          dict set held $name 1
-          puts $report [format "%s back to %s: %.1f ps of slew at its loads, latest register %.1f ps over the mean" $name $master $slew $latest]
-          continue
-        }
-        dict set slowed $name 1
-        break
+    puts $report [format "clk registers from %+.1f ps (%s, %s) to %+.1f ps (%s, %s) about the mean" {*}$earliest {*}$latest]
+    if {$worst <= $limit} break
+    set candidates [spread_candidates $registers $offsets $limit $held]
+    if {![dict size $candidates]} break
+    set kept 0
+    dict for {inst direction} $candidates {
+      set cell [get_cells [$inst getName]]
+      set master [get_property $cell ref_name]
+      swap $cell [flavour $master $direction]
+      lassign [spread_worst] trial trial_earliest trial_latest trial_registers trial_offsets
+      set slew [expr {$direction eq "slower" ? [load_slew $cell] : 0.0}]
+      if {$trial >= $worst || $slew > $::env(ECO_CLOCK_SLEW_PS)} {
+        swap $cell $master
+        dict set held $inst 1
+        puts $report [format "%s back to %s: worst register %.1f ps from the mean, %.1f ps of slew at its loads" [get_full_name $cell] $master $trial $slew]
+        continue
       }
+      set kept 1
+      lassign [list $trial $trial_earliest $trial_latest $trial_registers $trial_offsets] worst earliest latest registers offsets
+      if {$worst <= $limit} break
     }
-    if {![dict size $slowed]} break
+    if {!$kept} break
   }
-  set times [register_arrivals]
-  set mean [mean_of $times]
-  puts $report [format "earliest clk register %.1f ps under the mean at the slow corner" \
-    [expr {$mean - [tcl::mathfunc::min {*}[lmap time $times {lindex $time 1}]]}]]
+  puts $report [format "clk registers from %+.1f ps (%s, %s) to %+.1f ps (%s, %s) about the mean" {*}$earliest {*}$latest]
 }
 
 if {$mode eq "func"} {
   balance_trees
-  balance_gates
-  balance_early
+}
+balance_spread
+
+# the specification's limit, for both clocks at every corner
+puts $report "registers about their clock's mean (ps): clock, corner, earliest, latest"
+set spread [report_spread $report {clk cfg_clk}]
+if {$spread > $::env(ECO_PORT_SKEW_PS)} {
+  puts $report [format "a register lies %.1f ps from its clock's mean, over the ECO's own limit of %s ps" $spread $::env(ECO_PORT_SKEW_PS)]
+}
+if {$spread > $::env(PORT_SKEW_LIMIT_PS)} {
+  close $report
+  close $swap_list
+  error [format "eco: a register lies %.1f ps from its clock's mean in %s, over the %s ps limit, see 5_4_eco_%s.rpt" $spread $mode $::env(PORT_SKEW_LIMIT_PS) $mode]
 }
 
 # setup and hold are mended up to targets of their own, above the zero that

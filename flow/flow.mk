@@ -19,23 +19,27 @@ LAYOUT_DONT_USE := $(PLATFORM_DONT_USE)
 # where the decaps' M1 obstructions could stand too close to the wires.
 FILL_ONLY := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(1)' FILL_CELLS='$(FILL_ONLY)'
+flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(1)' FILL_CELLS='$(FILL_ONLY)' $(2)
 
 # A stage runs again when the key over its settings, the content of its
 # input files and the key of the stage before it changes; file dates and a
 # touched checkout do not count.
-# $(1) stage, $(2) dont-use list, $(3) key options, $(4) result, $(5) ORFS goals, $(6) checks after
+# $(1) stage, $(2) dont-use list, $(3) key options, $(4) result, $(5) ORFS goals, $(6) checks after,
+# $(7) settings of the stage's own
 define flow_stage
 	@mkdir -p $(FLOW_WORK)
-	@key=$$($(FLOW_DIR)/stage_key.py --stage $(1) --make "$(call flow_orfs,$(2))" $(3)) || exit 1; \
+	@key=$$($(FLOW_DIR)/stage_key.py --stage $(1) --make "$(call flow_orfs,$(2),$(7))" $(3)) || exit 1; \
 	if [ -f $(FLOW_WORK)/$(1).key ] && [ "$$(cat $(FLOW_WORK)/$(1).key)" = "$$key" ] && [ -f $(4) ]; then \
 	  echo "$(1): inputs unchanged, $(notdir $(4)) kept"; \
 	else \
 	  rm -f $(FLOW_WORK)/$(1).key && \
-	  $(call flow_orfs,$(2)) $(5) && $(6) \
+	  $(call flow_orfs,$(2),$(7)) $(5) && $(6) \
 	  echo $$key > $(FLOW_WORK)/$(1).key; \
 	fi
 endef
+
+# the tree stage and the ECO load every corner that sign-off reads
+SPREAD_SETTINGS = CORNERS='slow typical fast'
 
 FLOW_RTL = $(FLOW_ROOT)/rtl/cdeq_pkg.sv $(filter-out %/cdeq_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 FLOW_CONSTRAINTS = $(FLOW_DIR)/cdeq_engine.flow.sdc $(FLOW_DIR)/cdeq_engine.func.sdc $(FLOW_DIR)/cdeq_engine.shift.sdc $(FLOW_DIR)/query_guard.tcl
@@ -58,7 +62,7 @@ place: floorplan
 	$(call flow_stage,place,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/floorplan.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/check_mode.tcl $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/3_place.odb,do-place,$(call FLOW_MODE_CHECKS,3_place.odb,3_6))
 
 cts: place
-	$(call flow_stage,cts,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/place.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC_FILE MACRO_HOLD_PINS MACRO_HOLD_ALLOWANCE_PS MACRO_TAP_SHIFT_PS CTS_PORT_SKEW_PS CTS_BRANCH_SLEW_PS FLOW_INPUT_HOLD_PS INPUT_PORT_LEAD TC_VOLTAGE" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_DIR)/scan_restitch.tcl,$(FLOW_RESULTS)/4_cts.odb,do-cts)
+	$(call flow_stage,cts,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/place.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES FLOW_SDC_FILE MACRO_HOLD_PINS MACRO_HOLD_ALLOWANCE_PS MACRO_TAP_SHIFT_PS CTS_PORT_SKEW_PS CTS_BRANCH_SLEW_PS FLOW_INPUT_HOLD_PS INPUT_PORT_LEAD TC_VOLTAGE" --files $(FLOW_CONSTRAINTS) $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/clock_spread.tcl,$(FLOW_RESULTS)/4_cts.odb,do-cts,,$(SPREAD_SETTINGS))
 
 route: cts
 	$(call flow_stage,route,$(LAYOUT_DONT_USE),--after $(FLOW_WORK)/cts.key --with-stages grt --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES" --files $(FLOW_DIR)/session.tcl,$(FLOW_RESULTS)/5_route.odb,do-route)
@@ -67,7 +71,7 @@ route: cts
 # 5_4_routed.odb, mends shift and then func, and writes 5_route.odb for the
 # finish stage.
 eco: route
-	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS ECO_SETUP_TARGET_PS ECO_SETUP_GUARD_PS ECO_MAX_SWAPS ECO_TREE_SKEW_SLOW_PS ECO_TREE_SKEW_FAST_PS ECO_PORT_SKEW_PS ECO_CLOCK_SLEW_PS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.py $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
+	@key=$$($(FLOW_DIR)/stage_key.py --stage route --make "$(call flow_orfs,$(LAYOUT_DONT_USE),$(SPREAD_SETTINGS))" --after $(FLOW_WORK)/route.key --variables "CORNERS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES RCX_RULES ECO_HOLD_MARGIN_PS ECO_SETUP_TARGET_PS ECO_SETUP_GUARD_PS ECO_MAX_SWAPS ECO_TREE_SKEW_SLOW_PS ECO_TREE_SKEW_FAST_PS ECO_PORT_SKEW_PS PORT_SKEW_LIMIT_PS ECO_CLOCK_SLEW_PS" --files $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.py $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/session.tcl $(FLOW_DIR)/clock_spread.tcl $(FLOW_CONSTRAINTS)) || exit 1; \
 	if [ -f $(FLOW_WORK)/eco.key ] && [ "$$(cat $(FLOW_WORK)/eco.key)" = "$$key" ] && [ -f $(FLOW_RESULTS)/5_4_routed.odb ]; then \
 	  echo "eco: inputs unchanged, 5_route.odb kept"; \
 	else \
@@ -75,9 +79,9 @@ eco: route
 	  if ! cmp -s $(FLOW_WORK)/route.key $(FLOW_WORK)/routed.key; then \
 	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_routed.odb && cp $(FLOW_WORK)/route.key $(FLOW_WORK)/routed.key || exit 1; \
 	  fi; \
-	  $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_routed.odb ECO_OUTPUT=5_4_eco_shift.odb && \
+	  $(call flow_orfs,$(LAYOUT_DONT_USE),$(SPREAD_SETTINGS)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_routed.odb ECO_OUTPUT=5_4_eco_shift.odb && \
 	  openroad -python -exit $(FLOW_DIR)/eco_apply.py $(FLOW_RESULTS)/5_4_routed.odb $(FLOW_RESULTS)/5_4_eco_shift.odb $(FLOW_RESULTS)/5_4_eco_shift.odb.swaps && \
-	  $(call flow_orfs,$(LAYOUT_DONT_USE)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_route.odb && \
+	  $(call flow_orfs,$(LAYOUT_DONT_USE),$(SPREAD_SETTINGS)) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_route.odb && \
 	  openroad -python -exit $(FLOW_DIR)/eco_apply.py $(FLOW_RESULTS)/5_4_eco_shift.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.odb.swaps && \
 	  echo $$key > $(FLOW_WORK)/eco.key; \
 	fi

@@ -7,10 +7,6 @@ if {[llength $::env(CORNERS)] != 1} {
   error "views: one corner a session, not '$::env(CORNERS)'"
 }
 
-# the block's configuration names no typical list, so the kit's TT files stand in
-if {$::env(CORNERS) eq "typical"} {
-  set ::env(TYPICAL_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(MACRO_LIBS)"
-}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set corner $::env(CORNERS)
