@@ -152,7 +152,8 @@ proc flavour {master direction} {
 # of the mean at every corner, or else of its own driver where that leans to
 # its side. Where no such cell has a flavour left, a cell
 # whose registers all lie on the other side moves towards the mean instead,
-# the largest first, which shifts the mean. A swap is kept only where the
+# the largest first, which shifts the mean. Cells that the tree stage marked
+# dont_touch (pads, macro clock buffers, input port leads) stay as they are. A swap is kept only where the
 # worst register comes closer to the mean and, for a slowed cell, its loads
 # stay under the clock slew limit at the slow corner.
 proc spread_candidates {registers offsets limit held} {
@@ -177,7 +178,8 @@ proc spread_candidates {registers offsets limit held} {
     }
     dict set beyond $side 1
     foreach cell [movers [lindex $register 1] $sides $side] {
-      if {[dict exists $held $cell] || [flavour [[$cell getMaster] getName] $direction] eq ""} continue
+      if {[dict exists $held $cell] || [$cell isDoNotTouch]} continue
+      if {[flavour [[$cell getMaster] getName] $direction] eq ""} continue
       dict set direct $cell $direction
       break
     }
@@ -195,7 +197,7 @@ proc spread_candidates {registers offsets limit held} {
     foreach register $registers {
       foreach cell [lreverse [lindex $register 1]] {
         if {[lindex [dict get $sides $cell] 0] ne $other} continue
-        if {![dict exists $held $cell] && [flavour [[$cell getMaster] getName] $direction] ne ""} {
+        if {![dict exists $held $cell] && ![$cell isDoNotTouch] && [flavour [[$cell getMaster] getName] $direction] ne ""} {
           dict set taken $cell $direction
         }
         break
