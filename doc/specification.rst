@@ -446,27 +446,47 @@ repair (``4_clock_tree.rpt``).
 
 Registers on port paths must lie within 30 ps of the mean ``clk`` arrival
 at every corner. In the functional mode these are the sample port registers
-and the first and last register of each scan chain. The tree builder
-balances gated branches only coarsely, so the tree stage brings every
-``clk`` register to within 18 ps of the mean at SS (``CTS_PORT_SKEW_PS``),
-estimated from placement. A late branch gets a faster flavour of its clock
-gate, and an early one a slower flavour of its gate or, where the gate is
-already the slowest, of its leaf buffers. A late leaf with no clock gate
-above it gets a faster flavour or, where it is already SLVT, the next
-larger buffer, and an early leaf that is already the slowest flavour gets
-the next smaller one. No cell is added, and a larger leaf is legalized
-with the repair's cells. Parasitics are estimated again before each round,
-because a cell of another size drops the estimate of its nets. A cell sped
-up in a round is not slowed in the same round, and a slowed cell whose
-loads then exceed 70 ps of slew at SS (``CTS_BRANCH_SLEW_PS``) is put back
-and left alone, to keep the clock slew limit once routed.
+and the first and last register of each scan chain. In the shift mode
+``scan_en`` puts every register on a port path, so the flow holds every
+register of ``clk`` to its limits in both modes. A register's arrival at a
+corner is taken as sign-off takes it, the midpoint of its early and late
+arrival there, and the mean is that of all registers of the clock. The tree
+stage and the ECO stage load SS, TT and FF for this (``SPREAD_SETTINGS``),
+where the other stages load SS and FF.
 
-The ECO stage checks the same spread again on the routed database, with a
-limit of 25 ps at SS (``ECO_PORT_SKEW_PS``). A late gated branch gets a
-faster flavour of its clock gate. An early branch gets the next slower
-flavour of the lowest clock cell above its registers that has one. That
-swap is undone where the cell's loads exceed 80 ps of slew at SS
-(``ECO_CLOCK_SLEW_PS``) or the latest register moves past the limit.
+The tree builder balances branches only coarsely, so the tree stage brings
+every ``clk`` register to within 18 ps of the mean at every corner
+(``CTS_PORT_SKEW_PS``), estimated from placement. A register beyond that
+moves with the highest clock cell above it whose registers all lie on its
+side of the mean at every corner or, where none of those can move, with the
+lowest cell above it whose registers lie on that side on average at each
+corner where the register is beyond the limit. Clock gates change only
+flavour. A late buffer gets a faster flavour or, where it is
+already SLVT, loses one stage if it is a delay stage (a buffer that drives
+one other buffer and nothing else), or else becomes the next larger buffer.
+An early buffer gets a slower flavour or, where it is already RVT, the next
+smaller buffer. The clock pads, the macro clock buffers and the input port
+leads are left alone. Parasitics are estimated again before each round,
+because a cell of another size drops the estimate of its nets. A cell moves
+at most once a round and never in the same round as a cell above or below
+it. A slowed cell whose loads then exceed 70 ps of slew at SS
+(``CTS_BRANCH_SLEW_PS``) is put back and left alone, to keep the clock slew
+limit once routed. A round that leaves the worst register further from the
+mean is undone and ends the balance, as does the fifth round. The stage
+reports each clock's earliest and latest register at each corner
+(``4_clock_tree.rpt``).
+
+The ECO stage balances the routed database in its shift session and again
+in its functional session, with a limit of 25 ps at every corner
+(``ECO_PORT_SKEW_PS``) and flavour swaps only. A register beyond the limit
+gets the next flavour of the cell chosen as in the tree stage. Where no
+such cell has a flavour left, the cells whose registers all lie on the
+other side of the mean move towards it, those with the most registers
+first, which shifts the mean. A swap is kept only where the worst register
+comes closer to the mean and, for a slowed cell, its loads stay under 80 ps
+of slew at SS (``ECO_CLOCK_SLEW_PS``). The stage then reports both clocks'
+earliest and latest register at every corner, and fails where one lies more
+than 30 ps from its mean (``PORT_SKEW_LIMIT_PS``).
 
 The sample input ports' minimum input delay is 0 at the mean ``clk``
 arrival, so an input port register clocked late needs hold buffers on its
@@ -474,8 +494,8 @@ port bit. Before the branches are balanced, each leaf whose sinks are at
 least 80% input port registers is driven from one level higher in the tree
 through a lead buffer (``BUFx8_ASAP7_75t_SL``) placed beside the driver of
 that net (``INPUT_PORT_LEAD``). A lead is kept only where it brings the
-leaf's registers earlier, keeps them within the 18 ps limit, and moves the
-other sinks of its net by 3 ps at most.
+leaf's registers earlier at every corner, keeps them within the 18 ps limit
+at every corner, and moves the other sinks of its net by 3 ps at most at SS.
 
 Clock gates
 -----------

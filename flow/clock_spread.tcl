@@ -91,10 +91,9 @@ proc offset_range {registers offsets} {
   list $earliest $latest
 }
 
-# Each clock cell's side of the mean: "late" where all of its registers lie
+# Each clock cell's side of the mean, "late" where all of its registers lie
 # after the mean at every corner, "early" where all lie before it, and
-# otherwise "mixed". Its lean is "late" or "early" where its registers'
-# mean offset lies on that side at every corner.
+# otherwise "mixed", with its registers' mean offset at each corner.
 proc branch_sides {registers offsets} {
   set corners [llength $::env(CORNERS)]
   set below {}
@@ -113,24 +112,35 @@ proc branch_sides {registers offsets} {
   dict map {cell entry} $below {
     lassign $entry all_late all_early count sums
     set side [expr {$all_late ? "late" : ($all_early ? "early" : "mixed")}]
-    set lean [expr {[tcl::mathfunc::min {*}$sums] > 0 ? "late" : ([tcl::mathfunc::max {*}$sums] < 0 ? "early" : "mixed")}]
-    list $side $lean
+    list $side [lmap sum $sums {expr {$sum / $count}}]
   }
 }
 
-# The cells that may move a register beyond the limit, most preferred first:
-# those whose registers all lie on its side of the mean, from the highest
-# down, then the cell that drives it where that cell leans to its side.
-proc movers {cells sides side} {
+# The cells that may move a register beyond the limit on one side, most
+# preferred first: those whose registers all lie on that side at every
+# corner, from the highest down, then from its driver up, those whose
+# registers lie on that side on average at each corner where it is beyond.
+proc movers {cells sides side times limit} {
   set found {}
   foreach cell [lreverse $cells] {
     if {[lindex [dict get $sides $cell] 0] eq $side} {
       lappend found $cell
     }
   }
-  set driver [lindex $cells 0]
-  if {$driver ne "" && $driver ni $found && [lindex [dict get $sides $driver] 1] eq $side} {
-    lappend found $driver
+  foreach cell $cells {
+    if {$cell in $found} continue
+    set leaning 1
+    foreach time $times mean [lindex [dict get $sides $cell] 1] {
+      if {$side eq "late" && $time > $limit && $mean <= 0} {
+        set leaning 0
+      }
+      if {$side eq "early" && $time < -$limit && $mean >= 0} {
+        set leaning 0
+      }
+    }
+    if {$leaning} {
+      lappend found $cell
+    }
   }
   return $found
 }

@@ -409,9 +409,10 @@ puts "macro clocks: [dict size $macro_lines] branch and leaf buffer pairs"
 # is on one. The builder balances gated branches coarsely, so each register
 # of clk beyond the tree stage's own limit at any loaded corner moves with
 # the highest cell above it whose registers all lie on its side of the mean
-# at every corner, or else with its own driver where that leans to its side.
-# Sizing up each leaf under a late buffer instead would load that buffer
-# further and make all of its leaves later.
+# at every corner or, where none can move, with the lowest cell whose
+# registers lie on its side on average where it is beyond the limit. Sizing
+# up each leaf under a late buffer instead would load that buffer further
+# and make all of its leaves later.
 proc flavour {master direction} {
   set order {SL L R}
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
@@ -561,6 +562,7 @@ proc balance_branches {limit slew_limit fixed_names} {
 
     set sides [branch_sides $registers $offsets]
     set moved {}
+    set above {}
     set slowed {}
     foreach register $registers times $offsets {
       if {[tcl::mathfunc::max {*}$times] > $limit} {
@@ -574,14 +576,17 @@ proc balance_branches {limit slew_limit fixed_names} {
       }
       set cells [lindex $register 1]
       if {[llength [lmap cell $cells {if {[dict exists $moved $cell]} {set cell} else continue}]]} continue
-      foreach cell [movers $cells $sides $side] {
-        if {$cell in $fixed} continue
+      foreach cell [movers $cells $sides $side $times $limit] {
+        if {$cell in $fixed || [dict exists $above $cell]} continue
         if {$direction eq "slower" && [dict exists $held $cell]} continue
         set master [[$cell getMaster] getName]
         set change [step $cell $direction]
         if {$change eq ""} continue
         lappend undo $change
         dict set moved $cell 1
+        foreach upper [lrange $cells [expr {[lsearch -exact $cells $cell] + 1}] end] {
+          dict set above $upper 1
+        }
         if {$direction eq "slower"} {
           dict set slowed $cell $master
         }

@@ -148,9 +148,8 @@ proc flavour {master direction} {
 # every corner (the specification's), and in the shift mode every register
 # is on one, so each mode's session holds every register of clk to the
 # ECO's own limit at every corner. A register beyond it gets the next
-# flavour of the highest cell above it whose registers all lie on its side
-# of the mean at every corner, or else of its own driver where that leans to
-# its side. Where no such cell has a flavour left, a cell
+# flavour of the cell chosen as in the tree stage (flow/cts_repair.tcl).
+# Where no such cell has a flavour left, a cell
 # whose registers all lie on the other side moves towards the mean instead,
 # the largest first, which shifts the mean. Cells that the tree stage marked
 # dont_touch (pads, macro clock buffers, input port leads) stay as they are. A swap is kept only where the
@@ -177,7 +176,7 @@ proc spread_candidates {registers offsets limit held} {
       continue
     }
     dict set beyond $side 1
-    foreach cell [movers [lindex $register 1] $sides $side] {
+    foreach cell [movers [lindex $register 1] $sides $side $times $limit] {
       if {[dict exists $held $cell] || [$cell isDoNotTouch]} continue
       if {[flavour [[$cell getMaster] getName] $direction] eq ""} continue
       dict set direct $cell $direction
