@@ -119,7 +119,8 @@ proc branch_sides {registers offsets} {
 # The cells that may move a register beyond the limit on one side, most
 # preferred first: those whose registers all lie on that side at every
 # corner, from the highest down, then from its driver up, those whose
-# registers lie on that side on average at each corner where it is beyond.
+# registers lie more than half the limit on that side on average at each
+# corner where it is beyond.
 proc movers {cells sides side times limit} {
   set found {}
   foreach cell [lreverse $cells] {
@@ -131,10 +132,10 @@ proc movers {cells sides side times limit} {
     if {$cell in $found} continue
     set leaning 1
     foreach time $times mean [lindex [dict get $sides $cell] 1] {
-      if {$side eq "late" && $time > $limit && $mean <= 0} {
+      if {$side eq "late" && $time > $limit && $mean <= $limit / 2.0} {
         set leaning 0
       }
-      if {$side eq "early" && $time < -$limit && $mean >= 0} {
+      if {$side eq "early" && $time < -$limit && $mean >= -$limit / 2.0} {
         set leaning 0
       }
     }

@@ -736,6 +736,68 @@ proc lead_input_leaves {limit allowed} {
   }
 }
 
+# A register that the builder hung on a net above the leaves, beside two or
+# more leaf buffers, arrives a whole level before its neighbours. It moves to
+# the output of the nearest of those leaf buffers.
+proc rehang_strays {clock} {
+  set nets {}
+  foreach register [clock_registers $clock] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $register 0]]]
+    dict set nets [[$inst findITerm CLK] getNet] 1
+  }
+  set moved 0
+  foreach net [dict keys $nets] {
+    if {$net eq "NULL"} continue
+    set leaves {}
+    set strays {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set registers 0
+        foreach load [$output getITerms] {
+          if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+            incr registers
+          }
+        }
+        if {$registers} {
+          lappend leaves $inst
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        lappend strays $iterm
+      }
+    }
+    if {[llength $leaves] < 2} continue
+    foreach iterm $strays {
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest ""
+      set best 1e12
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $leaf
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      puts "stray registers: [plain [pin_name $iterm]] from [plain [$net getName]] to [plain [$nearest getName]]"
+      lappend ::strays "[plain [pin_name $iterm]] [plain [$net getName]] [plain [$nearest getName]]"
+      incr moved
+    }
+  }
+  if {$moved} {
+    estimate_parasitics -placement
+  }
+}
+
+set ::strays {}
+rehang_strays clk
+
 set ::input_leads {}
 set ::lead_buffers {}
 set ::lead_master [$db findMaster BUFx8_ASAP7_75t_SL]
@@ -807,6 +869,10 @@ foreach clock {clk cfg_clk} {
 puts $clock_report "\ninput port leaves led from one level up: leaf net, input port registers, sinks, mean about the clock mean before and after (ps), shift on the new net (ps), outcome"
 foreach lead $::input_leads {
   puts $clock_report $lead
+}
+puts $clock_report "\nregisters moved from a net above the leaves to a leaf: clock pin, net, leaf buffer"
+foreach stray $::strays {
+  puts $clock_report $stray
 }
 puts $clock_report "\nbranch balance: cell, from, to"
 foreach swap $::branch_swaps {
