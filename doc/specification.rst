@@ -454,13 +454,19 @@ arrival there, and the mean is that of all registers of the clock. The tree
 stage and the ECO stage load SS, TT and FF for this (``SPREAD_SETTINGS``),
 where the other stages load SS and FF.
 
+The tree builder can hang a register on a net above the leaves, beside
+the leaf buffers that drive its neighbours, so that it arrives a whole
+level early. The tree stage moves each such register of ``clk`` to the
+nearest leaf buffer on its net, where that net drives two or more leaf
+buffers.
+
 The tree builder balances branches only coarsely, so the tree stage brings
 every ``clk`` register to within 18 ps of the mean at every corner
 (``CTS_PORT_SKEW_PS``), estimated from placement. A register beyond that
 moves with the highest clock cell above it whose registers all lie on its
 side of the mean at every corner or, where none of those can move, with the
-lowest cell above it whose registers lie on that side on average at each
-corner where the register is beyond the limit. Clock gates change only
+lowest cell above it whose registers lie more than half the limit on that
+side on average at each corner where the register is beyond the limit. Clock gates change only
 flavour. A late buffer gets a faster flavour or, where it is
 already SLVT, loses one stage if it is a delay stage (a buffer that drives
 one other buffer and nothing else), or else becomes the next larger buffer.
