@@ -18,8 +18,11 @@ macro, branch balance by flavour, leads for the input port leaves) and the
 grid at the macros' north edges, which mends faults already in the table
 (R8, R12, R14, R17). Release 1.4 sized the tree's buffers to their load and
 kept the macro clocks' input hold clear of global route. Neither adds a unit
-or interface. Release 1.5 is commit a83fe81, signed off by run 21, and the
-last column gives that run's layout and sign-off figures.
+or interface. Release 1.6 is commit 5ff51a7, signed off by run 24 on the
+same design and flow files, and the last column gives that run's layout
+and sign-off figures. Its RTL is that of
+release 1.5, and its flow differs from release 1.5's only in the clock tree
+stage and the ECO stage (see the engine specification, section Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +92,8 @@ last column gives that run's layout and sign-off figures.
      - Gates are held open while their domain's reset is asserted, which adds
        a cycle to the minimum reset length. The flow leaves ``scan_en`` free.
      - ``scripts/four_state.sh`` (no control output unknown after reset) on
-       the RTL in CI and on the final netlist of run 21; sign-off slack in
-       mode ``shift`` at FF (run 21: hold +4.6 ps)
+       the RTL in CI and on the final netlist of run 24; sign-off slack in
+       mode ``shift`` at FF (run 24: hold +6.3 ps)
    * - R7
      - The AXI slave accepted coefficient accesses while the core was in
        reset.
@@ -110,12 +113,12 @@ last column gives that run's layout and sign-off figures.
        over the repair margin past eight pins (``MACRO_HOLD_PINS``), which
        may take hold buffers, and no further than balances setup into and out
        of the macro (see R25).
-     - sign-off timing at FF (run 21: hold +4.6 ps, and +17.1 ps at a macro
-       input, on bank 2's write mask), the hold-buffer count (run 21: 950 in
-       the final database, 18 of them on macro inputs), and each macro's lead
-       and slacks in the tree stage's clock tree report (run 20's, which run
-       21 kept: leads at FF from -14.3 to +36.4 ps, least input hold
-       +11.9 ps at FF after repair)
+     - sign-off timing at FF (run 24: hold +6.3 ps, and +11.3 ps at a macro
+       input, on bank 7's read address), the hold-buffer count (run 24: 888
+       in the final database, 19 of them on macro inputs), and each macro's
+       lead and slacks in the tree stage's clock tree report (run 24: leads
+       at FF from -14.0 to +29.9 ps, least input hold +10.0 ps at FF after
+       repair)
    * - R9
      - The rule for B ignores that every engine carries the macros, and B = 3
        was allowed although the mapping does not serve it.
@@ -132,8 +135,8 @@ last column gives that run's layout and sign-off figures.
      - ``scan_en`` is held at 0 in ``func`` only, and is a timed input in
        ``shift``.
      - ``signoff --early`` (sdc and constrained checks) in mode ``shift`` on
-       every CI run; slack in mode ``shift`` at SS and FF (run 21: setup
-       +0.72 ns at SS, hold +4.6 ps at FF)
+       every CI run; slack in mode ``shift`` at SS and FF (run 24: setup
+       +0.79 ns at SS, hold +6.3 ps at FF)
    * - R11
      - With about 300 ps of insertion on ``clk`` and 120 ps on ``cfg_clk``, a
        crossing lost 200 ps of setup and missed hold by 75 ps at FF.
@@ -143,26 +146,26 @@ last column gives that run's layout and sign-off figures.
        drives its tree through one pad of the same master, and every
        crossing is timed with the chip's window of 25 ps either way between
        the pins (see R27).
-     - ``scripts/clock_skew.tcl`` against the specification's limit (run 21:
-       14.6 ps at SS against 30, -2.5 ps at FF against 15), sign-off slack on
-       the crossings (run 21: met, with hold +4.6 ps at FF from
+     - ``scripts/clock_skew.tcl`` against the specification's limit (run 24:
+       18.1 ps at SS against 30, 2.2 ps at FF against 15), sign-off slack on
+       the crossings (run 24: met, with hold +6.3 ps at FF from
        ``cfg_bridge.window_read_data`` to ``axi_regs.s_axi_rdata``), and
-       ``make pin-window`` (run 21: passed at SS, TT and FF in both modes)
+       ``make pin-window`` (run 24: passed at SS, TT and FF in both modes)
    * - R12
      - A macro clock pin on a shared register leaf gave 92 ps of clock slew
        against the 60 ps limit.
      - moderate
      - Each macro has a leaf buffer of its own, driven by a branch buffer of
        its own beside its tap net's driver (release 1.3).
-     - sign-off clocks check (run 21: worst clock slew 49.4 ps at TT, on a
+     - sign-off clocks check (run 24: worst clock slew 42.0 ps at TT, on a
        butterfly register of lane 1, and no clock pin over 60 ps)
    * - R13
      - The crossbar wire is 150 to 200 um from the farthest bank, not 100.
      - minor
      - The hop is budgeted from 200 um and still closes at about 500 ps.
-     - sign-off setup at SS (run 21: +104.3 ps into the read crossbar's
-       operand registers and +179.7 ps into the write crossbar's data
-       registers, against +25.6 ps for the block)
+     - sign-off setup at SS (run 24: +89.8 ps into the read crossbar's
+       operand registers and +183.9 ps into the write crossbar's data
+       registers, against +30.8 ps for the block)
    * - R14
      - Fed at the M8 crossings, the analysis shows only the block's drop, and
        the chip's grid adds its own.
@@ -170,14 +173,14 @@ last column gives that run's layout and sign-off figures.
      - No change to the limit. The integration notes state the split and the
        M8 pitch, and the block keeps its own drop well under 3%.
      - sign-off ``ir`` with sources at the stated M8 crossings, judged at the
-       block's 1.5% share (run 21: 0.78% on VSS and 0.76% on VDD)
+       block's 1.5% share (run 24: 0.78% on VSS and 0.76% on VDD)
    * - R15
      - Sized before the scan swap, the floorplan would start at 48.8%, not
        46%.
      - moderate
      - The outline is taken at 46% from the cell area with scan flip-flops
        swapped in.
-     - ``scripts/check_floorplan.py`` in CI and ``make signoff`` (run 21:
+     - ``scripts/check_floorplan.py`` in CI and ``make signoff`` (run 24:
        45.21% at the floorplan, against 46% within one point), figure in
        every run record
    * - R16
@@ -186,17 +189,19 @@ last column gives that run's layout and sign-off figures.
      - minor
      - The coefficient read is issued ahead and crosses in a registered hop of
        its own.
-     - sign-off setup at SS (run 21: +547.8 ps into the registers that end
-       the coefficient hop, against +25.6 ps for the block)
+     - sign-off setup at SS (run 24: +551.0 ps into the registers that end
+       the coefficient hop, against +30.8 ps for the block)
    * - R17
      - The port-register window could be read as 5% of the period (45.7 ps)
        or 30 ps.
      - minor
      - Port registers are held to 30 ps of the mean arrival.
      - a goal of 30 ps on sign-off's own port-register skew figure, and the
-       sign-off clocks check (run 21: 29.1 ps, at
-       ``pass_sequencer.result_row[18]`` in mode ``shift`` at FF, and 26.9 ps
-       at SS in mode ``func``)
+       sign-off clocks check (run 24: 20.6 ps, at
+       ``lane[1].factor_stage.factor[21]`` in mode ``shift`` at SS, and
+       19.7 ps at SS in mode ``func``); the ECO stage's own reading at SS,
+       TT and FF in both modes, which stops the flow above 30 ps (run 24:
+       -18.7 to +20.6 ps)
    * - R18
      - The bank's clock-to-output was read as 0.227 ns.
      - none
@@ -274,7 +279,7 @@ last column gives that run's layout and sign-off figures.
      - ``make half-select-equivalence`` (``pass_sequencer`` and
        ``cdeq_engine`` equal to release 1.1 at their ports at B = 4 and 2,
        seen failing on a wrong copy), and setup at SS in the sign-off of
-       run 21 (+25.6 ps, and at least +104.3 ps at every endpoint whose
+       run 24 (+30.8 ps, and at least +89.8 ps at every endpoint whose
        worst path starts at a copy)
    * - R25
      - The macro clock leaves, 50 ps ahead of their launching registers,
@@ -283,11 +288,10 @@ last column gives that run's layout and sign-off figures.
      - moderate
      - Each macro's lead is set from its own setup in and out at SS and its
        inputs' hold at FF, as in R8.
-     - the tree stage's clock tree report of run 20, which run 21 kept
-       (each macro's lead at SS and FF, and its slacks before and after
-       repair, with setup into the macros at least +162.2 ps at SS after
-       repair), and run 21's sign-off timing (setup +25.6 ps at SS, hold
-       +4.6 ps at FF)
+     - the tree stage's clock tree report of run 24 (each macro's lead at
+       SS and FF, and its slacks before and after repair, with setup into
+       the macros at least +171.5 ps at SS after repair), and run 24's
+       sign-off timing (setup +30.8 ps at SS, hold +6.3 ps at FF)
    * - R26
      - Scan chains stitched by location ran links between clock leaves,
        which held 3,054 of the 3,803 hold buffers on run 11's tree. Links on
@@ -296,9 +300,9 @@ last column gives that run's layout and sign-off figures.
      - Once the tree is built, each chain keeps its flip-flops and is walked
        again one leaf at a time, latest leaf first at FF, so that each link
        stays on its leaf or runs to a leaf clocked no later.
-     - ``make hold-buffers`` (``scripts/hold_buffers.tcl``) on run 21: 168
-       of the 950 hold buffers in its final database sit on scan links. The
-       count on its tree was not taken. The scan shift check of run 21's
+     - ``make hold-buffers`` (``scripts/hold_buffers.tcl``) on run 24: 171
+       of the 888 hold buffers in its final database sit on scan links. The
+       count on its tree was not taken. The scan shift check of run 24's
        final layout, which reads the chains of ``4_scan_chains.txt``, passed
        on all 16 chains.
    * - R27
@@ -313,6 +317,6 @@ last column gives that run's layout and sign-off figures.
        modes' constraints carry a window of 25 ps either way between the
        pins on every crossing, so the flow repairs the crossings for it. The
        chip need not time any crossing flat.
-     - ``make pin-window`` in run 21, at SS, TT and FF in both modes, with
+     - ``make pin-window`` in run 24, at SS, TT and FF in both modes, with
        a BUFx2 on each pin and at ideal pins (passed, and every window
-       contains -30.5 to +29.6 ps)
+       contains -32.4 to +31.1 ps)

@@ -104,7 +104,7 @@ Every run checks the ready and valid outputs of a domain from the fifth edge
 that samples its reset low, and the second part of ``rst_both`` checks them
 from the third.
 
-All twelve runs took 5.4 s together in the sign-off of run 21, after a
+All twelve runs took 5.7 s together in the sign-off of run 24, after a
 Verilator build of about 6 minutes on an idle machine (25 under load). Two
 bounds are the testbench's own, because the specification gives none: a
 block's settings are taken within 128 cycles of its last input beat and
@@ -116,15 +116,16 @@ which is enough at B = 4 only; at B = 2 the check would have to grow with B.
 Mutants and coverage
 --------------------
 
-``signoff`` draws the mutants. The sign-off of run 21 caught 28 of 30 over
+``signoff`` draws the mutants. The sign-off of run 24 caught 28 of 30 over
 all modules (93.3%) and 18 of 20 in control logic (90%), against bars of 26
 and 14. Its bench is ``tb/cdeq_engine_tb.sv`` without the clock gate checks
 below, because sign-off's bench may not reach inside the design. With them
 (``make gate-checks``, in CI), the mutants check alone caught 29 of 30 and
 19 of 20 on the bench as it was before block 4 of the ``saturation`` case
 was added, and it has not been run on the present bench. The four survivors
-in the mutant list of run 21r are the mutants of the first, second and last items below. The
-mutant of the third item is caught, and that of the last is equivalent.
+in the mutant list of run 24 are the mutants of the first, second and last
+items below. The mutant of the third item is caught, and that of the last is
+equivalent.
 
 - ``factor_stage`` operation valid reset to 1, and ``butterfly`` stage-1
   valid stuck at 1 under reset, change only clock gate activity. The
@@ -147,8 +148,8 @@ mutant of the third item is caught, and that of the last is equivalent.
   An X-propagation proof of the sequencer with each butterfly pair and its
   factor stages shows that such controls, taken as unknown, never reach a
   result in a cycle in which the write crossbar takes it. Both proofs start
-  from zeros and take any inputs. The three run side by side. In run 21
-  they passed in 560 s for the sequencer and 268 s and 275 s for the pairs,
+  from zeros and take any inputs. The three run side by side. In run 24
+  they passed in 1,051 s for the sequencer and 342 s and 349 s for the pairs,
   beside the rest of the sign-off. ``tests/bad/gap_pass_proof_bad.sh``
   shows both steps failing on a faulty input.
 - ``prefix_adder`` generate term stuck at 0 at bit 19 of level 0, in the
@@ -179,18 +180,18 @@ mutant of the third item is caught, and that of the last is equivalent.
   it writes from the compute port, must write a whole word, and a cover
   shows compute writes to banks 4 to 7 reached.
   ``tests/bad/write_mask_proof_bad.sh`` shows the proof failing on a
-  sequencer that writes a lone half-word in stage 1. In run 21 the
+  sequencer that writes a lone half-word in stage 1. In run 24 the
   induction closed at k = 2 in 2 s, and the cover reached compute writes
   to banks 4 to 7 by step 13. At B = 2 the mutant would not be equivalent, since the bank proof
   counts 1,024 half-word compute writes there, so the script runs at B = 4
   only. The testbench was not changed for this mutant.
 
 Line and branch coverage of all runs together was 99.8% (1,076 of 1,078
-lines) and 99.3% (448 of 451 branches) in the sign-off of run 21, against
+lines) and 99.3% (448 of 451 branches) in the sign-off of run 24, against
 bars of 90%. Five points in constant functions are not counted.
 
 Gate-level runs of sign-off start from three random states and from all
-ones, on the synthesized and the final netlist. All 96 passed in run 21.
+ones, on the synthesized and the final netlist. All 96 passed in run 24.
 ``bank_ram`` holds the macro enables low while reset is asserted. Otherwise
 a run from all ones would stop at the first edge, where a bank sees a read
 and a write of one row before the core reset reaches its port registers.
@@ -211,8 +212,8 @@ have no reset, both copies start from zeros. SymbiYosys with ``abc pdr``
 proves that ``y_valid``, ``y0``, ``y1`` and ``product_valid`` are equal in
 every cycle, and ``product`` in every cycle in which ``product_valid`` is
 high. The partner adds the product only in those cycles, and after an
-inverse operation the new ``product`` is not cleared as it was. In run 21
-the proofs passed in 44 s (``TAKES_PRODUCT`` = 1) and 40 s (0), beside the
+inverse operation the new ``product`` is not cleared as it was. In run 24
+the proofs passed in 46 s (``TAKES_PRODUCT`` = 1) and 48 s (0), beside the
 rest of the sign-off. ``tests/bad/butterfly_equivalence_bad.sh`` shows
 both proofs failing at ``y0`` in cycle 5 when the inverse lane adds a
 product row.
@@ -248,9 +249,9 @@ both designs share, and the script stops unless the butterfly's and the
 clock gate wrapper's files are the same in both. It fails unless all 17
 copies are among the signals proven. ``tests/bad/half_select_equivalence_bad.sh`` shows it
 failing on a drain port copy that resets to the other half and on bank 5
-writing by the drain port copy. In run 21 it passed at both values of B. At
-B = 4 it proved 632 bits of ``pass_sequencer`` in 2 s and 9,859 of
-``cdeq_engine`` in 20 s, and at B = 2 434 bits in 1 s and 8,367 in 13 s.
+writing by the drain port copy. In run 24 it passed at both values of B. At
+B = 4 it proved 632 bits of ``pass_sequencer`` in 3 s and 9,859 of
+``cdeq_engine`` in 22 s, and at B = 2 434 bits in 1 s and 8,367 in 12 s.
 
 Unit tests
 ----------
@@ -290,7 +291,7 @@ cut link, on two swapped SI pins, on a ``cfg_clk`` flip-flop stitched into a
 the LVT and SLVT cells take the RVT model under their own names. The timing
 part of the models is left out, and the scan flip-flops get 10 ps on QN so
 that a zero-delay clock through gates and buffers cannot race the data. On
-run 21's final layout all 16 chains shifted with their listed lengths and
+run 24's final layout all 16 chains shifted with their listed lengths and
 inversions and held their bits while the other clock shifted. The check has
 these limits:
 
@@ -302,7 +303,7 @@ these limits:
   link by link.
 
 ``scripts/four_state.sh --netlist`` runs the four-state reset check on a
-layout netlist as well as on the RTL. On run 21's final netlist it checked
+layout netlist as well as on the RTL. On run 24's final netlist it checked
 539 ``clk`` cycles and found no control output unknown after the resets.
 
 Clock-pin window
@@ -323,8 +324,8 @@ clock pin is driven otherwise than stated, when an input is missing or
 empty, and when a crossing has no finite slack.
 ``tests/bad/pin_window_bad.sh`` (in ``make checks-bad``) shows it failing
 on a missing SPEF, on constraints with another window and on a crossing
-that misses. In run 21 it passed at SS, TT and FF in both modes, and every
-window contained -30.5 to +29.6 ps. The integration notes give the windows
+that misses. In run 24 it passed at SS, TT and FF in both modes, and every
+window contained -32.4 to +31.1 ps. The integration notes give the windows
 in their section Clocks.
 
 
@@ -342,6 +343,23 @@ level. The walk must account for the timer's whole clock group to within
 missing. With ``CLOCK_POWER_DB`` it reads a flow database with the
 placement estimate instead, which is how the tree stage's trials were
 compared. ``tests/bad/clock_power_no_clocks.sh`` (in ``make checks-bad``)
-shows it failing on a mode without its clocks. On the files of run 21r,
-whose layout is run 21's, it gave 3.422 mW at TT, equal to sign-off's
-``clock_power_mw`` (``runs/clock-power-21.txt``).
+shows it failing on a mode without its clocks. On the files of run 24 it
+gave 3.256 mW at TT, equal to sign-off's ``clock_power_mw``
+(``runs/clock-power-24.txt``).
+
+Port-register spread in the flow
+--------------------------------
+
+The tree stage and the ECO stage read each register's ``clk`` arrival at
+SS, TT and FF as sign-off reads it (``flow/clock_spread.tcl``), and balance
+the registers about their mean as the engine specification describes under
+Clocks. The ECO stage then reports the earliest and latest register of each
+clock at each corner in its shift and functional sessions, and stops the
+flow where one lies more than 30 ps from its mean. On run 21's final
+database, with the balance held off and the limit set to 25 ps, the shift
+session read ``pass_sequencer.result_row[18]`` 29.1 ps late at FF and
+stopped, and its figures at each corner equalled sign-off's own for run 21.
+In run 24 both sessions read -18.7 to +20.6 ps for ``clk`` and left the
+clock tree as it was. The readings are not compared with sign-off's in any
+automatic check, so a change in how sign-off reads the spread would show
+only at sign-off.

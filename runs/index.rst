@@ -112,6 +112,13 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 21   a83fe81      detailed route, ECO         +25.6     0         +4.6               0
 21   a83fe81      GDS, sign-off passed        +25.6     0         +4.6     none      0      50,896       7,431
 21r  a83fe81      release run, passed         +25.6     0         +4.6     none      0      50,896       7,431
+22   2dfc3b4      clock tree, stopped
+23   86270f8      clock tree and repair       +24.4     0         +9.6
+23   86270f8      detailed route, stopped                                  none
+24   470a26e      clock tree and repair       +22.0     0         +9.8
+24   470a26e      global route and repair     +11.9               +10.0    none
+24   470a26e      detailed route, ECO         +30.8     0         +6.0               0
+24   470a26e      GDS, sign-off passed        +30.8     0         +6.3     none      0      50,804       7,422
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and
@@ -220,3 +227,14 @@ the same command in the same checkout at commit 9ae7c22, whose ECO stage
 slows early gated branches, with the pending list of commit a83fe81 in
 place before its sign-off step began. It is the pass of release 1.5, and
 run 21r its release run. ``runs/tree-21.rst`` is their record.
+
+Runs 22 to 24 are ``make signoff SIGNOFF_ARGS=--record`` in run 19's
+checkout with the tree stage and the ECO stage reading the registers'
+spread at SS, TT and FF, so synthesis, the floorplan and placement were
+kept by their content keys. Run 22 (commit 2dfc3b4) was stopped in its tree
+stage's repair and run 23 (commit 86270f8) in detailed routing, because
+their tree stages left a register 30.3 and 29.4 ps early at SS. Run 24
+(commit 470a26e) is the pass of release 1.6, and run 24r its release run.
+The rows of the tree stage are its report after repair, and the global
+route's row is its repair's final setup and hold figures.
+``runs/spread-24.rst`` is their record.
