@@ -119,6 +119,7 @@ run  commit       stage reached               WNS (ps)  TNS (ps)  hold     overf
 24   470a26e      global route and repair     +11.9               +10.0    none
 24   470a26e      detailed route, ECO         +30.8     0         +6.0               0
 24   470a26e      GDS, sign-off passed        +30.8     0         +6.3     none      0      50,804       7,422
+24r  5ff51a7      release run, passed         +30.8     0         +6.3     none      0      50,804       7,422
 ===  ===========  ==========================  ========  ========  =======  ========  =====  ===========  ============
 
 Run 3's cells and area are rounded. Cells and area are standard cells after detailed placement (taps and

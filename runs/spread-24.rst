@@ -147,6 +147,14 @@ mW at SS, TT and FF), the clock-pin window (-34.6 to +31.3 ps at FF with a
 BUFx2 on each pin) and the bad inputs of each. The whole command took
 2 hours 21 minutes, 103 minutes of them the flow from the tree stage on.
 
+Run 24r, ``signoff run signoff/cdeq_engine.toml --release`` in the same
+checkout at commit 5ff51a7, which empties the pending list and records run
+24's figures in ``runs/signoff.csv``, passed 29 checks, and its record
+check found run 24's figures there::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS cdeq_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What was not done: no layout was made with only one of the changes, so
 the share of the stray registers, the delay stages taken out and the
 corner readings in the result is not measured apart. The ECO's balance and

@@ -128,11 +128,12 @@ simulation and the checks' bad inputs side by side. Every step writes
 `build/ci/STEP.log` and runs even after another fails, and CI fails at the
 end if any did. `.ci/run` installs what is needed and calls it.
 
-The last CI run, `.ci/run` on a clean checkout of commit beae355 with an
-empty home folder, passed all 18 steps in 23.5 minutes (1,409 s) on a
-15-core machine beside the detailed routing of run 24 at 8 threads. At
-commit 1edc0f9, with no other run beside it, it took 18.9 minutes
-(1,134 s). On the idle machine of runs 11
+The last CI run, `.ci/run` on a clean checkout of commit 6a6b21e with an
+empty home folder, passed all 18 steps in 23.3 minutes (1,400 s) on a
+15-core machine, for most of it beside the release run 24r at 8 threads. At commit
+beae355, beside the detailed routing of run 24, it took 23.5 minutes
+(1,409 s), and at commit 1edc0f9, with no other run beside it, 18.9
+minutes (1,134 s). On the idle machine of runs 11
 to 17 it took 14.0 minutes (839 s) at commit 4821bd7. Beside sign-off
 runs it took 19.8 and 20.1 minutes at release 1.2. On the
 machine of runs 9 and 10 CI took 34 to 40 minutes, so the time depends on
